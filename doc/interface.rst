@@ -1,0 +1,576 @@
+Interface
+=========
+
+Windlass-SRE (top module ``windlass_sre``) reloads an emulated design's
+registers and memories from a checkpoint while the emulated clocks are frozen.
+It takes journal records on one port, keeps for each of the 8,192 pages the
+newest version that is not beyond the target version, and writes the winning
+pages to model memory through four write ports. This page gives everything
+that is seen at the ports and in the control ring, fully enough to verify the
+block from.
+
+All core ports are synchronous to the rising edge of ``clk``. The ring ports
+are synchronous to the rising edge of ``ring_clk``, which is asynchronous to
+``clk``. A transfer takes place at an edge at which its valid (and, for the
+journal, ready) is sampled high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 
+     - Core clock, 800 MHz (1.25 ns) in function, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - ``clk``
+     - Core reset, active low, synchronous
+   * - ``jin_valid``
+     - in
+     - ``clk``
+     - Journal beat offered
+   * - ``jin_ready``
+     - out
+     - ``clk``
+     - Journal beat accepted at this edge if ``jin_valid`` is high; registered
+   * - ``jin_data[255:0]``
+     - in
+     - ``clk``
+     - Page contents, 32 bytes
+   * - ``jin_hdr[63:0]``
+     - in
+     - ``clk``
+     - Record header (see below)
+   * - ``mwN_valid``, N = 0 to 3
+     - out
+     - ``clk``
+     - One model-memory write in this cycle
+   * - ``mwN_data[255:0]``
+     - out
+     - ``clk``
+     - Page contents to write
+   * - ``mwN_row[7:0]``
+     - out
+     - ``clk``
+     - Row within the bank, page[12:5]
+   * - ``mwN_bank[2:0]``
+     - out
+     - ``clk``
+     - Bank, page[4:2]
+   * - ``mwN_credit``
+     - in
+     - ``clk``
+     - One write credit returned in this cycle
+   * - ``frz_req``
+     - out
+     - ``clk``
+     - Freeze request to the clock controller
+   * - ``frz_ack``
+     - in
+     - ``clk``
+     - Emulated clocks are frozen
+   * - ``frz_done``
+     - out
+     - ``clk``
+     - Last restore has ended; held until the next accepted start
+   * - ``frz_error``
+     - out
+     - ``clk``
+     - Last restore ended with an error; valid while ``frz_done`` is high
+   * - ``ring_clk``
+     - in
+     - 
+     - Control ring clock, 50 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - ``ring_clk``
+     - Ring reset, active low, synchronous
+   * - ``ring_si``
+     - in
+     - ``ring_clk``
+     - Ring serial input
+   * - ``ring_so``
+     - out
+     - ``ring_clk``
+     - Ring serial output, driven by a flip-flop
+   * - ``ring_capture``
+     - in
+     - ``ring_clk``
+     - Capture the status image into every segment
+   * - ``ring_shift``
+     - in
+     - ``ring_clk``
+     - Shift the ring by one bit
+   * - ``ring_update``
+     - in
+     - ``ring_clk``
+     - Load the shifted image into the settings
+   * - ``scan_en``
+     - in
+     - 
+     - Scan shift enable, 0 in function
+   * - ``scan_in[11:0]``
+     - in
+     - 
+     - Scan chain inputs
+   * - ``scan_out[11:0]``
+     - out
+     - 
+     - Scan chain outputs
+
+Model write port N serves the pages with page[1:0] = N.
+
+Record header
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 12:0
+     - ``page``
+     - Page index. Port (slice) = page[1:0], bank = page[4:2], row = page[12:5]
+   * - 28:13
+     - ``version``
+     - 16-bit version of the page contents
+   * - 31:29
+     - ``stream``
+     - Journal stream, 0 to 7
+   * - 47:32
+     - ``seq``
+     - Sequence number within the stream, 0 for the first record of each restore
+   * - 49:48
+     - ``kind``
+     - 0 page record, 1 end of stream, 2 and 3 reserved
+   * - 63:50
+     - 
+     - Ignored
+
+Base-image and delta records are both page records. The data of an end
+record is ignored.
+
+Restore sequence
+----------------
+
+A restore is started by a ring update whose image has ``start`` set. The
+settings of that update (target version and stream enable mask) are copied
+when the start is taken and hold for the whole restore.
+
+#. The engine raises ``frz_req``, but only while ``frz_ack`` is low. If
+   ``frz_ack`` is still high from an earlier handshake, ``frz_req`` waits.
+   ``frz_done`` and ``frz_error`` fall when the start is taken.
+#. When ``frz_ack`` is sampled high, the page-version table (all valid bits)
+   and the per-stream state are cleared. ``jin_ready`` rises no earlier
+   than 2 cycles later.
+#. Beats are accepted while ``jin_ready`` is high. ``jin_ready`` falls in
+   the cycle after the last end record of an enabled stream is accepted, so
+   no beat is accepted after it.
+#. The restore ends when every enabled stream has delivered its end record,
+   every accepted page record has either been dropped or written to its model
+   port, and every model-memory credit has come back. ``frz_req`` then falls,
+   and ``frz_done`` rises in the same cycle, with ``frz_error`` if any stream
+   was flagged.
+#. ``frz_done`` and ``frz_error`` hold until the next start is taken.
+
+``frz_req`` and ``frz_ack`` form a four-phase handshake. The engine raises
+``frz_req`` only while ``frz_ack`` is low and lowers it only while
+``frz_ack`` is high. The clock controller is expected to raise ``frz_ack``
+after ``frz_req`` rises and to lower it after ``frz_req`` falls. ``frz_ack``
+falling while ``frz_req`` is high means that the emulated clocks were
+released early. That is treated as an abort.
+
+No model write is sent after ``frz_req`` falls, and none is sent before
+``frz_ack`` has been sampled high.
+
+With an empty stream enable mask, the restore ends as soon as the clear is
+done, with no beat accepted.
+
+Journal checks
+--------------
+
+Each enabled stream has an expected sequence number, 0 at the clear. A beat
+is checked when it is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 20 15
+
+   * - Accepted beat
+     - Forwarded to a slice
+     - Stream error flag
+     - Drop count
+   * - Page record, enabled stream, before its end, ``seq`` as expected
+     - yes
+     - 
+     - 
+   * - Page record, enabled stream, before its end, ``seq`` wrong
+     - no
+     - set
+     - +1
+   * - Reserved kind (2 or 3), enabled stream, before its end
+     - no
+     - set
+     - +1
+   * - End record, enabled stream, before its end, ``seq`` as expected
+     - no (marks the end)
+     - 
+     - 
+   * - End record, enabled stream, before its end, ``seq`` wrong
+     - no (marks the end)
+     - set
+     - 
+   * - Any record of a stream that the mask leaves out
+     - no
+     - set
+     - +1
+   * - Any record after its stream's end record
+     - no
+     - set
+     - +1
+
+After every checked beat of an enabled stream that has not ended, the
+expected number becomes the received ``seq`` plus one (modulo 65,536), so a
+gap costs one error and checking goes on from the received number. The flags
+and the drop count are cleared at the next clear.
+
+Page merge
+----------
+
+For each page the engine keeps a version and a valid bit, both cleared at the
+start of each restore. Page records that pass the journal checks are judged
+in the order in which they were accepted:
+
+* A record whose version is beyond the target version is dropped (checkpoint
+  filter).
+* Otherwise it is applied if its page has no valid version, or if its
+  version is newer than the stored one (newest wins). The stored version is
+  then replaced.
+* A record whose version equals the stored one is a duplicate and is dropped,
+  as is one whose version is older.
+
+"Beyond" and "newer" compare the versions as unsigned 16-bit numbers.
+
+Every applied record causes exactly one model write of its data, on port
+page[1:0], with ``mwN_bank`` = page[4:2] and ``mwN_row`` = page[12:5]. A page
+can therefore be written several times in one restore, and the last write
+to a page carries the data of the newest applied version. Writes to one page
+leave in the order in which the records were accepted. Writes to different
+pages may leave in any order, also on one port and one bank.
+
+The final model-memory image of a restore is therefore, for each page that
+has at least one record with a version not beyond the target, the data of the
+record with the highest such version; of several records with that version,
+the first accepted. Other pages are not written.
+
+Model write ports
+-----------------
+
+Each port has a credit count, 8 after reset. A write is sent only while the
+count is above zero, and the count falls by one at each write. It rises by one
+for each cycle in which ``mwN_credit`` is sampled high. A credit that would
+make more credits returned than writes sent since the core left reset is
+ignored and sets the port's sticky credit error bit (ring status).
+
+The model memory must accept a write in every cycle (there is no ready). It is
+reset with ``rst_n``, owes no credit after a reset, and returns each credit
+within 24 cycles of its write.
+
+Two writes to the same bank of one port are at least 3 cycles apart: a bank
+written in cycle t is not written in cycles t+1 and t+2.
+
+Latency and throughput
+----------------------
+
+With the model ports idle and all credits home, a page record accepted at
+``jin`` at edge t is written at its model port (``mwN_valid`` high) at edge
+t+9. The bound is 13 cycles.
+
+With pages spread uniformly and credits returned within 24 cycles, the engine
+accepts one beat in every cycle: ``jin_ready`` stays high for the whole of a
+restore, apart from the first cycles after the clear.
+
+Abort
+-----
+
+An abort is an update with ``abort`` set while a restore runs, or ``frz_ack``
+falling while ``frz_req`` is high.
+
+* ``jin_ready`` falls at once. Beats not yet written are discarded, and no
+  new model write is picked. A write that was already picked (at most one a
+  port) still leaves, and its credit comes back as usual.
+* The engine waits until every discarded record has been released, then up
+  to 256 cycles for the model-memory credits.
+* ``frz_req`` then falls, and ``frz_done`` and ``frz_error`` rise. The status
+  bit ``credits_owed[N]`` is set for each port whose credits were not all
+  home.
+* An abort that arrives before ``frz_ack`` has risen keeps ``frz_req`` high
+  until ``frz_ack`` rises, then lowers it. No beat is accepted and nothing
+  is cleared.
+
+An abort while no restore runs does nothing. An update with both ``start`` and
+``abort`` set is an abort.
+
+Starts
+------
+
+A start is taken only when no restore runs and every model port's credit
+count is 8. Otherwise it is ignored and the sticky status bit
+``start_refused`` is set. The bit is cleared when a start is taken. A start
+ignored for owed credits can be repeated once the credits are back; a core
+reset also brings them back.
+
+The command bits ``start`` and ``abort`` are read as 0 at capture, so writing
+back a captured image starts and aborts nothing.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are synchronous to their own clock, active low,
+and independent. Each lasts at least 4 cycles of its clock. Each level
+registers each reset once, and its logic is in reset at every edge at which
+the reset input or its registered copy is low. The logic therefore enters
+reset at the first edge at which the input is sampled low, and leaves it at
+the second edge at which the input is sampled high. That edge is the first
+one at which a transfer is taken again.
+
+A core reset (``rst_n`` low) alone:
+
+* clears every core register: the restore state, the page table's valid bits,
+  the stream state, the queues, the credit counts (model ports back to 8) and
+  the core's copy of the settings (back to the defaults);
+* holds ``jin_ready``, ``frz_req``, ``frz_done``, ``frz_error`` and every
+  ``mwN_valid`` low in every cycle after an edge at which the core is in
+  reset;
+* ignores ``jin_valid`` and ``mwN_credit`` at every edge at which the core is
+  in reset;
+* keeps the ring's settings and status shift registers, which are on
+  ``ring_clk``.
+
+The first update whose toggle reaches the core more than 3 ``clk`` cycles
+after the core leaves reset is taken. An update made before or during the
+reset, or in those 3 cycles, is discarded and never replayed. The core then
+holds the default settings until the next update. An update whose toggle
+changes within 3 ``clk`` cycles either side of that window's end may be
+taken or discarded.
+
+A ring reset (``ring_rst_n`` low) alone:
+
+* returns every ring register (shift and update) to its default;
+* shifts, captures and updates nothing at an edge at which the ring is in
+  reset;
+* is not an update: the core keeps its copy of the settings, nothing is
+  started or aborted, and a running restore goes on.
+
+At the first edge after either reset, the ports behave as in idle: a ring
+shift at the first ``ring_clk`` edge after the ring leaves reset shifts, a
+credit at the first ``clk`` edge after the core leaves reset finds a full
+count and is an error, and ``jin_ready`` is low, so no beat is taken.
+
+Control ring
+------------
+
+The ring is one shift path through six segments. Each segment has a shift
+register and, where it holds settings, an update register. Each behaves as an
+IEEE 1149.1 data register (Boundary-Scan Architecture, data register cells):
+
+* at an edge with ``ring_capture`` high, the shift register loads the
+  segment's capture image;
+* at an edge with ``ring_shift`` high, it shifts by one bit toward ``ring_so``;
+* at an edge with ``ring_update`` high, the update register loads the shift
+  register's settings bits. Settings therefore change only at update.
+
+If more than one control is high, capture wins over shift and shift over
+update. Each shift register shifts in at its most significant bit and out at
+bit 0. The segments stand in this order from ``ring_si`` to ``ring_so``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 60
+
+   * - Order
+     - Segment
+     - Bits
+     - Ring bits (R[0] is next at ``ring_so``)
+   * - 1
+     - slice 0
+     - 40
+     - R[255:216]
+   * - 2
+     - slice 1
+     - 40
+     - R[215:176]
+   * - 3
+     - slice 2
+     - 40
+     - R[175:136]
+   * - 4
+     - slice 3
+     - 40
+     - R[135:96]
+   * - 5
+     - controller
+     - 48
+     - R[95:48]
+   * - 6
+     - front end
+     - 48
+     - R[47:0]
+
+Shifting 256 bits V[0] first, then V[1] and so on, leaves R = V. The bits
+shifted out in the same 256 shifts are the image R held before, R[0] first.
+
+Controller segment
+~~~~~~~~~~~~~~~~~~
+
+Bits 31:0 have update registers (settings). Bits 47:32 are status and are
+only captured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 54
+
+   * - Bits
+     - Name
+     - Default
+     - Function; captured value
+   * - 15:0
+     - ``target_version``
+     - 0
+     - Checkpoint filter bound; captures the update register
+   * - 23:16
+     - ``stream_enable``
+     - 0
+     - Stream enable mask; captures the update register
+   * - 24
+     - ``start``
+     - 0
+     - Start a restore; captures 0
+   * - 25
+     - ``abort``
+     - 0
+     - Abort the running restore; captures 0
+   * - 31:26
+     - 
+     - 0
+     - Reserved, captures 0
+   * - 32
+     - ``running``
+     - 
+     - A restore runs (start taken, ``frz_done`` not yet raised)
+   * - 33
+     - ``done``
+     - 
+     - Same as ``frz_done``
+   * - 34
+     - ``error``
+     - 
+     - Same as ``frz_error``
+   * - 35
+     - ``aborted``
+     - 
+     - The last restore ended by an abort
+   * - 36
+     - ``start_refused``
+     - 
+     - A start was ignored since the last start was taken
+   * - 40:37
+     - ``credits_owed[3:0]``
+     - 
+     - At the end of the last abort, port N still owed credits
+   * - 41
+     - ``frz_req``
+     - 
+     - Same as the port
+   * - 47:42
+     - 
+     - 
+     - Captures 0
+
+Front-end segment
+~~~~~~~~~~~~~~~~~
+
+All bits are status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Name
+     - Captured value
+   * - 7:0
+     - ``stream_error[7:0]``
+     - Stream s was flagged in this restore
+   * - 15:8
+     - ``stream_ended[7:0]``
+     - Stream s has delivered its end record in this restore
+   * - 31:16
+     - ``dropped``
+     - Beats dropped by the journal checks in this restore, modulo 65,536
+   * - 47:32
+     - ``forwarded``
+     - Page records forwarded to the slices in this restore, modulo 65,536
+
+Slice segments
+~~~~~~~~~~~~~~
+
+All bits are status, for the slice's own port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Name
+     - Captured value
+   * - 15:0
+     - ``applied``
+     - Records applied in this restore, modulo 65,536
+   * - 31:16
+     - ``filtered``
+     - Records dropped by the filter or as duplicate or older, or discarded by
+       an abort, in this restore, modulo 65,536
+   * - 35:32
+     - ``credits``
+     - Model-port credit count, 0 to 8
+   * - 36
+     - ``credit_error``
+     - Sticky: a credit arrived at a full count since the last core reset
+   * - 39:37
+     - 
+     - Captures 0
+
+The restore counters are cleared at the clear of each restore. The status
+image is taken from the core when the core sees ``ring_capture`` rise, which
+is at most 4 ``clk`` cycles after the ``ring_clk`` edge that drives it, and
+well inside the capture cycle. Status bits that change in those cycles may
+show either value.
+
+Orders that are free
+--------------------
+
+Where requests meet on one resource, the outcome is as follows.
+
+* Two records to one page: the later-accepted one is judged against the
+  earlier one's outcome, also in back-to-back cycles. Their writes leave in
+  acceptance order.
+* Two records to different pages of one bank: their writes may leave in any
+  order.
+* A credit return in the same cycle as a write on that port: both count; the
+  count stays the same. A credit that was not owed is an error whatever else
+  happens in its cycle.
+* A ring update and ``frz_ack`` in the same cycle: the update is seen by the
+  core a few cycles later and takes effect after the acknowledge.
+* Status captured while a restore runs: each bit holds a value that it had in
+  the capture window.

@@ -1,0 +1,367 @@
+Windlass-SRE design plan
+========================
+
+Windlass-SRE is the snapshot restore engine of the emulation chip. One engine
+serves one HBM3 pseudo-channel that is reserved for checkpoints: at 32 bytes a
+cycle and 800 MHz it takes the channel's 25.6 GB/s. While the emulated clocks
+are frozen it merges a base image with delta journal records, keeps the newest
+version of each 32-byte page that is not beyond the chosen checkpoint, and
+writes the winning pages to model memory. The ports, the ring registers and
+the behaviour seen from outside are in :doc:`interface`. This page is the
+implementation's plan: partitions, pipeline, clocking, budgets, floorplan and
+power.
+
+The kit is ASAP7, the slow corner SS at 0.63 V and 100 C.
+
+Partitions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``windlass_sre``
+     - top
+     - restore controller, settings crossing, controller ring segment, spine
+   * - ``sre_front``
+     - ``u_front``
+     - ingress check, 64-entry FIFO (five 64x64 macros), credit distributor,
+       front-end ring segment
+   * - ``sre_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - page-version table shard (four 128x64 macros), staging buffer (four
+       128x64 macros), bank queues, write scheduler, slice ring segment
+
+Slice N owns the pages with page[1:0] = N and drives model port N.
+
+Pipeline
+--------
+
+Latency is counted from the edge at which a beat is accepted to the edge at
+which its write is sampled valid at the model port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Stage
+   * - 1
+     - front end
+     - input register at the west edge; order check follows
+   * - 2
+     - front end
+     - FIFO write (page records that passed)
+   * - 3
+     - front end
+     - FIFO read address taken by the macros
+   * - 4
+     - front end
+     - distributor decision and credit check; ``dist_*`` output register
+   * - 5
+     - slice
+     - input register at the west edge
+   * - 6
+     - slice
+     - staging write into a free slot; table read address taken
+   * - 7
+     - slice
+     - filter and newest-wins decision; table write; bank queue push
+   * - 8
+     - slice
+     - scheduler pick; staging read address taken
+   * - 9
+     - slice
+     - output register at the east edge; ``mw_valid`` at the port
+
+That is 9 cycles with an empty FIFO, against the bound of 13. There is no
+register stage in the top's spine.
+
+Front end
+~~~~~~~~~
+
+The input register takes every accepted beat. In the following cycle the
+order check compares ``seq`` with the stream's expected number and decides
+whether the beat is forwarded, dropped or marks an end (table in
+:doc:`interface`). Only page records that pass are written into the FIFO, at
+the write pointer, with the data in four 64x64 macros and the page and
+version in the fifth.
+
+``jin_ready`` is a register. Its next value is computed from the raw
+``jin_hdr`` of a beat being accepted, so that it falls in the cycle after the
+last enabled end record is accepted. It also falls when fewer than 4 FIFO
+entries are free, counting the beats in the input register and the check
+stage.
+
+The distributor holds, for each slice, a slot credit count (128 after reset)
+and a bank credit count for each of the eight banks (``BANK_QUEUE_DEPTH``
+after reset). The FIFO head is read one cycle ahead. A record is sent only
+when its slice's slot credit and its bank's credit are both above zero. The
+read address presented at each edge is the next entry when the head is sent
+and the same entry otherwise, so that a blocked head is read again. The
+slice never stalls, and a record that is sent always finds a staging slot and
+a place in its bank queue.
+
+A credit return from a slice (``cr_drop_*`` or ``cr_write_*``) gives back one
+slot credit and one credit of the named bank. Each slice returns up to two of
+each kind in one cycle.
+
+Slice
+~~~~~
+
+The shard keeps 2,048 versions (page[12:2]) in four 128x64 macros, four
+16-bit lanes a word, with a write mask per lane. The valid bits are 2,048
+flip-flops, cleared in one cycle by ``ctl_clear``.
+
+* Edge 6: the record's data is written into the free slot that was chosen in
+  the cycle before, the table read address is taken, and the record moves to
+  the decision stage.
+* Decision stage: the valid bit is read from the array, and the version is
+  compared three times in parallel by ``sre_version_compare`` instances:
+  against the target (filter), against the stored version, and against the
+  version of the record that held the decision stage in the cycle before
+  (forward). The forward is taken only if that record applied to the same
+  page. A 2:1 select and the write enable are all that lie on the one-cycle
+  loop.
+* Edge 7: an applied record writes its version through its lane's mask, and
+  its (slot, row) is pushed into its bank queue. A dropped record's slot and
+  credits are released.
+* The valid bit of an applied record is set at edge 8, from the registered
+  decision. A record that reads it at edge 7 is covered by the forward.
+
+A read of a table word that is written at the same edge returns unknown data
+in the written lane. That lane belongs to the page that was just applied, so
+a record reading it takes the forward instead.
+
+Free staging slots are kept in a 128-bit map. The slot for the next arrival
+is picked from the map one cycle ahead. A slot is freed in the cycle in which
+its credit return is registered, so the distributor cannot send into a slot
+that is still marked busy.
+
+Each bank has a queue of ``BANK_QUEUE_DEPTH`` entries of (slot, row). The
+write scheduler picks, round robin, a bank whose queue is not empty and that
+was not written in either of the last two cycles, if the model credit count is
+above zero. The picked slot's address is taken by the staging macros at edge
+8, and data, row and bank are registered at the east edge at edge 9. One page
+always uses one bank queue, so writes to one page leave in order.
+
+``ctl_abort`` stops new picks and empties the queues at up to one entry a
+cycle, and drops every record that reaches the decision stage. Each released
+record returns its credits.
+
+Top
+~~~
+
+The restore controller runs the sequence of :doc:`interface`. It takes its
+settings from the controller ring segment through one toggle synchronizer, so
+that every partition sees the same settings, and drives the partitions with
+``ctl_*``. It ends a restore on the front end's ``st_*`` (all ends seen, input
+register and FIFO empty, every slot and bank credit home) and every slice's
+``st_credits_home``.
+
+Partition links
+---------------
+
+Every link is registered at both ends. A slice's ports are listed once; the
+top connects ``dist_valid[N]`` and the ``cr_*`` bits of slice N to
+``u_sliceN``.
+
+``sre_front``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - core clock and reset
+   * - ``jin_valid``, ``jin_data[255:0]``, ``jin_hdr[63:0]``
+     - in
+     - journal, from the top's ports
+   * - ``jin_ready``
+     - out
+     - to the top's port
+   * - ``dist_valid[3:0]``
+     - out
+     - one-hot, record for slice N
+   * - ``dist_data[255:0]``
+     - out
+     - page contents
+   * - ``dist_hdr[28:0]``
+     - out
+     - {version[15:0], page[12:0]}
+   * - ``cr_drop_valid[3:0]``, ``cr_drop_bank[11:0]``
+     - in
+     - slice N dropped a record of bank ``cr_drop_bank[3N+2:3N]``
+   * - ``cr_write_valid[3:0]``, ``cr_write_bank[11:0]``
+     - in
+     - slice N released a record of that bank (written or discarded)
+   * - ``ctl_clear``
+     - in
+     - one-cycle pulse: clear stream state, counters and flags
+   * - ``ctl_run``
+     - in
+     - beats may be accepted
+   * - ``ctl_abort``
+     - in
+     - discard the input register and the FIFO, send nothing
+   * - ``ctl_stream_enable[7:0]``
+     - in
+     - stream enable mask of the running restore
+   * - ``st_ends_done``
+     - out
+     - every enabled stream has delivered its end record
+   * - ``st_idle``
+     - out
+     - input register, check stage and FIFO empty; every credit home
+   * - ``st_stream_error``
+     - out
+     - some stream was flagged in this restore
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_capture``, ``ring_shift``,
+       ``ring_update``, ``ring_si``
+     - in
+     - control ring
+   * - ``ring_so``
+     - out
+     - control ring
+   * - ``scan_en``, ``scan_in[1:0]``
+     - in
+     - chain 0 on ``clk``, chain 1 on ``ring_clk``
+   * - ``scan_out[1:0]``
+     - out
+     - chain outputs
+
+``sre_slice``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - core clock and reset
+   * - ``dist_valid``, ``dist_data[255:0]``, ``dist_hdr[28:0]``
+     - in
+     - record for this slice
+   * - ``cr_drop_valid``, ``cr_drop_bank[2:0]``
+     - out
+     - a record was dropped at the decision or discarded before it
+   * - ``cr_write_valid``, ``cr_write_bank[2:0]``
+     - out
+     - a queued record left (written, or discarded by an abort)
+   * - ``mw_valid``, ``mw_data[255:0]``, ``mw_row[7:0]``, ``mw_bank[2:0]``
+     - out
+     - model write, to the top's ``mwN_*``
+   * - ``mw_credit``
+     - in
+     - from the top's ``mwN_credit``
+   * - ``ctl_clear``
+     - in
+     - one-cycle pulse: clear valid array, decision stage and counters
+   * - ``ctl_abort``
+     - in
+     - stop picks, discard queued and arriving records
+   * - ``ctl_target_version[15:0]``
+     - in
+     - filter bound of the running restore
+   * - ``st_credits_home``
+     - out
+     - the model credit count is 8
+   * - ring and scan ports
+     - 
+     - as in ``sre_front``
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Function mode
+     - Shift mode
+   * - ``clk``
+     - port
+     - 1.25 ns
+     - 10 ns
+   * - ``ring_clk``
+     - port, asynchronous to ``clk``
+     - 20 ns
+     - 10 ns
+
+Each level registers ``rst_n`` and ``ring_rst_n`` once before fan-out. The
+flip-flops that drive ports which must be quiet in reset (``jin_ready``,
+``mw_valid``, ``frz_*``) and the input register also read the raw reset, so
+that they fall at the first edge at which the reset is sampled.
+
+Settings cross from ``ring_clk`` to ``clk`` once, in the top: the controller
+segment's update register holds the settings and a toggle that flips at each
+update. The toggle has no reset, so a ring reset is not seen as an update. The toggle passes through ``sre_sync`` (two
+flip-flops), and a change loads the held settings into the core (a qualified
+crossing). During a core reset and for 3 cycles after it, the core's copy of
+the toggle follows the synchronized toggle, so that an update before, during
+or just after the reset is discarded.
+
+Status crosses the other way through a snapshot register in each level's core
+logic, loaded when the synchronized ``ring_capture`` rises. The ring shift
+register captures the snapshot at the next ``ring_clk`` edge with
+``ring_capture`` high, which comes 20 ns after the edge that raised it.
+
+Synchronizers, clock gates and macros stand behind wrappers:
+``sre_sync``, ``sre_clock_gate`` (ICG cell, SE from ``scan_en``),
+``sre_regfile_128x64`` and ``sre_regfile_64x64``.
+
+In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Scan flip-flops
+replace every flip-flop, and each chain stays within one clock domain.
+
+Top scan chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - Chain
+   * - 1:0
+     - ``u_front`` chains 0 and 1
+   * - 3:2, 5:4, 7:6, 9:8
+     - ``u_slice0`` to ``u_slice3`` chains 0 and 1
+   * - 11:10
+     - the top's own ``clk`` and ``ring_clk`` registers
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Wrapper
+   * - FIFO data and header
+     - ``fakeregfile_64x64``
+     - 5
+     - ``sre_regfile_64x64``
+   * - Page-version table
+     - ``fakeregfile_128x64``
+     - 4 a slice
+     - ``sre_regfile_128x64``
+   * - Staging buffer
+     - ``fakeregfile_128x64``
+     - 4 a slice
+     - ``sre_regfile_128x64``
+
+Both macros have separate read and write clocks, both on ``clk``. A read
+takes its address at the edge with ``ren_in`` high and holds its data until
+the next read. A write takes address, data and a mask of 64 bits at the edge
+with ``wen_in`` high. A read at the same edge as a write to the same word
+returns the old contents in bits that are not written and unknown data in
+bits that are. The kit gives a typical view only, so timing on the macros
+carries a 10% derate and every figure that rests on it is an estimate.
