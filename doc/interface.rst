@@ -185,7 +185,8 @@ when the start is taken and hold for the whole restore.
 
 ``frz_req`` and ``frz_ack`` form a four-phase handshake. The engine raises
 ``frz_req`` only while ``frz_ack`` is low and lowers it only while
-``frz_ack`` is high. The clock controller is expected to raise ``frz_ack``
+``frz_ack`` is high, with the one exception of an early ``frz_ack`` fall
+(see Abort). The clock controller is expected to raise ``frz_ack``
 after ``frz_req`` rises and to lower it after ``frz_req`` falls. ``frz_ack``
 falling while ``frz_req`` is high means that the emulated clocks were
 released early. That is treated as an abort.
@@ -306,8 +307,10 @@ Abort
 An abort is an update with ``abort`` set while a restore runs, or ``frz_ack``
 falling while ``frz_req`` is high.
 
-* ``jin_ready`` falls at once. Beats not yet written are discarded, and no
-  new model write is picked. A write that was already picked (at most one a
+* ``jin_ready`` falls within 4 cycles of the edge at which the abort is
+  seen (``frz_ack`` sampled low, or the update's toggle taken by the core).
+  Beats accepted in those cycles and every beat not yet written are
+  discarded, and no new model write is picked. A write that was already picked (at most one a
   port) still leaves, and its credit comes back as usual.
 * The engine waits until every discarded record has been released, then up
   to 256 cycles for the model-memory credits.
@@ -317,6 +320,13 @@ falling while ``frz_req`` is high.
 * An abort that arrives before ``frz_ack`` has risen keeps ``frz_req`` high
   until ``frz_ack`` rises, then lowers it. No beat is accepted and nothing
   is cleared.
+* An abort that arrives while a taken start still waits for ``frz_ack`` to
+  fall from an earlier handshake ends the restore at once, before
+  ``frz_req`` has risen.
+* After an abort caused by ``frz_ack`` falling, ``frz_req`` falls at the end
+  of the abort although ``frz_ack`` is already low.
+
+``aborted`` and ``credits_owed`` are cleared when the next start is taken.
 
 An abort while no restore runs does nothing. An update with both ``start`` and
 ``abort`` set is an abort.
@@ -369,8 +379,8 @@ A ring reset (``ring_rst_n`` low) alone:
 * returns every ring register (shift and update) to its default;
 * shifts, captures and updates nothing at an edge at which the ring is in
   reset;
-* is not an update: the core keeps its copy of the settings, nothing is
-  started or aborted, and a running restore goes on.
+* starts and aborts nothing, and a running restore goes on with the
+  settings that were copied at its start.
 
 At the first edge after either reset, the ports behave as in idle: a ring
 shift at the first ``ring_clk`` edge after the ring leaves reset shifts, a

@@ -115,21 +115,26 @@ The shard keeps 2,048 versions (page[12:2]) in four 128x64 macros, four
 16-bit lanes a word, with a write mask per lane. The valid bits are 2,048
 flip-flops, cleared in one cycle by ``ctl_clear``.
 
+The table index is page[12:2]: the macro is index[3:2], the word index[10:4]
+and the lane index[1:0].
+
 * Edge 6: the record's data is written into the free slot that was chosen in
-  the cycle before, the table read address is taken, and the record moves to
-  the decision stage.
-* Decision stage: the valid bit is read from the array, and the version is
-  compared three times in parallel by ``sre_version_compare`` instances:
-  against the target (filter), against the stored version, and against the
-  version of the record that held the decision stage in the cycle before
-  (forward). The forward is taken only if that record applied to the same
-  page. A 2:1 select and the write enable are all that lie on the one-cycle
-  loop.
+  the cycle before, the table read address is taken, the valid bit is read
+  from the array, and the record moves to the decision stage. The same-page
+  compare with the record ahead and its version compare are made here and
+  registered.
+* Decision stage: the version is compared by ``sre_version_compare``
+  instances against the target (filter) and the stored version, and the
+  registered compare against the record that held the decision stage in the
+  cycle before (forward) is selected if that record applied to the same page.
+  A 2:1 select and the write enable are all that lie on the one-cycle loop.
 * Edge 7: an applied record writes its version through its lane's mask, and
   its (slot, row) is pushed into its bank queue. A dropped record's slot and
   credits are released.
 * The valid bit of an applied record is set at edge 8, from the registered
-  decision. A record that reads it at edge 7 is covered by the forward.
+  decision. The record two behind reads the array at that same edge, so a
+  bypass gives it the bit being set. The record one behind is covered by the
+  forward.
 
 A read of a table word that is written at the same edge returns unknown data
 in the written lane. That lane belongs to the page that was just applied, so
@@ -149,7 +154,11 @@ always uses one bank queue, so writes to one page leave in order.
 
 ``ctl_abort`` stops new picks and empties the queues at up to one entry a
 cycle, and drops every record that reaches the decision stage. Each released
-record returns its credits.
+record returns its credits. A queued record that is emptied this way was
+counted as applied and is counted as filtered too.
+
+The model credit count falls at the pick, one edge before ``mw_valid``, and
+``st_credits_home`` and the ring's ``credits`` field show that count.
 
 Top
 ~~~
@@ -191,9 +200,9 @@ top connects ``dist_valid[N]`` and the ``cr_*`` bits of slice N to
    * - ``dist_data[255:0]``
      - out
      - page contents
-   * - ``dist_hdr[28:0]``
+   * - ``dist_hdr[26:0]``
      - out
-     - {version[15:0], page[12:0]}
+     - {version[15:0], page[12:2]}; page[1:0] is given by ``dist_valid``
    * - ``cr_drop_valid[3:0]``, ``cr_drop_bank[11:0]``
      - in
      - slice N dropped a record of bank ``cr_drop_bank[3N+2:3N]``
@@ -222,9 +231,10 @@ top connects ``dist_valid[N]`` and the ``cr_*`` bits of slice N to
      - out
      - some stream was flagged in this restore
    * - ``ring_clk``, ``ring_rst_n``, ``ring_capture``, ``ring_shift``,
-       ``ring_update``, ``ring_si``
+       ``ring_si``
      - in
-     - control ring
+     - control ring (the partitions' segments hold no settings, so they
+       need no ``ring_update``)
    * - ``ring_so``
      - out
      - control ring
@@ -246,7 +256,7 @@ top connects ``dist_valid[N]`` and the ``cr_*`` bits of slice N to
    * - ``clk``, ``rst_n``
      - in
      - core clock and reset
-   * - ``dist_valid``, ``dist_data[255:0]``, ``dist_hdr[28:0]``
+   * - ``dist_valid``, ``dist_data[255:0]``, ``dist_hdr[26:0]``
      - in
      - record for this slice
    * - ``cr_drop_valid``, ``cr_drop_bank[2:0]``
@@ -303,7 +313,9 @@ that they fall at the first edge at which the reset is sampled.
 
 Settings cross from ``ring_clk`` to ``clk`` once, in the top: the controller
 segment's update register holds the settings and a toggle that flips at each
-update. The toggle has no reset, so a ring reset is not seen as an update. The toggle passes through ``sre_sync`` (two
+update. A ring reset clears the toggle, and the core may then see an update
+of the default image, which starts and aborts nothing. The core's copy of
+the settings follows updates only while no restore runs. The toggle passes through ``sre_sync`` (two
 flip-flops), and a change loads the held settings into the core (a qualified
 crossing). During a core reset and for 3 cycles after it, the core's copy of
 the toggle follows the synchronized toggle, so that an update before, during
