@@ -1,0 +1,59 @@
+GATESYN          ?= gatesyn
+EQCHECK          ?= eqcheck
+EQCHECK_THREADS  ?= 4
+EQCHECK_WALL_S   ?= 3600
+EQCHECK_LEVELS   := sre_slice sre_front windlass_sre
+EQCHECK_VT       := LVT RVT SLVT
+
+eqcheck_libraries = $(foreach vt,$(EQCHECK_VT),$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(foreach macro,$(SYNTH_MACROS_$(1)),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+yaml_list = [$(subst $(space),$(comma) ,$(strip $(foreach item,$(1),'$(item)')))]
+
+# Arguments: level, netlist, folder. eqcheck refuses paths through a link and
+# inputs in its own folder, so the job runs in the real folder behind build/
+# with its inputs in in/. The scan outputs leave both designs, and scan_en is
+# held low, because the chains exist only in the placed netlist.
+define eqcheck_job
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(call eqcheck_libraries,$(1))) \
+	  $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) --remove-port scan_out \
+	  --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(call design_files,$(1)) > $(3)/ref.log 2>&1 \
+	  || { tail -20 $(3)/ref.log; exit 1; }
+	python3 tools/drop_ports.py $(2) $(3)/in/net.v $(1) scan_out
+	cp -r build/$(1)/synth/stages $(3)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: $(call yaml_list,$(call eqcheck_libraries,$(1)))"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(3)/in/ref.findings && echo dont_care || echo free)"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(EQCHECK_THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(3)/job.yaml
+	cd $(3) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -2 run.log; echo "eqcheck $(notdir $(3)): exit $$status"; exit $$status
+endef
+
+.PHONY: $(addprefix eqcheck-,$(EQCHECK_LEVELS)) $(addsuffix -placed,$(addprefix eqcheck-,$(EQCHECK_LEVELS)))
+
+# NETLIST= proves another netlist than the synthesized one.
+.SECONDEXPANSION:
+$(addprefix eqcheck-,$(EQCHECK_LEVELS)): eqcheck-%: $$(or $$(NETLIST),build/%/synth/synth.v) build/%/synth/synth.v
+	$(call eqcheck_job,$*,$(or $(NETLIST),build/$*/synth/synth.v),$(realpath build)/eqcheck/$*)
+
+$(addsuffix -placed,$(addprefix eqcheck-,$(EQCHECK_LEVELS))): eqcheck-%-placed: build/%/place/placed.v build/%/synth/synth.v
+	$(call eqcheck_job,$*,build/$*/place/placed.v,$(realpath build)/eqcheck/$*-placed)
