@@ -1,0 +1,119 @@
+source /opt/signoff/sdc.tcl
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# CLOCKS
+if {$mode eq "shift"} {
+  create_clock -name clk -period 10000 [get_ports clk]
+  create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+} else {
+  create_clock -name clk -period 1250 [get_ports clk]
+  create_clock -name ring_clk -period 20000 [get_ports ring_clk]
+}
+set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# SCAN ENABLE
+# Scan enable is a static strap, held low in function mode and high while the
+# chains shift.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# BUDGETS
+# Shares of the top's budgets, as derived in Partition budgets.
+if {$mode eq "shift"} {
+  set link_in 5000
+  set link_out 6000
+  set reset_in 5000
+  set journal_in 5000
+  set journal_out 6000
+  set ring_in 5000
+  set ring_out 6000
+  set scan_in 5000
+  set scan_out 6000
+} else {
+  set link_in 1000
+  set link_out 1000
+  set reset_in 750
+  set journal_in 600
+  set journal_out 600
+  set ring_in 10000
+  set ring_out 12000
+  set scan_in 750
+  set scan_out 750
+}
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# PORTS ON CLK
+# reset
+set_input_delay {*}$core -max $reset_in [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# journal in
+set_input_delay {*}$core -max $journal_in [get_ports {jin_valid jin_data[*] jin_hdr[*]}]
+set_input_delay {*}$core -min 0 [get_ports {jin_valid jin_data[*] jin_hdr[*]}]
+set_output_delay {*}$core -max $journal_out [get_ports jin_ready]
+set_output_delay {*}$core -min 0 [get_ports jin_ready]
+
+# distribution bus and credit return
+set_output_delay {*}$core -max $link_out [get_ports {dist_valid[*] dist_data[*] dist_hdr[*]}]
+set_output_delay {*}$core -min 0 [get_ports {dist_valid[*] dist_data[*] dist_hdr[*]}]
+set_input_delay {*}$core -max $link_in [get_ports {cr_drop_valid[*] cr_drop_bank[*] cr_write_valid[*] cr_write_bank[*]}]
+set_input_delay {*}$core -min 0 [get_ports {cr_drop_valid[*] cr_drop_bank[*] cr_write_valid[*] cr_write_bank[*]}]
+
+# control and status
+set_input_delay {*}$core -max $link_in [get_ports {ctl_clear ctl_run ctl_abort ctl_stream_enable[*]}]
+set_input_delay {*}$core -min 0 [get_ports {ctl_clear ctl_run ctl_abort ctl_stream_enable[*]}]
+set_output_delay {*}$core -max $link_out [get_ports {st_ends_done st_idle st_stream_error}]
+set_output_delay {*}$core -min 0 [get_ports {st_ends_done st_idle st_stream_error}]
+
+# scan chain 0
+set_input_delay {*}$core -max $scan_in [get_ports {scan_in[0]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$core -max $scan_out [get_ports {scan_out[0]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0]}]
+
+# PORTS ON RING_CLK
+# reset and control ring
+set_input_delay {*}$ring -max $ring_in [get_ports {ring_rst_n ring_capture ring_shift ring_si}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_rst_n ring_capture ring_shift ring_si}]
+set_output_delay {*}$ring -max $ring_out [get_ports ring_so]
+set_output_delay {*}$ring -min 0 [get_ports ring_so]
+
+# scan chain 1
+set_input_delay {*}$ring -max $scan_in [get_ports {scan_in[1]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$ring -max $scan_out [get_ports {scan_out[1]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[1]}]
+
+# CROSSINGS
+# The status snapshot holds still from a few core cycles after ring_capture
+# rises until the next capture, and the ring shift register loads it a ring
+# cycle later. The bound keeps that load within one core cycle.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# The core samples ring_capture through its capture synchroniser. The pin
+# settles within the ring budget of 10 ns, so nine core cycles leave one for
+# the path inside. Hold stays at the launching edge.
+if {$mode eq "func"} {
+  set_multicycle_path 9 -setup -from [get_ports ring_capture] -to [get_clocks clk]
+  set_multicycle_path 8 -hold -from [get_ports ring_capture] -to [get_clocks clk]
+}

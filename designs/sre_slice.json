@@ -1,0 +1,83 @@
+{
+  "top": "sre_slice",
+  "files": [
+    "rtl/sre_pkg.sv",
+    "rtl/sre_sync.sv",
+    "rtl/sre_clock_gate.sv",
+    "rtl/sre_regfile_128x64.sv",
+    "rtl/sre_ring_segment.sv",
+    "rtl/sre_status_snapshot.sv",
+    "rtl/sre_version_compare.sv",
+    "rtl/sre_slice_shard.sv",
+    "rtl/sre_slice_staging.sv",
+    "rtl/sre_slice_bank_queues.sv",
+    "rtl/sre_slice_scheduler.sv",
+    "rtl/sre_slice_status.sv",
+    "rtl/sre_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "windlass_sre_tb",
+    "files": [
+      "rtl/sre_regfile_64x64.sv",
+      "rtl/sre_front_ingress.sv",
+      "rtl/sre_front_fifo.sv",
+      "rtl/sre_front_distributor.sv",
+      "rtl/sre_front.sv",
+      "rtl/sre_top_controller.sv",
+      "rtl/sre_top_settings.sv",
+      "rtl/windlass_sre.sv",
+      "tb/sre_tb_*.sv",
+      "tb/windlass_sre_tb.sv"
+    ],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/sre_tb_model_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sre_slice/setup.tcl",
+    "sdc": [
+      "constraints/sre_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

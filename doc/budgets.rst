@@ -1,0 +1,168 @@
+Partition budgets
+=================
+
+Each hardened partition is timed alone against input and output delays at its
+pins. These notes derive those delays from the top's port budgets and from the
+links between the partitions, so that the shares of every path add up to one
+cycle. The constraints of each level hold the numbers, and the sign-off
+configuration of each partition holds them as its port limits.
+
+Every delay counts from the mean clock arrival at the registers of its level,
+with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load, as at the top. Every
+``-min`` delay is 0.
+
+Links between partitions
+------------------------
+
+Every link is registered at both ends, so a link path is one core cycle of
+1,250 ps split three ways:
+
+* the source partition's share S, from its clock to its output pin,
+* the top's wire share W, from that pin to the next partition's pin,
+* the destination partition's share D, from its input pin to the capturing
+  register, setup included.
+
+The source partition then sees an output delay of W + D, and the destination
+an input delay of S + W. The 30 ps setup uncertainty lies inside each share,
+because every level's constraints carry it.
+
+The plan estimates the front end to slice path at about 550 ps over 180 um of
+top wiring. We take about 100 ps at each end (clock to output of a flip-flop
+at the slow corner and a port buffer) and about 350 ps for the buffered top
+wire. That leaves 700 ps to spare, which we share out as follows:
+
+* each partition gets 250 ps, 2.5 times its estimate, so that the port
+  registers need not sit right at the pins,
+* the top gets 750 ps, about twice its estimate, because the wire lengths are
+  estimates until the top is placed, and because the clock skew between the
+  partitions' trees falls into the top's share.
+
+The control (``ctl_*``) and status (``st_*``) links between the top's
+controller and the partitions use the same split, with the top's own register
+as the source or the destination.
+
+Top ports passing through
+-------------------------
+
+Where a top port leads straight to a partition, the outside world takes the
+top's port budget as its share, and the top adds its wire:
+
+* ``jin_*`` lies on the west edge beside the front end. The top budget is
+  500 ps and the wire 100 ps, so the front end sees 600 ps in and out.
+* ``mwN_*`` lies on the east edge, where every slice meets the edge. The top
+  budget is 625 ps and the wire 100 ps, so the slice sees 725 ps.
+* ``rst_n`` and the scan ports reach all five partitions from the west and
+  south edges, over up to the die's height of about 420 um. The top budget is
+  500 ps and the wire 250 ps, so each partition sees 750 ps in function mode.
+* ``frz_*`` ends in the top's own controller and has no partition share.
+
+The control ring
+----------------
+
+The ring runs on its own 20 ns clock from ``ring_si`` through the four slices,
+the controller and the front end to ``ring_so``. Slice 0 takes ``ring_si``
+from the top's port and the other partitions from the segment before them, so
+one input delay must serve both. We give a partition's ``ring_so`` the same
+8 ns that the top allows an outside source, 2 ns for the top's wire, and the
+remaining 10 ns to the destination:
+
+* the partitions see 10 ns on their ring inputs and 12 ns on ``ring_so``,
+* at the top, an input takes 8 + 2 ns of its 10 ns, and ``ring_so`` leaves the
+  front end within 8 ns and the top within 10 ns, against the 12 ns allowed.
+
+``ring_capture`` also enters each level's capture synchroniser on ``clk``.
+That path is held to nine core cycles (11.25 ns) from the ``ring_clk`` edge,
+which covers the 10 ns at a partition's pin and leaves one core cycle inside.
+At the top the same nine cycles cover the 8 ns outside, the wire and the
+partition's cycle.
+
+Shift mode
+----------
+
+In shift mode both clocks run at 10 ns and the top allows 4 ns at every port.
+With S = 4 ns, W = 1 ns and D = 5 ns, every partition input sees 5 ns and
+every partition output 6 ns.
+
+Budget table
+------------
+
+All times are in ps, in function mode unless marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 10 10 10 16 16
+
+   * - Link
+     - Clock
+     - S
+     - W
+     - D
+     - Input delay
+     - Output delay
+   * - ``dist_*`` (front end to slice)
+     - ``clk``
+     - 250
+     - 750
+     - 250
+     - 1,000
+     - 1,000
+   * - ``cr_*`` (slice to front end)
+     - ``clk``
+     - 250
+     - 750
+     - 250
+     - 1,000
+     - 1,000
+   * - ``ctl_*`` (top to partitions)
+     - ``clk``
+     - 250
+     - 750
+     - 250
+     - 1,000
+     -
+   * - ``st_*`` (partitions to top)
+     - ``clk``
+     - 250
+     - 750
+     - 250
+     -
+     - 1,000
+   * - ``jin_*`` (port to front end)
+     - ``clk``
+     - 500
+     - 100
+     - 650
+     - 600
+     - 600
+   * - ``mw_*`` (slice to port)
+     - ``clk``
+     - 525
+     - 100
+     - 625
+     - 725
+     - 725
+   * - ``rst_n``, ``scan_*``
+     - ``clk``
+     - 500
+     - 250
+     - 500
+     - 750
+     - 750
+   * - ``ring_*``
+     - ``ring_clk``
+     - 8,000
+     - 2,000
+     - 10,000
+     - 10,000
+     - 12,000
+   * - every port, shift mode
+     - both
+     - 4,000
+     - 1,000
+     - 5,000
+     - 5,000
+     - 6,000
+
+For ``jin_*``, ``mw_*``, ``rst_n`` and the scan ports, S or D on the outside
+of the top is the top's own port budget, and the partition keeps the rest of
+the cycle.

@@ -1,0 +1,110 @@
+include = "signoff/sre_front.limits.toml"
+design = "designs/sre_front.json"
+
+[vars]
+def = "build/sre_front/place/placed.def"
+
+[files]
+synth = "build/sre_front/synth/synth.v"
+def = "$def"
+gds = "build/sre_front/final/sre_front.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sre_front.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sre_front.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+# Used by the slices, which the bench simulates around the front end.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[power]
+macro_mw = { fakeregfile_64x64 = 3.0 }
+
+# PORT BUDGETS
+# Shares of the top's budgets, as derived in Partition budgets.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "jin_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "dist_*"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "cr_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "st_*"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_capture"]
+to = ["u_snapshot.u_capture_sync.meta*"]
+reason = "the status snapshot samples ring_capture through its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["u_snapshot.snapshot*"]
+reason = "the snapshot is loaded within four core cycles of ring_capture rising and then holds until the next capture, while the ring shift register loads it at the next ring_clk edge, 20 ns after the edge that raised ring_capture"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after placement"
