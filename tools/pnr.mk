@@ -1,0 +1,106 @@
+# SETTINGS
+# laypnr runs the flow's OpenROAD scripts; openroad, which cannot read
+# laypnr's databases, draws the pictures and runs the floorplan check from
+# the DEF that each stage writes beside its database.
+PNR             ?= laypnr
+PNR_THREADS     ?= 4
+OPENROAD        ?= openroad
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+BUILD           ?= build
+PNR_PARTITIONS  := sre_slice sre_front
+PNR_LEVELS      := $(PNR_PARTITIONS) windlass_sre
+PNR_LIBRARY     := $(wildcard flow/lib/*.tcl)
+
+netlist_of = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth/synth.v)
+sdc_of     = $(or $(SDC_$(1)),constraints/$(1).sdc)
+
+pnr_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow NUM_CORES=$(PNR_THREADS) \
+  RESULTS_DIR=$(BUILD)/$(1) NETLIST=$(call netlist_of,$(1)) SDC_FILE=$(call sdc_of,$(1)) \
+  BLOCK_VIEWS="$(if $(filter windlass_sre,$(1)),$(addprefix $(BUILD)/,$(PNR_PARTITIONS)))"
+
+pnr_run = $(call pnr_env,$(1)) $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(2) \
+  > $(BUILD)/$(1)/$(3).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(3).log; exit 1; }
+
+# A constraint whose object list matches nothing is only a warning to the
+# timer (STA-0366 port, STA-0349 instance, STA-0363 pin, STA-0361 net,
+# STA-0351 clock, STA-0471 empty exception); the stage fails on it.
+sdc_matched = ! grep -E 'STA-03(49|51|61|63|66)|STA-0471' $(BUILD)/$(1)/$(2).log \
+  || { echo "$(1) $(2): a constraint matches nothing"; exit 1; }
+
+.PHONY: $(addprefix floorplan-,$(PNR_LEVELS)) $(addprefix place-,$(PNR_LEVELS)) \
+  $(addprefix clock-,$(PNR_LEVELS)) $(addprefix eco-,$(PNR_LEVELS)) \
+  $(addprefix abstract-,$(PNR_PARTITIONS)) pictures place
+
+# FLOORPLAN
+$(addprefix floorplan-,$(PNR_LEVELS)): floorplan-%: $(BUILD)/%/floorplan/floorplan.odb
+
+.SECONDEXPANSION:
+$(BUILD)/%/floorplan/floorplan.odb: $$(call netlist_of,$$*) $$(call sdc_of,$$*) \
+    flow/%/setup.tcl flow/%/floorplan.tcl $(PNR_LIBRARY)
+	mkdir -p $(BUILD)/$*
+	$(call pnr_run,$*,flow/$*/floorplan.tcl,floorplan)
+
+$(BUILD)/windlass_sre/floorplan/floorplan.odb: \
+  $(foreach block,$(PNR_PARTITIONS),$(BUILD)/$(block)/abstract/timing_ff.lib)
+
+# PLACEMENT
+$(addprefix place-,$(PNR_LEVELS)): place-%: $(BUILD)/%/place/placed.odb
+place: $(addprefix place-,$(PNR_LEVELS))
+
+$(BUILD)/%/place/placed.odb: $(BUILD)/%/floorplan/floorplan.odb flow/place.tcl flow/%/setup.tcl \
+    $(PNR_LIBRARY)
+	$(call pnr_run,$*,flow/place.tcl,place)
+	$(call sdc_matched,$*,place)
+
+# CLOCK TREE
+$(addprefix clock-,$(PNR_LEVELS)): clock-%: $(BUILD)/%/clock/clocked.odb
+
+$(BUILD)/%/clock/clocked.odb: $(BUILD)/%/place/placed.odb flow/%/clock.tcl flow/%/setup.tcl \
+    $(PNR_LIBRARY)
+	$(call pnr_run,$*,flow/$*/clock.tcl,clock)
+
+# ECO
+# A change by script on a saved stage: ECO_FROM names its database and
+# ECO_PATCH the script, for example make eco-sre_slice
+# ECO_FROM=build/sre_slice/clock/clocked.odb ECO_PATCH=eco/compare.tcl.
+$(addprefix eco-,$(PNR_LEVELS)): eco-%: $(ECO_FROM) $(ECO_PATCH) flow/%/eco.tcl $(PNR_LIBRARY)
+	test -n "$(ECO_FROM)" -a -n "$(ECO_PATCH)"
+	ECO_FROM=$(ECO_FROM) ECO_PATCH=$(ECO_PATCH) $(call pnr_run,$*,flow/$*/eco.tcl,eco)
+
+# PARTITION VIEWS
+# The abstract and the timing views of the slow, typical and fast corners
+# are written in sessions of their own, so that no view takes another
+# corner's delays.
+$(addprefix abstract-,$(PNR_PARTITIONS)): abstract-%: $(BUILD)/%/abstract/timing_ff.lib
+
+$(BUILD)/%/abstract/timing_ff.lib: $(BUILD)/%/place/placed.odb flow/lib/abstract.tcl
+	mkdir -p $(BUILD)/$*/abstract
+	$(call pnr_run,$*,flow/lib/abstract.tcl,abstract_lef)
+	CORNER=ss $(call pnr_run,$*,flow/lib/abstract.tcl,abstract_ss)
+	CORNER=tt $(call pnr_run,$*,flow/lib/abstract.tcl,abstract_tt)
+	CORNER=ff $(call pnr_run,$*,flow/lib/abstract.tcl,abstract_ff)
+
+# PICTURES
+pictures: $(foreach level,$(PNR_LEVELS),runs/$(level)_placed.png)
+
+runs/%_placed.png: $(BUILD)/%/place/placed.odb flow/lib/picture.tcl
+	$(call pnr_env,$*) QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/$*/place/placed.def IMAGE=$@ \
+	  $(OPENROAD) -exit -no_splash flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+
+# Stage databases are inputs of later stages, never intermediates to remove.
+.PRECIOUS: $(BUILD)/%/floorplan/floorplan.odb $(BUILD)/%/place/placed.odb \
+  $(BUILD)/%/clock/clocked.odb $(BUILD)/%/abstract/timing_ff.lib
+
+# FLOORPLAN CHECK
+.PHONY: $(addprefix check-floorplan-,$(PNR_LEVELS)) check-floorplan
+check-floorplan: $(addprefix check-floorplan-,$(PNR_LEVELS))
+
+$(addprefix check-floorplan-,$(PNR_PARTITIONS)): check-floorplan-%: $(BUILD)/%/abstract/timing_ff.lib
+
+$(addprefix check-floorplan-,$(PNR_LEVELS)): check-floorplan-%: $(BUILD)/%/place/placed.odb
+	$(call pnr_env,$*) DEF_FILE=$(or $(CHECK_DEF),$(BUILD)/$*/place/placed.def) \
+	  $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl \
+	  > $(BUILD)/$*/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|chain|Error)|ERROR|passed, .* failed' $(BUILD)/$*/check_floorplan.log; \
+	  exit $$status
