@@ -1,0 +1,36 @@
+set flow_dir $::env(FLOW_DIR)
+source $flow_dir/$::env(DESIGN_NAME)/setup.tcl
+set directory [file join $::env(RESULTS_DIR) abstract]
+
+# ABSTRACT
+if {![info exists ::env(CORNER)]} {
+  source $flow_dir/lib/kit.tcl
+  read_db [file join $::env(RESULTS_DIR) place placed.odb]
+  write_abstract_lef -bloat_occupied_layers [file join $directory $design.lef]
+  exit
+}
+
+# TIMING VIEW
+# One corner in the session, and constraints without set_driving_cell: the
+# model would otherwise carry the port driver's delay into every arc.
+set corner $::env(CORNER)
+set timing_corners [list $corner [string toupper $corner]]
+source $flow_dir/lib/kit.tcl
+source $flow_dir/lib/corners.tcl
+read_db [file join $::env(RESULTS_DIR) place placed.odb]
+
+set source [open $::env(SDC_FILE)]
+set view_sdc [file join $directory view.sdc]
+set sink [open $view_sdc w]
+foreach line [split [read $source] \n] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $sink $line
+  }
+}
+close $source
+close $sink
+read_sdc $view_sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  [file join $directory timing_$corner.lib]

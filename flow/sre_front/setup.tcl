@@ -1,0 +1,29 @@
+set design sre_front
+
+# OUTLINE
+# The five register files stand in one column of 520 rows, which sets the
+# height. The width follows from the area at the target utilization.
+set core_width 25.65
+set core_height 140.4
+set utilization_target 52.0
+set utilization_tolerance 3.0
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+set side_pin_layer M6                    ;# west and east edges
+set end_pin_layer M5                     ;# north and south edges
+
+# SCAN
+# scan_in and scan_out bit, and the clock port of the chain's registers
+set scan_chains {0 clk 1 ring_clk}
+set scan_max_fanout 24
+
+# PLACEMENT
+set place_density 0.62
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set clock_cluster_size 24
+set hold_margin 10                      ;# ps

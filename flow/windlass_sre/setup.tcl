@@ -1,0 +1,35 @@
+set design windlass_sre
+
+# OUTLINE
+# The die is set by the slice column under the keep-out and by the front end
+# and spine west of it. Positions are lower-left corners in microns, all on
+# the row and site grid.
+set die_width 184.032
+set die_height 420.12
+set edge_margin 2.16                     ;# partitions to the die edge
+set south_margin 10.26                   ;# ring and scan escape below u_slice0
+set slice_channel 10.26                  ;# between slices, 38 rows
+set spine_width 20.034
+set keepout_size 40.0                    ;# process and thermal monitor
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set side_pin_layer M6                    ;# west and east edges
+set end_pin_layer M5                     ;# north and south edges
+
+# SCAN
+# The partitions' chains pass straight through to scan_in and scan_out bits
+# 9 to 0; the top's own registers form bits 10 and 11.
+set scan_chains {10 clk 11 ring_clk}
+set scan_max_fanout 24
+
+# PLACEMENT
+set place_density 0.55
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set clock_cluster_size 24
+set hold_margin 10                      ;# ps
