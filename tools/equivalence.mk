@@ -48,12 +48,13 @@ define eqcheck_job
 	  tail -2 run.log; echo "eqcheck $(notdir $(3)): exit $$status"; exit $$status
 endef
 
-.PHONY: $(addprefix eqcheck-,$(EQCHECK_LEVELS)) $(addsuffix -placed,$(addprefix eqcheck-,$(EQCHECK_LEVELS)))
+.PHONY: $(addprefix equiv-,$(EQCHECK_LEVELS)) $(addsuffix -placed,$(addprefix equiv-,$(EQCHECK_LEVELS)))
 
+# equiv-LEVEL proves the synthesized netlist, equiv-LEVEL-placed the placed one, and
 # NETLIST= proves another netlist than the synthesized one.
 .SECONDEXPANSION:
-$(addprefix eqcheck-,$(EQCHECK_LEVELS)): eqcheck-%: $$(or $$(NETLIST),build/%/synth/synth.v) build/%/synth/synth.v
+$(addprefix equiv-,$(EQCHECK_LEVELS)): equiv-%: $$(or $$(NETLIST),build/%/synth/synth.v) build/%/synth/synth.v
 	$(call eqcheck_job,$*,$(or $(NETLIST),build/$*/synth/synth.v),$(realpath build)/eqcheck/$*)
 
-$(addsuffix -placed,$(addprefix eqcheck-,$(EQCHECK_LEVELS))): eqcheck-%-placed: build/%/place/placed.v build/%/synth/synth.v
+$(addsuffix -placed,$(addprefix equiv-,$(EQCHECK_LEVELS))): equiv-%-placed: build/%/place/placed.v build/%/synth/synth.v
 	$(call eqcheck_job,$*,build/$*/place/placed.v,$(realpath build)/eqcheck/$*-placed)
