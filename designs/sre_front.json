@@ -57,7 +57,17 @@
     "instance": "dut.u_front",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=merge",
+      "+test=journal",
+      "+test=drain",
+      "+test=storm",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=abort",
+      "+test=credit_hold",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -326,10 +326,12 @@ falling while ``frz_req`` is high.
 * After an abort caused by ``frz_ack`` falling, ``frz_req`` falls at the end
   of the abort although ``frz_ack`` is already low.
 
-``aborted`` and ``credits_owed`` are cleared when the next start is taken.
+``aborted`` and ``credits_owed`` are cleared when the next start is taken, so
+after a restore that ends normally both read 0.
 
 An abort while no restore runs does nothing. An update with both ``start`` and
-``abort`` set is an abort.
+``abort`` set is an abort, and its start is neither taken nor counted as
+refused.
 
 Starts
 ------
@@ -402,7 +404,8 @@ IEEE 1149.1 data register (Boundary-Scan Architecture, data register cells):
 
 If more than one control is high, capture wins over shift and shift over
 update. Each shift register shifts in at its most significant bit and out at
-bit 0. The segments stand in this order from ``ring_si`` to ``ring_so``:
+bit 0, and ``ring_so`` is bit 0 of the last segment's shift register with no
+further flip-flop. Every shift and update register is 0 after a ring reset. The segments stand in this order from ``ring_si`` to ``ring_so``:
 
 .. list-table::
    :header-rows: 1
@@ -550,10 +553,13 @@ All bits are status, for the slice's own port.
    * - 31:16
      - ``filtered``
      - Records dropped by the filter or as duplicate or older, or discarded by
-       an abort, in this restore, modulo 65,536
+       an abort, in this restore, modulo 65,536. A record that was applied and
+       then discarded from its queue by an abort counts in both ``applied``
+       and ``filtered``
    * - 35:32
      - ``credits``
-     - Model-port credit count, 0 to 8
+     - Model-port credit count, 0 to 8. It falls when a write is picked, one
+       cycle before ``mwN_valid``
    * - 36
      - ``credit_error``
      - Sticky: a credit arrived at a full count since the last core reset

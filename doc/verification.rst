@@ -1,0 +1,384 @@
+Verification
+============
+
+The top-level testbench ``windlass_sre_tb`` drives ``windlass_sre`` at its
+ports only and judges every output against a reference model written from
+:doc:`interface`. It was written without the RTL, and where the interface
+page leaves a choice open we say below which reading the bench takes. The same
+sources run in Verilator, which sign-off uses, and in the simulator, which keeps
+four states, so an unknown control output after reset fails there.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/windlass_sre_tb.sv``
+     - top module, clocks, port drive, watchdog and the runs
+   * - ``tb/sre_tb_if.sv``
+     - the port bundle and a count of rising ``clk`` edges
+   * - ``tb/sre_tb_model_pkg.sv``
+     - random numbers, the journal builder, the reference model and the
+       failure count
+   * - ``tb/sre_tb_pkg.sv``
+     - model-memory responder, clock-controller responder, journal driver,
+       scoreboard, ring driver and the environment that steps them
+
+All core-side work happens at the falling edge of ``clk``. There the bench
+reads the outputs that the next rising edge will sample and sets the inputs
+for that edge, so every decision belongs to one numbered edge and latencies
+are counted in those edges. The ring driver acts 2 ns after each rising
+``ring_clk`` edge, where it also reads ``ring_so``. ``ring_clk`` has a period
+of 20 ns and starts 7.3 ns plus a small offset that depends on the seed, so
+its edges never meet those of ``clk``. Both resets are held low at the start,
+the core's for 8 edges and the ring's for 5.
+
+The classes read the ports but never write them. The environment leaves its
+drive in class fields, and two ``always`` blocks in the top module copy them to
+the ports. We do this because Verilator did not re-evaluate the design's
+combinational logic after a write through a virtual interface, so an update
+pulse reached the port but never loaded the settings.
+
+The components are:
+
+* The journal driver offers beats in journal order and holds each one until
+  it is accepted. It can leave random idle cycles, space beats a fixed number
+  of edges apart, and count accepted beats and stalled cycles in a window.
+* One model-memory responder for each write port. It takes a write in every
+  cycle, fails a write sent with all 8 credits owed or to a bank written in
+  either of the two cycles before, stores the data and returns each credit
+  after a random delay of 1 to 24 cycles, one credit an edge. It is reset
+  with ``rst_n`` and then owes nothing. A test can hold its credit line low or
+  place one unowed credit at a chosen edge.
+* The clock-controller responder raises ``frz_ack`` a programmable number of
+  edges after ``frz_req`` rises and lowers it a programmable number after
+  ``frz_req`` falls. A test can drop it while ``frz_req`` is high.
+* The ring driver queues one action per ``ring_clk`` cycle: capture, shift,
+  update or reset. A full pass is a capture, 256 shifts and an update, about
+  5.2 us. It keeps a copy of the shift registers, so a test can also shift a
+  few bits and update, which turns one image into another within a few ring
+  cycles.
+* The scoreboard follows the restore through the handshake, feeds accepted
+  beats to the reference model, checks every write as it arrives and checks
+  the outcome, the final image and the ring status.
+
+Reference model
+---------------
+
+The model takes beats in the order in which the port accepted them, which is
+the order the specification judges them in. For each beat it applies the
+journal check table (expected ``seq`` per stream, end marks, stream flags, the
+drop and forward counts) and, for a forwarded page record, the checkpoint
+filter and newest-wins rule on its own copy of the 8,192 versions and valid
+bits. An applied record is appended to its page's queue of expected writes
+with the edge at which it was accepted, and becomes the page's expected image.
+The model also counts applied and filtered records per slice.
+
+The expected image persists across restores, so a page that a restore does
+not touch must keep its contents. After an aborted restore or a core reset the
+outcome is not defined page by page, so the expected image is then copied from
+the model memory, once the writes that did arrive have been checked.
+
+Checks
+------
+
+These checks run in every run, whatever the test:
+
+* Every write must match the head of its page's queue, so pages are written in
+  acceptance order and with the right data, port, bank and row. A write that
+  no record asked for fails.
+* No write while ``frz_req`` is low, and none before ``frz_ack`` has been sampled
+  high in the current handshake.
+* ``frz_req`` rises only after a start that the test expected to be taken, and
+  only while ``frz_ack`` is low. It falls only while ``frz_ack`` is high, except
+  after ``frz_ack`` was dropped. ``frz_done`` rises exactly when ``frz_req``
+  falls, falls only after a start, and ``frz_error`` holds while ``frz_done`` is
+  high.
+* A beat is accepted only in a running restore, no earlier than 2 edges after
+  the edge at which ``frz_ack`` was sampled high, and never after the last end
+  record of an enabled stream.
+* At the end of a restore without abort: ``frz_error`` equals the model's, every
+  enabled stream has ended, no write is missing, the whole image matches, and
+  every port owes no credit.
+* At the end of an abort: ``frz_error`` is high and no port sends more than one
+  write later than 32 cycles after the abort update (the crossing latency is
+  not specified, so we allow this margin). The writes that did leave must
+  still form a prefix of each page's queue. At the next status read every
+  record forwarded by the front end must be either written or counted as
+  filtered by its slice, and each slice's ``applied`` must be at least its
+  writes.
+* In every cycle after an edge at which the core is in reset, ``jin_ready``,
+  ``frz_req``, ``frz_done``, ``frz_error`` and every ``mwN_valid`` are low. Once
+  the first reset has acted these outputs are never unknown.
+* Status reads compare every field of the 256-bit image: settings as last
+  updated on the ring, command bits 0, reserved bits 0, ``running``, ``done``,
+  ``error``, ``aborted``, ``start_refused``, ``credits_owed`` after an abort or
+  a core reset, ``frz_req``, the front-end flags
+  and counters, and for each slice ``applied``, ``filtered``, ``credits`` and
+  ``credit_error``. We read status only when the design is quiet, apart from
+  one capture in mid-restore that checks the steady bits.
+* A watchdog ends every run, and each wait in a test has its own time-out.
+
+Each failed check prints one line starting with ``BENCH FAIL``. The run then
+prints a short summary (restores, beats, writes and status reads checked, and
+the range of accept-to-write latencies) and ends with ``BENCH PASS`` only when
+no check failed.
+
+Runs
+----
+
+Each run is one plusargs entry, and sign-off adds ``+period_ns=1.25``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - Plusargs
+     - What it covers
+     - Findings
+   * - ``+test=workload``
+     - One restore of 16,896 page records over 8 streams with uniform random
+       pages and credits back in 1 to 24 cycles, a beat offered in every
+       cycle. Prints ``FIGURE records_per_kcycle``, the beats accepted per
+       1,000 cycles over the 16,384 cycles from the first acceptance, and
+       fails if ``jin_ready`` falls in that window.
+     -
+   * - ``+test=latency``
+     - 64 records 40 idle cycles apart on every port and bank. Every write
+       must appear exactly 9 edges after its acceptance. Prints
+       ``FIGURE latency_cycles``.
+     -
+   * - ``+test=merge``
+     - Same page back to back and two apart, duplicates, older versions,
+       versions at, just below and just above a target of 1,000, targets of 0
+       and 65,535, and dense traffic on 12 pages. Two restores back to back
+       touching page 5, with ``frz_ack`` still high when the second start is
+       taken, so ``frz_req`` must wait.
+     - DR-11
+   * - ``+test=journal``
+     - Order errors, a gap before an end record, reserved kinds, records and a
+       second end after an end, an end with a wrong ``seq``, stream 5 masked and
+       sending a newer version of a live page, beats offered after the last
+       end record, an empty enable mask, a clean restore with the ignored
+       header bits set, and random faults at 15%.
+     - DR-05, DR-09
+   * - ``+test=drain``
+     - A page record and its end record back to back on ports 0 and 3,
+       twelve records to one bank followed by the end record, and a filtered
+       record with its end, all with credits returned after 24 cycles.
+     - DR-01
+   * - ``+test=storm``
+     - All traffic to one bank of one slice, one slice with credits after 24
+       cycles, two banks of one port in turn, uniform traffic with credits
+       after one cycle, and uniform traffic with each port's credit line held
+       low in turn until the FIFO stalls, which fills all 128 slots of that
+       slice and frees them out of order.
+     -
+   * - ``+test=core_reset``
+     - Core reset in mid-traffic with credits owed, with a beat offered across
+       it, an unowed credit at the last reset edge on port 1 (ignored) and at
+       the first edge after reset on port 0 (``credit_error``), then a full
+       restore. Core resets after one and after two updates, and an update
+       during a reset, each followed by 400 quiet cycles, then a restore.
+     - DR-02, DR-03
+   * - ``+test=ring_reset``
+     - Ring reset in mid-traffic, after which the restore must finish as set
+       and the settings read back as defaults. A restore whose settings are
+       shifted in from the first edge after a ring reset. After both resets
+       the ring, shifted out without a capture, must hold the same image as
+       after the first reset of the run. Capture and write back after a
+       restore, then an abort with nothing running.
+     - DR-10
+   * - ``+test=abort``
+     - An abort before ``frz_ack`` rises (counters must still show the last
+       restore), an abort command in mid-restore after a start that must be
+       refused while running, ``frz_ack`` dropped in mid-restore, and an abort
+       with the queues of slice 2 full followed by a start as soon as
+       ``frz_done`` rises, which must write every new page and no old one.
+     - DR-13
+   * - ``+test=credit_hold``
+     - Credit line of port 1 held low until the FIFO stalls, then an abort.
+       ``frz_done`` must come no sooner than 256 cycles after the abort, with
+       ``credits_owed`` = 0010. A start is refused while the credits are owed.
+       A core reset clears them, and the next restore must pass.
+     - DR-04
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Three restores each with random masks, targets, page sets (16, 256 or
+       8,192 pages), credit and handshake delays, idle cycles, journal faults
+       and credit lines held low for up to 500 cycles.
+     -
+
+Design review findings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Finding
+     - Run
+     - Case
+   * - DR-01
+     - ``+test=drain``
+     - page record then its end record, no write after ``frz_req`` falls
+   * - DR-02
+     - ``+test=core_reset``
+     - core reset after one and after two updates, update during reset
+   * - DR-03
+     - ``+test=core_reset``
+     - core reset in mid-traffic with credits owed, then a full restore
+   * - DR-04
+     - ``+test=credit_hold``
+     - credit line held low, then abort, refused start, core reset
+   * - DR-05
+     - ``+test=journal``
+     - masked stream with a newer version, beats after the last end record
+   * - DR-06
+     - none
+     - power grid, covered by the grid check and IR run, not by the bench
+   * - DR-07
+     - none
+     - IR drop, covered by the IR runs
+   * - DR-08
+     - none
+     - front-end outline, covered by the floorplan check
+   * - DR-09
+     - ``+test=journal``
+     - gap before an end record (stream 3)
+   * - DR-10
+     - ``+test=ring_reset``
+     - capture and write back after a restore
+   * - DR-11
+     - ``+test=merge``
+     - two restores back to back touching page 5
+   * - DR-12
+     - none
+     - the bench may not override ``BANK_QUEUE_DEPTH``, so it runs the frozen
+       depth only
+   * - DR-13
+     - ``+test=abort``
+     - ``frz_ack`` dropped in mid-restore
+
+Readings of the specification
+-----------------------------
+
+* The ring table says R[0] is "next at ``ring_so``", which fits both
+  ``ring_so`` being R[0] itself and one more flip-flop after it. The bench
+  shifts a known pattern through twice after reset, finds which of the two
+  the design does, prints it, and reads status that way for the rest of the
+  run. Any other alignment fails.
+* The status rows give no default for their shift registers. We require only
+  that the ring reads the same after every ring reset, with the settings at
+  0, because each register returns to a fixed default. During a ring reset
+  the bench holds capture, shift and update high, so a segment that leaves
+  reset one edge early shows up as a different image.
+* The four-phase rule says ``frz_req`` is lowered only while ``frz_ack`` is
+  high, but after ``frz_ack`` falls early the restore must still end. We
+  accept ``frz_req`` falling with ``frz_ack`` low in that case only.
+* "``jin_ready`` rises no earlier than 2 cycles later" is read as: no beat is
+  accepted at the edge at which ``frz_ack`` is first sampled high or at the
+  next one.
+* ``credits_owed`` is defined at the end of an abort. We check it after
+  aborts and after a core reset (all zero), not after a restore that ended
+  normally.
+* Whether a start that comes with ``abort`` set counts as refused is not said.
+  The bench sends it only after a plain start was refused, so
+  ``start_refused`` is 1 either way.
+* After an abort the front-end and slice counters depend on where the abort
+  caught each record, so they are not compared with the model. A record that
+  was applied and then discarded by the abort is "discarded by an abort" and
+  so counted in ``filtered``, but the page does not say whether it leaves
+  ``applied``. We therefore check only that ``filtered`` plus the writes seen
+  adds up to ``forwarded`` over the four slices, which holds under either
+  reading.
+* The latency section gives exactly 9 cycles with idle ports, so the latency
+  run fails any other value, although the bound is 13.
+
+Running the bench
+-----------------
+
+``make bench`` runs every entry in the simulator with four-state values and
+``make bench-verilator`` runs them in Verilator. Logs go to ``build/bench/``,
+and either target fails if any run fails. The commands themselves are in
+``tools/``.
+
+Most of the simulated time is spent on the ring, because a full pass takes
+258 cycles of 20 ns, about 4,100 core cycles. The twelve runs simulate 489 us
+in all. The times below are wall-clock seconds for each run on a shared
+machine with a load of about 8, including the build in the four-state
+simulator but not the 30 s Verilator build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Simulated
+     - Verilator
+     - Four-state
+   * - ``+test=workload``
+     - 37 us
+     - 2.6 s
+     - 1.8 s
+   * - ``+test=latency``
+     - 14 us
+     - 0.8 s
+     - 1.4 s
+   * - ``+test=merge``
+     - 40 us
+     - 2.2 s
+     - 1.7 s
+   * - ``+test=journal``
+     - 33 us
+     - 1.8 s
+     - 1.6 s
+   * - ``+test=drain``
+     - 32 us
+     - 1.7 s
+     - 1.6 s
+   * - ``+test=storm``
+     - 46 us
+     - 2.5 s
+     - 1.3 s
+   * - ``+test=core_reset``
+     - 57 us
+     - 3.3 s
+     - 1.2 s
+   * - ``+test=ring_reset``
+     - 55 us
+     - 3.5 s
+     - 1.5 s
+   * - ``+test=abort``
+     - 65 us
+     - 4.1 s
+     - 1.6 s
+   * - ``+test=credit_hold``
+     - 50 us
+     - 2.7 s
+     - 1.7 s
+   * - ``+test=random +seed=1``
+     - 30 us
+     - 1.6 s
+     - 1.6 s
+   * - ``+test=random +seed=2``
+     - 30 us
+     - 1.8 s
+     - 1.4 s
+   * - total
+     - 489 us
+     - 29.9 s
+     - 18.4 s
+
+Sign-off's own bench check measured 30.0 s for the twelve runs at a similar
+load, under its 40 s bar, and 21.4 s for an earlier, slightly shorter set on a
+quiet machine. Every run passes on the current RTL, with
+``FIGURE records_per_kcycle 1000`` and ``FIGURE latency_cycles 9``. Sign-off's
+mutant check caught 26 of 30 drawn mutants and all 20 in control logic. The
+four survivors are in the ingress occupancy count, the applied decision of a
+slice during an abort, the reset of one status snapshot and the read enable of
+one table macro. The second shows only in the counters that the page leaves
+open after an abort.

@@ -1,0 +1,800 @@
+module windlass_sre_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import sre_tb_model_pkg::*;
+  import sre_tb_pkg::*;
+
+  sre_tb_if bus ();
+
+  windlass_sre dut (
+    .clk          (bus.clk),
+    .rst_n        (bus.rst_n),
+    .jin_valid    (bus.jin_valid),
+    .jin_ready    (bus.jin_ready),
+    .jin_data     (bus.jin_data),
+    .jin_hdr      (bus.jin_hdr),
+    .mw0_valid    (bus.mw_valid[0]),
+    .mw0_data     (bus.mw_data[0]),
+    .mw0_row      (bus.mw_row[0]),
+    .mw0_bank     (bus.mw_bank[0]),
+    .mw0_credit   (bus.mw_credit[0]),
+    .mw1_valid    (bus.mw_valid[1]),
+    .mw1_data     (bus.mw_data[1]),
+    .mw1_row      (bus.mw_row[1]),
+    .mw1_bank     (bus.mw_bank[1]),
+    .mw1_credit   (bus.mw_credit[1]),
+    .mw2_valid    (bus.mw_valid[2]),
+    .mw2_data     (bus.mw_data[2]),
+    .mw2_row      (bus.mw_row[2]),
+    .mw2_bank     (bus.mw_bank[2]),
+    .mw2_credit   (bus.mw_credit[2]),
+    .mw3_valid    (bus.mw_valid[3]),
+    .mw3_data     (bus.mw_data[3]),
+    .mw3_row      (bus.mw_row[3]),
+    .mw3_bank     (bus.mw_bank[3]),
+    .mw3_credit   (bus.mw_credit[3]),
+    .frz_req      (bus.frz_req),
+    .frz_ack      (bus.frz_ack),
+    .frz_done     (bus.frz_done),
+    .frz_error    (bus.frz_error),
+    .ring_clk     (bus.ring_clk),
+    .ring_rst_n   (bus.ring_rst_n),
+    .ring_si      (bus.ring_si),
+    .ring_so      (bus.ring_so),
+    .ring_capture (bus.ring_capture),
+    .ring_shift   (bus.ring_shift),
+    .ring_update  (bus.ring_update),
+    .scan_en      (bus.scan_en),
+    .scan_in      (bus.scan_in),
+    .scan_out     (bus.scan_out)
+  );
+
+  real         period_ns = 1.25;
+  real         ring_phase_ns;
+  string       test = "workload";
+  int unsigned seed = 1;
+  sre_tb_env   env;
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    bus.clk = 1'b0;
+    forever #(period_ns / 2.0) bus.clk = ~bus.clk;
+  end
+
+  // The ring clock starts at an offset that is no multiple of the core's
+  // half period, so the two never share an edge.
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    ring_phase_ns = 7.3 + 0.11 * (seed % 7);
+    bus.ring_clk = 1'b0;
+    #(ring_phase_ns);
+    forever #10 bus.ring_clk = ~bus.ring_clk;
+  end
+
+  // PORT DRIVE
+  // The environment's classes only read the ports. Their drive is copied here,
+  // in module code, so that every simulator sees the inputs change.
+  always @(negedge bus.clk)
+    if (env != null) begin
+      env.step();
+      bus.rst_n = env.rst_n_out;
+      bus.jin_valid = env.driver.valid_out;
+      bus.jin_hdr = env.driver.hdr_out;
+      bus.jin_data = env.driver.data_out;
+      bus.frz_ack = env.freeze.ack;
+      for (int n = 0; n < 4; n++)
+        bus.mw_credit[n] = env.memory[n].credit_out;
+    end
+
+  always @(posedge bus.ring_clk)
+    if (env != null) begin
+      #2;
+      env.ring.step();
+      bus.ring_rst_n = env.ring.out.reset_n;
+      bus.ring_capture = env.ring.out.capture;
+      bus.ring_shift = env.ring.out.shift;
+      bus.ring_update = env.ring.out.update;
+      bus.ring_si = env.ring.out.si;
+    end
+
+  // QUIET INPUTS
+  initial begin
+    bus.rst_n = 1'b0;
+    bus.ring_rst_n = 1'b0;
+    bus.jin_valid = 1'b0;
+    bus.jin_hdr = '0;
+    bus.jin_data = '0;
+    bus.mw_credit = '0;
+    bus.frz_ack = 1'b0;
+    bus.ring_si = 1'b0;
+    bus.ring_capture = 1'b0;
+    bus.ring_shift = 1'b0;
+    bus.ring_update = 1'b0;
+    bus.scan_en = 1'b0;
+    bus.scan_in = '0;
+  end
+
+  // WATCHDOG
+  real watchdog_us = 400.0;
+
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: %s still running after %0.0f us", test, watchdog_us));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    env.summary(test);
+    $display("summary %s: %0d checks, %0d failed", test, checks_done, checks_failed);
+    if (checks_failed == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d of %0d checks failed", test, checks_failed, checks_done);
+    $finish;
+  endtask
+
+  // HELPERS
+  function automatic int random_page_on(int port);
+    return page_of(port, env.random.below(8), env.random.below(256));
+  endfunction
+
+  // A journal with every kind of fault at a low rate.
+  function automatic sre_tb_journal faulty_journal(int count, bit [7:0] enable, int page_base, int page_count,
+                                                   int low, int high, int fault_percent);
+    sre_tb_journal journal;
+    int stream;
+    int page;
+    int version;
+    journal = env.journal();
+    journal.noisy_header = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      stream = env.random.below(8);
+      if (!enable[stream] && !env.random.chance(fault_percent))
+        continue;
+      page = (page_base + env.random.below(page_count)) % PAGES;
+      version = env.random.range(low, high);
+      if (!env.random.chance(fault_percent))
+        journal.page(stream, page, version);
+      else
+        case (env.random.below(4))
+          0: journal.raw(stream, journal.next_seq[stream] + 1 + env.random.below(3), page, version, KIND_PAGE);
+          1: journal.raw(stream, journal.next_seq[stream] - 1, page, version, KIND_PAGE);
+          2: begin
+            journal.raw(stream, journal.next_seq[stream], page, version, 2 + env.random.below(2));
+            journal.next_seq[stream]++;
+          end
+          default: journal.raw(stream, journal.next_seq[stream], page, version, KIND_PAGE);
+        endcase
+    end
+    for (int s = 0; s < STREAMS; s++)
+      if (enable[s]) begin
+        if (env.random.chance(fault_percent))
+          journal.raw(s, journal.next_seq[s] + 2, 0, 0, KIND_END);
+        else
+          journal.finish(s);
+      end
+    return journal;
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    sre_tb_journal journal;
+    int unsigned figure;
+    journal = env.journal();
+    journal.traffic(16384 + 512, 8'hFF, 0, PAGES, 0, 16'hFFFF);
+    journal.finish_all(8'hFF);
+    env.credit_delay(1, 24);
+    env.driver.arm_window(16384);
+    env.run(journal, 16'hC000, 8'hFF, "workload restore");
+    figure = env.driver.window_accepted * 1000 / 16384;
+    check(env.driver.window_stalls == 0,
+          $sformatf("workload: jin_ready low in %0d cycles of the window with a beat offered", env.driver.window_stalls));
+    $display("FIGURE records_per_kcycle %0d", figure);
+    env.read_status("after the workload restore");
+    $display("run workload: one restore of %0d beats over 8 streams, uniform pages, credits back in 1 to 24 cycles",
+             journal.beats.size());
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    sre_tb_journal journal;
+    journal = env.journal();
+    for (int i = 0; i < 64; i++)
+      journal.page(i % 3, page_of(i % 4, (i / 4) % 8, env.random.below(256)), 100 + i);
+    journal.finish_all(8'h07);
+    env.credit_delay(1, 24);
+    env.driver.spacing = 40;
+    env.run(journal, 16'hFFFF, 8'h07, "latency restore");
+    env.driver.spacing = 0;
+    check(env.board.min_latency == 9 && env.board.max_latency == 9,
+          $sformatf("latency: isolated records took %0d to %0d cycles, expected 9",
+                    env.board.min_latency, env.board.max_latency));
+    $display("FIGURE latency_cycles %0d", env.board.max_latency);
+    $display("run latency: 64 isolated records on every port and bank, 40 idle cycles apart");
+  endtask
+
+  // MERGE
+  task automatic test_merge();
+    sre_tb_journal journal;
+    int page;
+    int other;
+    int last;
+
+    // same page, duplicates, filter at the target
+    journal = env.journal();
+    for (int n = 0; n < 4; n++) begin
+      page = page_of(n, 2 * n, 10 + n);
+      other = page_of(n, 2 * n + 1, 20 + n);
+      last = page_of(n, 2 * n, 30 + n);
+      journal.page(0, page, 100);
+      journal.page(1, page, 101);
+      journal.page(0, page, 100);
+      journal.page(2, page, 101);
+      journal.page(0, page, 150);
+      journal.page(1, other, 5);
+      journal.page(0, page, 149);
+      journal.page(2, other, 6);
+      journal.page(0, page, 200);
+      journal.page(1, other, 6);
+      journal.page(0, page, 1000);
+      journal.page(2, page, 1001);
+      journal.page(0, page, 16'hFFFF);
+      journal.page(1, other, 999);
+      journal.page(2, other, 1000);
+      journal.page(0, other, 1001);
+      journal.page(1, last, 0);
+      journal.page(2, last, 0);
+      journal.page(0, last, 1);
+      journal.page(1, last, 1);
+    end
+    journal.traffic(800, 8'h07, 100 + env.random.below(64), 12, 980, 1005);
+    journal.finish_all(8'h07);
+    env.credit_delay(1, 24);
+    env.run(journal, 1000, 8'h07, "merge restore with the filter at 1000");
+
+    // filter at both ends of the version range
+    journal = env.journal();
+    journal.traffic(300, 8'hFF, env.random.below(PAGES), 40, 16'hFFF0, 16'hFFFF);
+    journal.traffic(300, 8'hFF, env.random.below(PAGES), 40, 0, 16'hFFFF);
+    journal.finish_all(8'hFF);
+    env.run(journal, 16'hFFFF, 8'hFF, "merge restore with the filter at 65535");
+    journal = env.journal();
+    journal.traffic(200, 8'h30, env.random.below(PAGES), 24, 0, 3);
+    journal.finish_all(8'h30);
+    env.run(journal, 0, 8'h30, "merge restore with the filter at 0");
+
+    // DR-11 two restores back to back touching one page
+    journal = env.journal();
+    journal.traffic(200, 8'h01, 0, 64, 0, 80);
+    journal.page(0, 5, 90);
+    journal.finish(0);
+    env.freeze.fall_delay = 4500;
+    env.run(journal, 100, 8'h01, "DR-11 first restore, page 5 at version 90 last");
+    journal = env.journal();
+    journal.page(0, 5, 40);
+    journal.traffic(200, 8'h01, 0, 64, 0, 80);
+    journal.finish(0);
+    env.run(journal, 100, 8'h01, "DR-11 second restore, page 5 at version 40 first");
+    env.freeze.fall_delay = 3;
+    env.read_status("after DR-11");
+    $display("run merge: back-to-back and two-apart records to one page, duplicates, older versions, filter at 0, 1000 and 65535; DR-11 with frz_ack still high at the next start");
+  endtask
+
+  // JOURNAL CHECKS
+  task automatic test_journal();
+    sre_tb_journal journal;
+    int page;
+
+    // faults of every kind, stream 5 masked (DR-05, DR-09)
+    journal = env.journal();
+    journal.page(0, 40, 10);
+    journal.page(1, 41, 10);
+    journal.page(5, 40, 60000);
+    journal.page(2, 42, 10);
+    journal.page(0, 43, 11);
+    journal.raw(1, 3, 44, 12, KIND_PAGE);
+    journal.next_seq[1] = 4;
+    journal.page(1, 45, 12);
+    journal.raw(1, 4, 46, 13, KIND_PAGE);
+    journal.raw(2, 1, 47, 13, 2);
+    journal.raw(2, 2, 48, 13, 3);
+    journal.next_seq[2] = 3;
+    journal.page(2, 49, 14);
+    journal.page(3, 50, 14);
+    journal.page(3, 51, 15);
+    journal.raw(3, 3, 0, 0, KIND_END);
+    journal.page(4, 52, 15);
+    journal.finish(4);
+    journal.page(4, 53, 16);
+    journal.finish(4);
+    journal.page(5, 54, 16);
+    journal.finish(5);
+    journal.raw(6, 7, 0, 0, KIND_END);
+    journal.page(7, 55, 17);
+    journal.page(0, 40, 9);
+    journal.finish(7);
+    journal.page(0, 56, 18);
+    journal.finish(1);
+    journal.finish(2);
+    journal.finish(0);
+    journal.page(0, 57, 19);
+    journal.page(2, 58, 19);
+    journal.finish(3);
+    env.credit_delay(1, 24);
+    env.run(journal, 16'hFFFF, 8'hDF, "journal restore with faults, stream 5 masked (DR-05, DR-09)");
+    check(env.model.flagged == 8'h7E,
+          $sformatf("journal: reference flags are %b (bench)", env.model.flagged));
+
+    // empty enable mask
+    journal = env.journal();
+    journal.page(0, 60, 1);
+    journal.finish(0);
+    env.run(journal, 16'hFFFF, 8'h00, "restore with an empty enable mask");
+    check(env.model.beats_seen == 0, "empty mask: a beat was accepted");
+
+    // clean journal after faults, with the ignored header bits set
+    journal = env.journal();
+    journal.noisy_header = 1'b1;
+    journal.traffic(300, 8'h81, 0, 512, 0, 2000);
+    journal.finish_all(8'h81);
+    env.run(journal, 1500, 8'h81, "clean restore after a faulty one");
+
+    // random faults at a high rate
+    journal = faulty_journal(600, 8'h6B, 0, 128, 0, 3000, 15);
+    env.run(journal, 2500, 8'h6B, "restore with random journal faults");
+    env.read_status("after the journal restores");
+    $display("run journal: order errors, gaps before an end record (DR-09), reserved kinds, records after end, masked streams and beats after the last end record (DR-05), empty mask");
+  endtask
+
+  // DRAIN
+  task automatic test_drain();
+    sre_tb_journal journal;
+    int page;
+    env.credit_delay(24, 24);
+
+    // DR-01 page record then its end record back to back
+    for (int n = 0; n < 4; n += 3) begin
+      journal = env.journal();
+      journal.page(0, random_page_on(n), 7);
+      journal.finish(0);
+      env.run(journal, 16'hFFFF, 8'h01, $sformatf("DR-01 one record and its end on port %0d", n));
+    end
+
+    // a queue of one bank still draining at the end record
+    journal = env.journal();
+    for (int i = 0; i < 12; i++)
+      journal.page(0, page_of(1, 6, i), 7);
+    journal.finish(0);
+    env.run(journal, 16'hFFFF, 8'h01, "DR-01 twelve records to one bank and the end record");
+
+    // a filtered record and its end record
+    journal = env.journal();
+    journal.page(0, random_page_on(2), 9);
+    journal.finish(0);
+    env.run(journal, 8, 8'h01, "DR-01 filtered record and its end");
+    env.read_status("after the drain restores");
+    $display("run drain: end record right behind the last page record (DR-01), credits back after 24 cycles");
+  endtask
+
+  // STORMS
+  task automatic test_storm();
+    sre_tb_journal journal;
+    int unsigned count;
+
+    // every record to one bank of one slice
+    journal = env.journal();
+    for (int i = 0; i < 300; i++)
+      journal.page(i % 8, page_of(1, 5, env.random.below(256)), env.random.below(4000));
+    journal.finish_all(8'hFF);
+    env.credit_delay(1, 24);
+    env.run(journal, 3000, 8'hFF, "bank storm on port 1 bank 5");
+
+    // one slice, slow credits
+    journal = env.journal();
+    for (int i = 0; i < 400; i++)
+      journal.page(i % 2, random_page_on(2), 1 + i);
+    journal.finish_all(8'h03);
+    env.credit_delay(24, 24);
+    env.run(journal, 16'hFFFF, 8'h03, "slice storm on port 2 with credits after 24 cycles");
+
+    // two banks in turn on one port
+    journal = env.journal();
+    for (int i = 0; i < 200; i++)
+      journal.page(0, page_of(0, 3 + i % 2, env.random.below(256)), i);
+    journal.finish(0);
+    env.credit_delay(1, 24);
+    env.run(journal, 16'hFFFF, 8'h01, "banks 3 and 4 in turn on port 0");
+
+    // every port, credits back at once
+    journal = env.journal();
+    journal.traffic(600, 8'hFF, 0, PAGES, 0, 16'hFFFF);
+    journal.finish_all(8'hFF);
+    env.credit_delay(1, 1);
+    env.run(journal, 16'hFFFF, 8'hFF, "uniform traffic with credits after one cycle");
+
+    // each port's credits held in turn until the FIFO stalls, so that every
+    // queue of that slice fills and its slots come free out of order
+    journal = env.journal();
+    journal.traffic(4000, 8'hFF, 0, PAGES, 0, 16'hFFFF);
+    journal.finish_all(8'hFF);
+    env.credit_delay(1, 24);
+    env.driver.load(journal);
+    count = env.board.done_count + 1;
+    env.start(16'hFFFF, 8'hFF, 1, "status before the credit storm");
+    for (int n = 0; n < 4; n++) begin
+      env.memory[n].hold = 1'b1;
+      env.wait_stall(32, 4000, $sformatf("credit storm on port %0d", n));
+      env.memory[n].hold = 1'b0;
+      env.edges(100);
+    end
+    env.wait_done(count, 40000, "credit storm");
+    env.driver.flush();
+    env.read_status("after the storms");
+    $display("run storm: one bank of one slice, one slice with slow credits, two banks in turn, fast credits, each port held in turn");
+  endtask
+
+  // CORE RESET
+  task automatic core_reset_with_probes(int unsigned count, string when);
+    int unsigned first_edge;
+    sre_tb_journal probe;
+    probe = env.journal();
+    probe.page(0, 1, 1);
+    env.driver.flush();
+    env.driver.load(probe);
+    env.probe_reset_exit = 1'b1;
+    env.core_reset(count, first_edge);
+    env.edges(16);
+    env.driver.flush();
+    env.board.exp_credit_error[0] = 1'b1;
+    env.read_status(when);
+  endtask
+
+  task automatic test_core_reset();
+    sre_tb_journal journal;
+    int unsigned owed;
+    int unsigned first_edge;
+
+    // DR-03 core reset in mid-traffic with credits outstanding
+    journal = env.journal();
+    journal.traffic(4000, 8'hFF, 0, PAGES, 0, 16'hFFFF);
+    journal.finish_all(8'hFF);
+    env.credit_delay(20, 24);
+    env.driver.load(journal);
+    env.start(16'h8000, 8'hFF, 1, "status at the start");
+    env.wait_accepted(300, 20000, "DR-03 traffic");
+    owed = 0;
+    foreach (env.memory[n])
+      owed += env.memory[n].outstanding;
+    check(owed != 0, "DR-03: no credit outstanding when the core reset came (bench)");
+    core_reset_with_probes(6, "after a core reset in mid-traffic, credit at the first edge on port 0 and the last reset edge on port 1");
+
+    // DR-03 full restore after it
+    journal = env.journal();
+    journal.traffic(1500, 8'hFF, 0, PAGES, 0, 16'hFFFF);
+    journal.finish_all(8'hFF);
+    env.credit_delay(1, 24);
+    env.run(journal, 16'hFFFF, 8'hFF, "DR-03 full restore after the core reset");
+
+    // DR-02 core reset after an odd number of updates
+    env.core_reset(6, first_edge);
+    env.expect_quiet(400, "DR-02 after one update and a core reset");
+
+    // DR-02 core reset after an even number of updates
+    journal = env.journal();
+    env.run(journal, 0, 8'h00, "empty restore, first update after the reset");
+    env.run(journal, 0, 8'h00, "empty restore, second update after the reset");
+    env.core_reset(6, first_edge);
+    env.expect_quiet(400, "DR-02 after two updates and a core reset");
+
+    // DR-02 update during reset
+    env.ring.shift(settings_image(16'hFFFF, 8'hFF, 1, 0), 256);
+    fork
+      env.core_reset(300, first_edge);
+      begin
+        env.edges(60);
+        env.board.start_expected = 1'b0;
+        env.ring.update();
+        env.board.exp_refused = 1'b0;
+      end
+    join
+    env.expect_quiet(400, "DR-02 after an update during the core reset");
+    env.read_status("after an update during the core reset");
+
+    // the next update is taken
+    journal = env.journal();
+    journal.traffic(600, 8'h0F, 0, PAGES, 0, 16'hFFFF);
+    journal.finish_all(8'h0F);
+    env.run(journal, 16'h7FFF, 8'h0F, "first restore after DR-02");
+    env.read_status("after the core reset run");
+    $display("run core_reset: core reset in mid-traffic with credits owed (DR-03), after odd and even updates and with an update during reset (DR-02), credit and beat at the first edges after reset");
+  endtask
+
+  // RING RESET
+  task automatic test_ring_reset();
+    sre_tb_journal journal;
+    logic [255:0] captured;
+    logic [255:0] image;
+    sre_tb_expected_status expected;
+
+    // ring reset alone in mid-traffic
+    journal = env.journal();
+    journal.traffic(2500, 8'hFF, 0, PAGES, 0, 16'hFFFF);
+    journal.finish_all(8'hFF);
+    env.credit_delay(1, 24);
+    env.driver.gap_percent = 50;
+    env.driver.load(journal);
+    env.start(16'hA000, 8'hFF, 1, "status before the ring reset run");
+    env.wait_accepted(200, 20000, "ring reset traffic");
+    env.ring.reset(5);
+    env.ring.transfer('0, image, 0, 0);
+    env.ring.check_reset_image(image, "ring reset in mid-traffic");
+    env.wait_done(env.board.done_count + 1, 40000, "restore across a ring reset");
+    env.driver.flush();
+    env.driver.gap_percent = 0;
+    env.read_status("after a ring reset in mid-traffic");
+
+    // a shift at the first edge after the ring reset
+    env.ring.reset(4);
+    journal = env.journal();
+    journal.traffic(400, 8'h5A, 0, PAGES, 0, 16'hFFFF);
+    journal.finish_all(8'h5A);
+    env.driver.load(journal);
+    env.board.start_expected = 1'b1;
+    env.ring.transfer(settings_image(16'h1234, 8'h5A, 1, 0), image, 0, 1);
+    env.ring.check_reset_image(image, "ring reset while idle");
+    env.wait_done(env.board.done_count + 1, 20000, "restore set up right after a ring reset");
+    env.driver.flush();
+    env.read_status("after the restore set up right after a ring reset");
+
+    // DR-10 capture and write back after a restore
+    image = settings_image(env.board.ring_settings[15:0], env.board.ring_settings[23:16], 0, 0);
+    env.ring.transfer(image, captured, 1, 0);
+    check(captured[CONTROL_BASE + 24] === 1'b0 && captured[CONTROL_BASE + 25] === 1'b0,
+          "DR-10: start or abort read back as 1");
+    env.ring.write(captured);
+    env.expect_quiet(400, "DR-10 after writing back a captured image");
+
+    // abort with no restore running, sent with the status read
+    expected = env.board.expected_status();
+    env.ring.transfer(settings_image(env.board.ring_settings[15:0], env.board.ring_settings[23:16], 0, 1),
+                      captured, 1, 1);
+    env.board.check_status(captured, expected, "DR-10 after writing back a captured image");
+    env.expect_quiet(300, "abort while idle");
+    env.read_status("after an abort while idle");
+    $display("run ring_reset: ring reset in mid-traffic, a shift at the first edge after a ring reset, capture and write back (DR-10), abort while idle");
+  endtask
+
+  // ABORT
+  task automatic test_abort();
+    sre_tb_journal journal;
+    logic [255:0] image;
+    logic [255:0] next_image;
+    logic [255:0] captured;
+    bit [31:0] settings;
+    int unsigned count;
+    int pages[$];
+
+    env.credit_delay(1, 24);
+    journal = env.journal();
+    journal.traffic(300, 8'hFF, 0, PAGES, 0, 16'hFFFF);
+    journal.finish_all(8'hFF);
+    env.run(journal, 16'hFFFF, 8'hFF, "restore before the aborts");
+
+    // abort before frz_ack rises
+    // Eight shifts after the start update turn its image into an abort image,
+    // so the abort lands while frz_ack is still held back.
+    env.freeze.rise_delay = 800;
+    journal = env.journal();
+    journal.traffic(50, 8'hFF, 0, PAGES, 0, 16'hFFFF);
+    journal.finish_all(8'hFF);
+    env.driver.load(journal);
+    image = settings_image(16'h00FF, 8'hFF, 1, 0);
+    image[CONTROL_BASE + 33] = 1'b1;
+    count = env.board.done_count + 1;
+    env.board.start_expected = 1'b1;
+    env.ring.transfer(image, captured, 0, 1);
+    env.ring.shift('0, 8);
+    env.ring.update();
+    check(env.board.abort_before_ack, "abort before frz_ack: the abort did not reach the waiting restore (bench)");
+    env.wait_done(count, 4000, "abort before frz_ack");
+    env.freeze.rise_delay = 3;
+    env.driver.flush();
+    env.read_status("after an abort before frz_ack");
+
+    // abort command mid-restore, with a start refused on the way
+    journal = env.journal();
+    journal.traffic(4500, 8'hFF, 0, PAGES, 0, 16'hFFFF);
+    journal.finish_all(8'hFF);
+    env.driver.gap_percent = 70;
+    env.driver.load(journal);
+    count = env.board.done_count + 1;
+    env.start(16'hFFFF, 8'hFF, 1, "status before the abort command");
+    env.wait_accepted(150, 20000, "abort command traffic");
+    settings = env.board.ring_settings;
+    env.ring.transfer(settings_image(16'h0100, 8'h0F, 1, 0), captured, 1, 1);
+    env.board.check_running_status(captured, settings, "capture in mid-restore");
+    env.abort(1);
+    env.wait_done(count, 6000, "abort command");
+    env.driver.flush();
+    env.driver.gap_percent = 0;
+    env.read_status("after an abort command with a refused start");
+
+    // DR-13 frz_ack dropped mid-restore
+    journal = env.journal();
+    journal.traffic(3000, 8'hFF, 0, PAGES, 0, 16'hFFFF);
+    journal.finish_all(8'hFF);
+    env.driver.load(journal);
+    count = env.board.done_count + 1;
+    env.start(16'hFFFF, 8'hFF, 1, "status before DR-13");
+    env.wait_accepted(400, 20000, "DR-13 traffic");
+    env.freeze.drop_request = 1'b1;
+    env.wait_done(count, 4000, "DR-13 frz_ack dropped");
+    env.driver.flush();
+
+    // abort with slice 2 queues full, then a start at once
+    env.memory[2].hold = 1'b1;
+    journal = env.journal();
+    for (int i = 0; i < 600; i++) begin
+      pages.push_back(random_page_on(2));
+      journal.page(0, pages[i], 1000 + i);
+    end
+    journal.finish(0);
+    env.driver.load(journal);
+    count = env.board.done_count + 1;
+    env.start(16'hFFFF, 8'h01, 1, "status after DR-13");
+    env.wait_stall(64, 20000, "slice 2 queues filling");
+    // The abort image is the next start image moved up one place, so one
+    // shift after the abort leaves the start ready for an update.
+    next_image = settings_image(16'hFFFF, 8'h03, 1, 0);
+    env.ring.transfer(next_image << 1, captured, 0, 1);
+    env.memory[2].hold = 1'b0;
+    env.ring.shift({255'b0, next_image[255]}, 1);
+    while (env.board.done_count < count)
+      @(posedge bus.ring_clk);
+    env.driver.flush();
+    journal = env.journal();
+    for (int i = 0; i < 300; i++)
+      journal.page(i % 2, pages[env.random.below(pages.size())], i);
+    journal.finish_all(8'h03);
+    env.driver.load(journal);
+    count = env.board.done_count + 1;
+    env.board.start_expected = 1'b1;
+    env.ring.update();
+    env.wait_done(count, 20000, "restore started at once after an abort with full queues");
+    env.driver.flush();
+    env.read_status("after the restore that followed the abort with full queues");
+    $display("run abort: abort before frz_ack, abort command with a start refused while running, frz_ack dropped (DR-13), abort with full queues and a start at once");
+  endtask
+
+  // CREDIT HOLD
+  task automatic test_credit_hold();
+    sre_tb_journal journal;
+    int unsigned count;
+    int unsigned first_edge;
+
+    // DR-04 credit line held low, then abort
+    env.credit_delay(1, 24);
+    env.memory[1].hold = 1'b1;
+    journal = env.journal();
+    journal.traffic(3000, 8'hFF, 0, PAGES, 0, 16'hFFFF);
+    journal.finish_all(8'hFF);
+    env.driver.load(journal);
+    count = env.board.done_count + 1;
+    env.start(16'hFFFF, 8'hFF, 1, "status before DR-04");
+    env.wait_stall(200, 30000, "DR-04 port 1 credits held");
+    env.abort();
+    env.wait_done(count, 4000, "DR-04 abort with a credit owed");
+    check(env.board.done_edge >= env.ring.last_update_edge + 256,
+          $sformatf("DR-04: frz_done rose %0d cycles after the abort, before the 256-cycle credit wait",
+                    env.board.done_edge - env.ring.last_update_edge));
+    env.driver.flush();
+    env.read_status("DR-04 after the abort");
+
+    // a start while the credit is owed is refused
+    env.ring.write(settings_image(16'hFFFF, 8'hFF, 1, 0));
+    env.expect_quiet(600, "DR-04 start with credits owed");
+    env.read_status("DR-04 after the refused start");
+
+    // a core reset brings the credits back
+    env.core_reset(6, first_edge);
+    env.memory[1].hold = 1'b0;
+    env.read_status("DR-04 after the core reset");
+    journal = env.journal();
+    journal.traffic(1200, 8'hFF, 0, PAGES, 0, 16'hFFFF);
+    journal.finish_all(8'hFF);
+    env.run(journal, 16'hFFFF, 8'hFF, "DR-04 restore after the core reset");
+    env.read_status("after the credit hold run");
+    $display("run credit_hold: credit line held low then abort (DR-04), start refused with credits owed, core reset, full restore");
+  endtask
+
+  // RANDOM
+  // Hold one port's credit line low now and then.
+  bit holds_stop;
+  bit holds_running;
+
+  task automatic hold_credits();
+    int port;
+    while (!holds_stop) begin
+      env.edges(env.random.range(50, 400));
+      if (holds_stop)
+        break;
+      port = env.random.below(4);
+      env.memory[port].hold = 1'b1;
+      env.edges(env.random.range(20, 500));
+      env.memory[port].hold = 1'b0;
+    end
+    holds_running = 1'b0;
+  endtask
+
+  task automatic test_random();
+    sre_tb_journal journal;
+    int high;
+    bit [7:0] enable;
+    bit [15:0] target;
+    int sizes[3] = '{16, 256, PAGES};
+    for (int r = 0; r < 3; r++) begin
+      enable = env.random.chance(90) ? env.random.range(1, 255) : 8'h00;
+      target = env.random.chance(30) ? 16'hFFFF : env.random.below(65536);
+      env.credit_delay(env.random.range(1, 12), env.random.range(12, 24));
+      env.freeze.rise_delay = env.random.range(1, 12);
+      env.freeze.fall_delay = env.random.range(1, 12);
+      env.driver.gap_percent = env.random.below(40);
+      high = target + 1 + target / 8 > 16'hFFFF ? 16'hFFFF : target + 1 + target / 8;
+      journal = faulty_journal(env.random.range(400, 1200), enable, env.random.below(PAGES),
+                               sizes[env.random.below(3)], 0, high, env.random.below(6));
+      holds_stop = 1'b0;
+      holds_running = 1'b1;
+      fork
+        hold_credits();
+      join_none
+      env.run(journal, target, enable, $sformatf("random restore %0d", r));
+      holds_stop = 1'b1;
+      while (holds_running)
+        env.edges(1);
+    end
+    env.driver.gap_percent = 0;
+    env.read_status("after the random restores");
+    $display("run random: three restores with random masks, targets, page sets, delays, credit holds and journal faults (seed %0d)", seed);
+  endtask
+
+  // MAIN
+  initial begin
+    int unsigned first_edge;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    case (test)
+      "workload":  watchdog_us = 80.0;
+      "abort":     watchdog_us = 120.0;
+      default:     watchdog_us = 100.0;
+    endcase
+    env = new(bus, seed * 7919 + test.len());
+    env.reset_edges = 8;
+
+    // resets, then find where ring_so shows the ring
+    env.ring.reset(5);
+    env.ring.calibrate(env.random);
+    env.edges(8);
+
+    case (test)
+      "workload":    test_workload();
+      "latency":     test_latency();
+      "merge":       test_merge();
+      "journal":     test_journal();
+      "drain":       test_drain();
+      "storm":       test_storm();
+      "core_reset":  test_core_reset();
+      "ring_reset":  test_ring_reset();
+      "abort":       test_abort();
+      "credit_hold": test_credit_hold();
+      "random":      test_random();
+      default:       fail($sformatf("unknown test %s", test));
+    endcase
+    env.edges(20);
+    finish_run();
+  end
+
+endmodule
