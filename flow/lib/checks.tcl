@@ -65,8 +65,9 @@ proc check_macros {} {
 
 # No endpoint left untimed. The graph is built first, so that the check's
 # report holds only its own findings, a heading line and then one indented
-# pin a line. The scan enable pins are passed over: the flow leaves scan_en
-# free of its case analysis, and sign-off holds it constant in every mode.
+# pin a line. The scan enable port and pins are passed over: the flow leaves
+# scan_en free of its case analysis, and sign-off holds it constant in every
+# mode.
 proc check_endpoints {report} {
   report_worst_slack -max > /dev/null
   check_setup -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -verbose > $report
@@ -75,7 +76,7 @@ proc check_endpoints {report} {
   close $file
   set untimed {}
   foreach line $lines {
-    if {[regexp {^\s+(\S+)$} $line -> pin] && ![string match */SE $pin]} {
+    if {[regexp {^\s+(\S+)$} $line -> pin] && ![string match */SE $pin] && $pin ne "scan_en"} {
       lappend untimed $pin
     }
   }

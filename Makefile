@@ -1,0 +1,37 @@
+LEVELS := sre_slice sre_front windlass_sre
+
+.PHONY: all ci model bench synth place signoff-early signoff-quick check-floorplan clean
+
+all: place
+
+# TOOL STEPS
+include tools/synth.mk
+include tools/equivalence.mk
+include tools/pnr.mk
+include tools/sim.mk
+-include model/model.mk
+
+synth: $(addprefix synth-,$(LEVELS))
+
+place: $(addprefix place-,$(LEVELS))
+
+# SIGN-OFF, EARLY AND QUICK
+signoff-early: $(addprefix signoff-early-,$(LEVELS))
+
+signoff-early-sre_slice: place-sre_slice
+	signoff run signoff/sre_slice.toml --early build/sre_slice/place/placed.def --out build/signoff-early/sre_slice
+
+signoff-early-sre_front: place-sre_front
+	signoff run signoff/sre_front.toml --early build/sre_front/place/placed.def --out build/signoff-early/sre_front
+
+signoff-early-windlass_sre: place-windlass_sre
+	signoff run signoff/windlass_sre.toml --early build/windlass_sre/place/placed.def --out build/signoff-early/windlass_sre
+
+signoff-quick:
+	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff-quick/$$level || exit 1; done
+
+ci:
+	bash .ci/steps
+
+clean:
+	rm -rf build/*
