@@ -1,0 +1,76 @@
+Runs
+====
+
+One row a run that decided something. Setup and hold are the worst slack at
+the stage reached (setup at SS, hold at FF, ideal clocks before the tree).
+Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Commit
+   * - first synthesis, depth 16
+     - ``sre_slice``
+     - synthesis
+     - +0.007 (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 2,113
+     - 40fe853 (depth 16)
+   * - first synthesis, depth 32
+     - ``sre_slice``
+     - synthesis
+     - +0.006 (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 2,860
+     - 40fe853
+   * - placement
+     - ``sre_slice``
+     - placement
+     - +0.102
+     - 0
+     - -0.010
+     - not routed
+     - not routed
+     - 3,824
+     - 5a4c3df
+   * - placement
+     - ``sre_front``
+     - placement
+     - +0.062
+     - 0
+     - -0.009
+     - not routed
+     - not routed
+     - 706
+     - 5a4c3df
+   * - placement
+     - ``windlass_sre``
+     - placement
+     - +0.275
+     - 0
+     - -0.006
+     - not routed
+     - not routed
+     - 551
+     - 5a4c3df
+
+Records:
+
+* :doc:`first_synthesis`
+* :doc:`placement`
+* :doc:`bench`
