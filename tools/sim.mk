@@ -65,3 +65,29 @@ bench-verilator: $(SIM_DIR)/verilator/$(SIM_TOP)
 	done; \
 	echo "bench-verilator: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# QUEUE DEPTH RANGE
+# The workload on copies of the RTL at the ends of the accepted range of
+# BANK_QUEUE_DEPTH. The frozen depth is the one in rtl/sre_pkg.sv.
+.PHONY: bench-depths bench-depth-8 bench-depth-32
+bench-depths: bench-depth-8 bench-depth-32
+
+bench-depth-8 bench-depth-32: bench-depth-%: $(SIM_DIR)/files.f
+	rm -rf $(SIM_DIR)/depth-$*
+	mkdir -p $(SIM_DIR)/depth-$*
+	sed -E 's/(BANK_QUEUE_DEPTH *= *)[0-9]+;/\1$*;/' rtl/sre_pkg.sv > $(SIM_DIR)/depth-$*/sre_pkg.sv
+	grep -q 'BANK_QUEUE_DEPTH = $*;' $(SIM_DIR)/depth-$*/sre_pkg.sv
+	sed 's#^rtl/sre_pkg.sv$$#$(SIM_DIR)/depth-$*/sre_pkg.sv#' $(SIM_DIR)/files.f > $(SIM_DIR)/depth-$*/files.f
+	@passed=0; failed=0; \
+	for run in test=workload test=storm; do \
+	  log=$(SIM_DIR)/depth-$*/$$run.log; \
+	  start=$$(date +%s%N); \
+	  $(POPPY) sim -f $(SIM_DIR)/depth-$*/files.f --top $(SIM_TOP) --seed 1 --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	    +$$run $(SIM_PERIOD) > $$log 2>&1; status=$$?; \
+	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); seconds=$$((tenths / 10)).$$((tenths % 10)); \
+	  $(call sim_judge,$$log,$$status); \
+	done; \
+	grep -h '^FIGURE' $(SIM_DIR)/depth-$*/*.log | sed 's/^/depth $*: /'; \
+	grep -q '^FIGURE records_per_kcycle 1000$$' $(SIM_DIR)/depth-$*/test=workload.log || { echo "depth $*: throughput below one record a cycle"; failed=$$((failed + 1)); }; \
+	echo "depth $*: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
