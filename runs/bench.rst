@@ -46,3 +46,12 @@ is 26) and 20 of 20 in control logic (bar 14). The four survivors were the
 ingress occupancy count, a slice's apply decision during an abort, a status
 snapshot's reset, and a table macro's read enable. Better tests for them are
 the next bench work.
+
+Queue depth range
+-----------------
+
+``make bench-depths`` runs the workload and the storm on copies of the RTL
+with ``BANK_QUEUE_DEPTH`` at 8 and at 32, the ends of the accepted range.
+Both give ``FIGURE records_per_kcycle 1000``, so throughput holds across the
+range (DR-12). The same runs at a depth of 2, outside the range, gave 977
+and failed, which shows that the check can fail.
