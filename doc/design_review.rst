@@ -6,7 +6,7 @@ and had only the requirements and the plan. Each finding below was shown with
 a concrete case, and the plan was fixed before the RTL was written. A second
 reading of the plan raised the four cases R2-1 to R2-4, which were settled in
 the specification in the same way. Each row names the bench run or the layout
-run that covers it.
+run that covers it, with its result on the RTL as committed.
 
 .. list-table::
    :header-rows: 1
@@ -24,29 +24,28 @@ run that covers it.
      - serious
      - The restore ends only when the front end's input register and FIFO are
        empty, every slot credit is home and every model credit is home.
-     - bench ``test=journal`` (page then end, no write after ``frz_req``
-       falls)
+     - bench ``test=drain``, passes
    * - DR-02
      - Core reset after one ring update. The core's copy of the toggle clears
        and the old update is seen again, starting a restore nobody asked for.
      - serious
      - The core's copy of the toggle follows the synchronized toggle during
        reset and 3 cycles after it.
-     - bench ``test=reset``
+     - bench ``test=core_reset``, passes
    * - DR-03
      - Core reset with writes in flight, after which the model memory returns
        the old credits and the count overflows.
      - serious
      - The model memory is reset with ``rst_n`` and owes nothing after it. A
        credit that was not owed is ignored and flagged.
-     - bench ``test=reset``
+     - bench ``test=core_reset``, passes
    * - DR-04
      - A model credit line held low blocks a slice, and an abort waits for it
        forever.
      - serious
      - Abort discards queued records and waits at most 256 cycles for model
        credits, then ends with ``frz_error`` and ``credits_owed``.
-     - bench ``test=abort``
+     - bench ``test=credit_hold``, passes
    * - DR-05
      - A masked stream's record is applied, and a beat taken after the last
        end record is written after ``frz_req`` falls.
@@ -54,78 +53,80 @@ run that covers it.
      - Records of masked streams and after their stream's end are dropped,
        counted and flagged. ``jin_ready`` falls with the last enabled end
        record.
-     - bench ``test=journal``
+     - bench ``test=journal``, passes
    * - DR-06
      - Partition power pins on M6 and top straps on M8 are both horizontal,
        so some slice instances would not be joined.
      - serious
      - Vertical M7 straps at the top over every partition and the top's rows.
-     - top grid check and IR run (not run yet)
+     - top grid and IR runs, not run yet (the top is placed, not routed)
    * - DR-07
      - Macro current over the front end drops the top's grid past its share.
      - serious (estimate)
      - 2.5% at the top and 0.5% in each partition, bumps fed as points across
        the pad.
-     - ``signoff`` ir at each level (not run yet)
+     - ``signoff`` ir at each level and the summed drop, not run yet
    * - DR-08
      - The front end's cells and five macros do not fit 45 x 120 um.
      - serious
      - Front end about 45 x 145 um, macros in one column, outline from the
        measured area.
-     - floorplan check at placement
+     - floorplan check at placement: 25.65 x 140.4 um at 52.1%, passes
    * - DR-09
      - An end record after a gap in its stream is dropped as out of order and
        the restore never ends.
      - minor
      - An end record always marks its stream's end and flags a wrong ``seq``.
-     - bench ``test=journal``
+     - bench ``test=journal``, passes
    * - DR-10
      - Writing back a captured image restarts a restore.
      - minor
      - Command bits capture 0. A start while a restore runs is ignored and
        flagged.
-     - bench ``test=ring``
+     - bench ``test=ring_reset`` (capture and write back), passes
    * - DR-11
      - Restore B is judged against the version forwarded from restore A.
      - minor
      - The forward comes only from the record that held the decision stage in
        the cycle before, and the clear empties that stage.
-     - bench ``test=merge``
+     - bench ``test=merge``, passes
    * - DR-12
      - ``BANK_QUEUE_DEPTH`` of 32 does not fit an outline sized for 16.
      - minor
      - The depth chosen at the first synthesis is frozen with the outline.
-     - own throughput runs at depths 8 and 32
+     - ``make bench-depths``: 1000 records per 1000 cycles at depths 8 and 32;
+       depth 32 frozen
    * - DR-13
      - ``frz_ack`` falls mid-restore and the slices keep writing while the
        emulated clocks run.
      - minor
      - ``frz_ack`` falling while ``frz_req`` is high is an abort.
-     - bench ``test=abort``
+     - bench ``test=abort``, passes
    * - R2-1
      - An abort suppresses a write that already took a model credit. The
        credit never returns and the next restore never ends.
      - serious
      - An abort stops new picks but lets a picked write leave. A start is
        refused while a model credit is owed.
-     - bench ``test=abort``
+     - bench ``test=credit_hold`` (refused start until a core reset) and
+       ``test=abort``, pass
    * - R2-2
      - An abort ends on model credits alone while a slice is still discarding
        its queue, and a quick restart mixes old and new records.
      - serious
      - An abort ends only when the front end is empty and every slot and bank
        credit is home, then waits for model credits.
-     - bench ``test=abort``
+     - bench ``test=abort`` (slice 2 full, restart at ``frz_done``), passes
    * - R2-3
      - A start written one cycle before core reset ends is still taken, and a
        synchronizer in each partition could let partitions disagree.
      - serious
      - One crossing, at the top. The copy of the toggle follows for 3 cycles
        after reset.
-     - bench ``test=reset``
+     - bench ``test=core_reset`` (update during reset), passes
    * - R2-4
      - An abort before ``frz_ack`` drops ``frz_req`` in mid-handshake and the
        clock controller stays frozen.
      - serious
      - Four-phase handshake: ``frz_req`` falls only while ``frz_ack`` is high.
-     - bench ``test=abort``
+     - bench ``test=abort`` (abort before ``frz_ack``), passes
