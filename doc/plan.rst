@@ -377,3 +377,92 @@ with ``wen_in`` high. A read at the same edge as a write to the same word
 returns the old contents in bits that are not written and unknown data in
 bits that are. The kit gives a typical view only, so timing on the macros
 carries a 10% derate and every figure that rests on it is an estimate.
+
+Sizes
+-----
+
+The first synthesis corrected the plan's estimates. We set
+``BANK_QUEUE_DEPTH`` to 32, which brings the slice nearest its estimate, and
+froze it with the outline (see the run record of the first synthesis).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate (cells)
+     - Synthesized
+     - Placed, without taps
+     - Macros
+   * - ``sre_slice`` (x4)
+     - 20,000
+     - 17,440
+     - 19,466
+     - 8 ``fakeregfile_128x64``
+   * - ``sre_front``
+     - 18,000
+     - 3,593
+     - 4,126
+     - 5 ``fakeregfile_64x64``
+   * - ``windlass_sre`` own
+     - 12,000
+     - 501
+     - 3,198
+     - none
+   * - total
+     - about 110,000
+     - 73,854
+     - 85,188
+     - 37
+
+The front end and the top are far below their estimates because their
+function is small: the front end holds an input register, eight stream
+states, the FIFO pointers and the credit counts, and the top holds the
+controller and one ring segment, with no register in the spine. Each slice
+is dominated by its bank queues (8 x 32 entries of slot and row, 3,840
+flip-flops) and its valid array (2,048 flip-flops).
+
+Floorplan
+---------
+
+The outlines, the macro and pin placement and the grid are derived in
+:doc:`floorplan`. In short, the slice is 134.0 x 84.2 um at 54%, the front end
+25.7 x 140.4 um at 52% (set by its column of five macros), and the die
+184.0 x 420.1 um, with the slices in one column on the east edge below the
+40 x 40 um keep-out, the front end on the west edge level with the column's
+middle, and the restore controller in the north strip.
+
+Power
+-----
+
+The partitions' grid has M1 and M2 rails and M5 and M6 straps, with their
+supply pins on M6. The top lays vertical M7 straps over every partition and
+over its own rows, so that every M6 strap of every slice instance is crossed,
+and M8 and M9 straps above them. Only M8 and M9 cross the keep-out.
+
+The static drop limit of 3% of the supply on each rail is shared as 2.5% at
+the top and 0.5% in each partition, because the drops of the levels add and
+a partition's own drop is small. Each register-file macro is taken at 3 mW.
+The top is fed at bump pads on M9, each taken as several points across its
+pad, at a pitch that the first power analysis sets.
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Value
+     - Reason
+   * - Newest-wins loop setup slack at SS
+     - at least 100 ps
+     - room for the modulo-65,536 compare of the later ECO
+   * - Partition link split
+     - 250 / 750 / 250 ps
+     - derived in :doc:`budgets`
+   * - Typical-only macro derate
+     - 10%
+     - the register files have no slow or fast view
+   * - Utilization tolerance at placement
+     - 3 points
+     - taps, repair and the clock tree add area after sizing
