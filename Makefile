@@ -9,7 +9,7 @@ include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk
 include tools/sim.mk
--include model/model.mk
+include model/model.mk
 
 synth: $(addprefix synth-,$(LEVELS))
 

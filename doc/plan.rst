@@ -105,8 +105,8 @@ slice never stalls, and a record that is sent always finds a staging slot and
 a place in its bank queue.
 
 A credit return from a slice (``cr_drop_*`` or ``cr_write_*``) gives back one
-slot credit and one credit of the named bank. Each slice returns up to two of
-each kind in one cycle.
+slot credit and one credit of the named bank. Each slice returns at most one
+drop and one write a cycle, so up to two slot credits and two bank credits.
 
 Slice
 ~~~~~
@@ -141,9 +141,11 @@ in the written lane. That lane belongs to the page that was just applied, so
 a record reading it takes the forward instead.
 
 Free staging slots are kept in a 128-bit map. The slot for the next arrival
-is picked from the map one cycle ahead. A slot is freed in the cycle in which
-its credit return is registered, so the distributor cannot send into a slot
-that is still marked busy.
+is picked from the map one cycle ahead, with the slot being written at that
+same edge taken out, so that two records in consecutive cycles never share a
+slot. A slot is freed in the cycle in which its credit return is registered,
+so the distributor cannot send into a slot that is still marked busy.
+``ctl_clear`` wins over a valid-bit set at the same edge.
 
 Each bank has a queue of ``BANK_QUEUE_DEPTH`` entries of (slot, row). The
 write scheduler picks, round robin, a bank whose queue is not empty and that
@@ -169,6 +171,16 @@ that every partition sees the same settings, and drives the partitions with
 ``ctl_*``. It ends a restore on the front end's ``st_*`` (all ends seen, input
 register and FIFO empty, every slot and bank credit home) and every slice's
 ``st_credits_home``.
+
+Status reaches the controller over registered links, so after it changes
+``ctl_clear`` or ``ctl_abort`` it ignores ``st_*`` for 5 cycles, one more
+than the round trip through its own output register, the partition's input
+register, the partition's state and status registers and its own input
+register. Without that, a second restore could end on the first one's
+status (found by the message model). Within a restore the end is safe
+because a write lowers its slice's model credit count at the pick, before
+its slot credit is returned, and the top sees the credit count fall no later
+than it sees the slot credit come home.
 
 Partition links
 ---------------
