@@ -1,5 +1,9 @@
 LEVELS := sre_slice sre_front windlass_sre
 
+# A kept build folder stays valid for a new checkout: files whose content is
+# unchanged get back the dates of the last build.
+$(shell mkdir -p build && python3 scripts/restore_mtimes.py)
+
 .PHONY: all ci model bench synth place signoff-early signoff-quick check-floorplan clean
 
 all: place
