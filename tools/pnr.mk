@@ -5,6 +5,7 @@
 PNR             ?= laypnr
 PNR_THREADS     ?= 4
 OPENROAD        ?= openroad
+KLAYOUT         ?= klayout
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 BUILD           ?= build
 PNR_PARTITIONS  := sre_slice sre_front
@@ -29,6 +30,8 @@ sdc_matched = ! grep -E 'STA-03(49|51|61|63|66)|STA-0471' $(BUILD)/$(1)/$(2).log
 
 .PHONY: $(addprefix floorplan-,$(PNR_LEVELS)) $(addprefix place-,$(PNR_LEVELS)) \
   $(addprefix clock-,$(PNR_LEVELS)) $(addprefix eco-,$(PNR_LEVELS)) \
+  $(addprefix global-route-,$(PNR_LEVELS)) $(addprefix route-,$(PNR_LEVELS)) \
+  $(addprefix final-,$(PNR_LEVELS)) \
   $(addprefix abstract-,$(PNR_PARTITIONS)) pictures place
 
 # FLOORPLAN
@@ -59,6 +62,50 @@ $(BUILD)/%/clock/clocked.odb: $(BUILD)/%/place/placed.odb flow/%/clock.tcl flow/
     $(PNR_LIBRARY)
 	$(call pnr_run,$*,flow/$*/clock.tcl,clock)
 
+# GLOBAL ROUTE
+$(addprefix global-route-,$(PNR_LEVELS)): global-route-%: $(BUILD)/%/grt/grt.odb
+
+$(BUILD)/%/grt/grt.odb: $(BUILD)/%/clock/clocked.odb flow/global_route.tcl flow/%/setup.tcl \
+    $(PNR_LIBRARY)
+	$(call pnr_run,$*,flow/global_route.tcl,grt)
+
+# DETAILED ROUTE
+$(addprefix route-,$(PNR_LEVELS)): route-%: $(BUILD)/%/route/routed.odb
+
+$(BUILD)/%/route/routed.odb: $(BUILD)/%/grt/grt.odb flow/detail_route.tcl flow/%/setup.tcl \
+    $(PNR_LIBRARY)
+	$(call pnr_run,$*,flow/detail_route.tcl,route)
+
+# FILL, FINAL VIEWS AND EXTRACTION
+$(addprefix final-,$(PNR_LEVELS)): final-%: $(BUILD)/%/final/final.odb
+
+$(BUILD)/%/final/final.odb: $(BUILD)/%/route/routed.odb flow/finish.tcl flow/%/setup.tcl \
+    $(PNR_LIBRARY)
+	$(call pnr_run,$*,flow/finish.tcl,final)
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map and fills each
+# cell from the kit's GDS, and at the top from the partitions' own. The
+# register files have no layout and stay empty.
+gds_of = $(BUILD)/$(1)/final/$(1).gds
+stream_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(if $(filter windlass_sre,$(1)),$(foreach block,$(PNR_PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef))
+stream_gds = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(if $(filter windlass_sre,$(1)),$(foreach block,$(PNR_PARTITIONS),$(call gds_of,$(block))))
+
+.PHONY: $(addprefix gds-,$(PNR_LEVELS))
+$(addprefix gds-,$(PNR_LEVELS)): gds-%: $(BUILD)/%/final/final.odb flow/lib/stream.py
+	$(KLAYOUT) -zz -r flow/lib/stream.py -rd design=$* -rd def_file=$(BUILD)/$*/final/final.def \
+	  -rd output=$(call gds_of,$*) -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(call stream_lefs,$*)" -rd gds="$(call stream_gds,$*)" \
+	  -rd allow_empty='fakeregfile_.*' > $(BUILD)/$*/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/gds.log; exit 1; }
+	tail -1 $(BUILD)/$*/gds.log
+
+gds-windlass_sre: $(foreach block,$(PNR_PARTITIONS),gds-$(block))
+
 # ECO
 # A change by script on a saved stage: ECO_FROM names its database and
 # ECO_PATCH the script, for example make eco-sre_slice
@@ -69,11 +116,11 @@ $(addprefix eco-,$(PNR_LEVELS)): eco-%: $(ECO_FROM) $(ECO_PATCH) flow/%/eco.tcl 
 
 # PARTITION VIEWS
 # The abstract and the timing views of the slow, typical and fast corners
-# are written in sessions of their own, so that no view takes another
-# corner's delays.
+# are written from the routed partition in sessions of their own, so that
+# no view takes another corner's delays.
 $(addprefix abstract-,$(PNR_PARTITIONS)): abstract-%: $(BUILD)/%/abstract/timing_ff.lib
 
-$(BUILD)/%/abstract/timing_ff.lib: $(BUILD)/%/place/placed.odb flow/lib/abstract.tcl
+$(BUILD)/%/abstract/timing_ff.lib: $(BUILD)/%/final/final.odb flow/lib/abstract.tcl
 	mkdir -p $(BUILD)/$*/abstract
 	$(call pnr_run,$*,flow/lib/abstract.tcl,abstract_lef)
 	CORNER=ss $(call pnr_run,$*,flow/lib/abstract.tcl,abstract_ss)
@@ -81,7 +128,12 @@ $(BUILD)/%/abstract/timing_ff.lib: $(BUILD)/%/place/placed.odb flow/lib/abstract
 	CORNER=ff $(call pnr_run,$*,flow/lib/abstract.tcl,abstract_ff)
 
 # PICTURES
-pictures: $(foreach level,$(PNR_LEVELS),runs/$(level)_placed.png)
+pictures: $(foreach level,$(PNR_LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png)
+
+runs/%_routed.png: $(BUILD)/%/final/final.odb flow/lib/picture.tcl
+	$(call pnr_env,$*) QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/$*/final/final.def IMAGE=$@ \
+	  $(OPENROAD) -exit -no_splash flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
 
 runs/%_placed.png: $(BUILD)/%/place/placed.odb flow/lib/picture.tcl
 	$(call pnr_env,$*) QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/$*/place/placed.def IMAGE=$@ \
@@ -89,8 +141,9 @@ runs/%_placed.png: $(BUILD)/%/place/placed.odb flow/lib/picture.tcl
 	  || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
 
 # Stage databases are inputs of later stages, never intermediates to remove.
-.PRECIOUS: $(BUILD)/%/floorplan/floorplan.odb $(BUILD)/%/place/placed.odb \
-  $(BUILD)/%/clock/clocked.odb $(BUILD)/%/abstract/timing_ff.lib
+PNR_STAGES := floorplan/floorplan place/placed clock/clocked grt/grt route/routed final/final
+.PRECIOUS: $(BUILD)/%/abstract/timing_ff.lib
+.SECONDARY: $(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),$(BUILD)/$(level)/$(stage).odb))
 
 # FLOORPLAN CHECK
 .PHONY: $(addprefix check-floorplan-,$(PNR_LEVELS)) check-floorplan
