@@ -170,25 +170,33 @@ the south edge and one with the north edge:
      - South, north
      - Pins face
    * - table A
-     - 10.044
+     - 10.060
      - MY
      - table 0, table 1
      - decision channel
    * - table B
-     - 42.38
+     - 42.372
      - R0
      - table 2, table 3
      - decision channel
    * - staging A
-     - 50.74
+     - 50.764
      - MY
      - staging 0, staging 2
      - staging channel
    * - staging B
-     - 70.116
+     - 70.164
      - R0
      - staging 1, staging 3
      - staging channel
+
+The columns stand within half an M5 track of their planned places (10.044,
+42.38, 50.74 and 70.116 um), so that every pin edge lies 0.024 um inside an
+M5 track. An M5 routing obstruction 0.3 um to each side of every file's pin
+edge, over its full height, makes the router reach the pins along M4 and
+climb to M5 clear of the ends of the file's supply bars. Without it the
+router left hundreds of spacing faults at the pin edges (see the run record
+*Router faults at the register file pins*).
 
 The record's header reaches the table files within a few microns of the
 input register, and the decision logic and the 2,048-bit valid array sit in
@@ -438,12 +446,60 @@ each check and ``N passed, N failed``, and exits 1 on any failure. It fails on
 a slice with one table file turned to R180, and on one with a single SI
 connection removed, and it fails when the DEF is missing.
 
+Clock trees
+-----------
+
+Each tree is built on M5 wire values from a ``BUFx12f`` root with ``BUFx4``
+and ``BUFx8`` leaves of at most 24 sinks, with a skew bound of 60 ps, just
+under the port skew limit of 62.5 ps (5 % of 1.25 ns). The register files'
+clock pins are taken off before the tree is built, and each file then gets a
+buffer of its own beside the nearest leaf, driven from the same branch. The
+input register's clock gate in each partition, whose enable comes straight
+from the port side, is split into SLVT copies that each drive one cluster
+of 24 registers, so that the gate sees the clock one cell ahead of its
+registers (``split_clock_gates`` in each level's settings). Every input
+gets a port buffer before the tree. The run record *Clock trees of the
+partitions* has the figures.
+
+Routing
+-------
+
+The partitions route on M2 to M6 with the stock global adjustment of 0.25,
+which leaves every layer under 42 % use. The repair after global routing
+aims for 10 ps of setup slack, and hold is repaired with a margin of 5 ps in
+the slice and 10 ps in the front end. Hold repair also covers the shift
+mode's check on ``ring_capture`` at the same edge. Fill is plain fillers of
+all three thresholds, with no decap cells after routing. Each level leaves,
+in ``build/LEVEL/final/``, the database, ``final.def``, ``final.v`` and
+``final.spef``, written in that order, and the GDS ``LEVEL.gds`` streamed
+from the DEF with the platform's layer map. The register files have no GDS
+and stay empty cells. The partitions' abstracts and timing views are written
+from the routed database with propagated clocks and the extracted SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup WNS SS (ps)
+     - Hold WNS FF (ps)
+     - Router violations
+     - Utilization
+   * - ``sre_slice``
+     - +4
+     - +4
+     - 0
+     - 56.9 %
+   * - ``sre_front``
+     - +24
+     - +8
+     - 0
+     - 57.6 %
+
 Not yet done
 ------------
 
-Routing, the drop analysis and the bump pitch are still to come. A first run
-of the clock tree (``make clock-LEVEL``) left the slice 46 ps short at the
-enable of one clock gate and the front end 46 ps short of hold, and the top
-fails hold by 538 ps because the partitions' views still carry ideal clocks.
-The register files' clock pins are still on the tree, and ``eco.tcl`` has not
-been run on a change yet.
+The top is placed and clocked on the routed partitions' views, but its
+global route overflows after hold repair on the model write outputs (see
+the run record *Routing of the partitions*), so it has no routed database
+or GDS yet. The drop analysis, the bump pitch and a whole sign-off run are
+still to come, and ``eco.tcl`` has not been run on a change yet.

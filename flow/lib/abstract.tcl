@@ -5,7 +5,7 @@ set directory [file join $::env(RESULTS_DIR) abstract]
 # ABSTRACT
 if {![info exists ::env(CORNER)]} {
   source $flow_dir/lib/kit.tcl
-  read_db [file join $::env(RESULTS_DIR) place placed.odb]
+  read_db [file join $::env(RESULTS_DIR) final final.odb]
   write_abstract_lef -bloat_occupied_layers [file join $directory $design.lef]
   exit
 }
@@ -17,7 +17,7 @@ set corner $::env(CORNER)
 set timing_corners [list $corner [string toupper $corner]]
 source $flow_dir/lib/kit.tcl
 source $flow_dir/lib/corners.tcl
-read_db [file join $::env(RESULTS_DIR) place placed.odb]
+read_db [file join $::env(RESULTS_DIR) final final.odb]
 
 set source [open $::env(SDC_FILE)]
 set view_sdc [file join $directory view.sdc]
@@ -29,8 +29,9 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $sink
+set ::clock_tree_built 1
 read_sdc $view_sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef [file join $::env(RESULTS_DIR) final final.spef]
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   [file join $directory timing_$corner.lib]

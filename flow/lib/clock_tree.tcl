@@ -1,18 +1,90 @@
 source $flow_dir/lib/kit.tcl
 source $flow_dir/lib/corners.tcl
 source $flow_dir/lib/report.tcl
+source $flow_dir/lib/checks.tcl
+source $flow_dir/lib/trees.tcl
 read_db [file join $::env(RESULTS_DIR) place placed.odb]
 read_sdc $::env(SDC_FILE)
+source $flow_dir/lib/shift_hold.tcl
 source $platform/setRC.tcl
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# REGISTER FILE CLOCKS
+# The tree builder puts the register files on a macro tree of their own,
+# clocked well ahead of the flops, which costs hold buffers at every macro
+# input. Their clock pins are taken off before the tree is built, and each
+# file gets a buffer of its own beside the nearest leaf, driven from the
+# same branch, so that it is clocked with the registers around it.
+set block [ord::get_db_block]
+set detached {}
+foreach inst [$block getInsts] {
+  if {![string match fakeregfile_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getName] in {rclk wclk}} {
+      lappend pins $iterm
+      set root [$net getName]
+      $iterm disconnect
+    }
+  }
+  if {[llength $pins]} {
+    lappend detached $root $pins
+  }
+}
+puts "clock tree: clock pins of [expr {[llength $detached] / 2}] register files taken off"
+
+# SPLIT CLOCK GATES
+# A gate whose enable comes straight from a port sees the clock at the
+# tree's root, ahead of its registers by the depth of its own subtree, and
+# loses that time on the port budget. Copies of the gate that each drive
+# one cluster keep the subtree one cell deep.
+if {[info exists split_clock_gates]} {
+  foreach {gate master} $split_clock_gates {
+    split_clock_gate $gate $master $clock_cluster_size
+  }
+  detailed_placement
+  global_connect
+}
+
+# PORT BUFFERS
+# Every input that switches meets a buffer before any logic.
+buffer_ports -inputs
+detailed_placement
 
 # CLOCK TREE
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
 # on M5 at 19.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size
+  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+foreach {root pins} $detached {
+  set leaf [nearest_leaf [$block findNet $root] [lindex $pins 0]]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set branch [[$driver findITerm A] getNet]
+  set names {}
+  foreach iterm $pins {
+    $iterm connect $branch
+    lappend names [$iterm getName /]
+  }
+  set inst [[lindex $pins 0] getInst]
+  lassign [$driver getLocation] x y
+  set unit [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins $names] \
+    -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+    -buffer_name clkbuf_regfile -net_name clknet_regfile
+  puts "clock tree: [$inst getName] on a buffer from [$branch getName]"
+}
+detailed_placement
 set_propagated_clock [all_clocks]
 
 # PORT BUDGETS
@@ -20,15 +92,30 @@ set_propagated_clock [all_clocks]
 # registers once the tree is built, so they are read again behind it.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+source $flow_dir/lib/shift_hold.tcl
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # TIMING REPAIR
+# scan_en stays free, so the shift paths through SI get their hold repair
+# in the same pass as the functional paths.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+set_max_fanout $scan_max_fanout [current_design]
+repair_design
 repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
 
 # REPORTS
-write_stage clock clocked [timing_figures]
+set figures [timing_figures]
+if {[info exists loop_start]} {
+  dict set figures loop_slack_ns [format %.3f [path_slack $loop_start]]
+}
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3
+global_connect
+stage_checks clock
+tree_checks $scan_max_fanout
+write_stage clock clocked $figures

@@ -160,3 +160,23 @@ proc keep_supply_pins {layer} {
     $pin setPlacementStatus FIRM
   }
 }
+
+
+# Keeps M5 clear for a strip on both sides of each register file's pin
+# edge, so that the router reaches the pins along M4 and climbs to M5 away
+# from the ends of the file's own M4 supply bars.
+proc guard_macro_pins {reach} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer M5]
+  set reach [expr {round($reach * $unit)}]
+  foreach inst [$block getInsts] {
+    if {![string match fakeregfile_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    odb::dbObstruction_create $block $layer [expr {$edge - $reach}] [$box yMin] \
+      [expr {$edge + $reach}] [$box yMax]
+  }
+}

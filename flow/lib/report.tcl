@@ -83,3 +83,34 @@ proc path_slack {registers} {
   }
   return [expr {$slack * 1e9}]
 }
+
+# Worst and total slack at one corner, in ns.
+proc corner_slack {corner delay} {
+  set worst 1e30
+  set total 0.0
+  foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    set slack [$path slack]
+    set worst [expr {min($worst, $slack)}]
+    set total [expr {$total + $slack}]
+  }
+  if {$worst == 1e30} {
+    set path [lindex [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack] 0]
+    set worst [$path slack]
+  }
+  return [list [format %.3f [expr {$worst * 1e9}]] [format %.3f [expr {$total * 1e9}]]]
+}
+
+# Setup and hold at both corners, on whatever parasitics the timer holds.
+proc routed_figures {} {
+  set figures {}
+  foreach corner {ss ff} {
+    lassign [corner_slack $corner max] wns tns
+    dict set figures setup_wns_${corner}_ns $wns
+    dict set figures setup_tns_${corner}_ns $tns
+    lassign [corner_slack $corner min] wns tns
+    dict set figures hold_wns_${corner}_ns $wns
+    dict set figures hold_tns_${corner}_ns $tns
+  }
+  return $figures
+}

@@ -26,6 +26,8 @@ foreach cell [sorted_names [get_cells -filter "ref_name == fakeregfile_64x64" *]
   set y [expr {$y + 28.08}]
 }
 
+guard_macro_pins 0.3
+
 # ROWS AND TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 2 -halo_width_y 2

@@ -28,10 +28,24 @@ set decision_channel 23.976
 set staging_channel 11.016
 set macro_width 8.36
 
-set table_a_x $input_zone
-set table_b_x [expr {$table_a_x + $macro_width + $decision_channel}]
-set staging_a_x [expr {$table_b_x + $macro_width}]
-set staging_b_x [expr {$staging_a_x + $macro_width + $staging_channel}]
+# Each column is moved by less than half an M5 track, so that every pin
+# edge has an M5 track 0.024 um outside it. The slice first routed with
+# over a thousand spacing faults at the pin edges; this and the M5 guard
+# below routed clean.
+proc pin_edge_on_track {x orientation} {
+  global macro_width
+  set edge [expr {$orientation eq "MY" ? $x + $macro_width + 0.024 : $x - 0.024}]
+  set track [expr {0.012 + 0.048 * round(($edge - 0.012) / 0.048)}]
+  return [format %.3f [expr {$x + $track - $edge}]]
+}
+set table_a_x [pin_edge_on_track $input_zone MY]
+set table_b_x [pin_edge_on_track [expr {$input_zone + $macro_width + $decision_channel}] R0]
+set staging_a_x [pin_edge_on_track [expr {$table_b_x + $macro_width}] MY]
+if {$staging_a_x < $table_b_x + $macro_width} {
+  set staging_a_x [expr {$staging_a_x + 0.048}]
+}
+set staging_b_x [pin_edge_on_track [expr {$staging_a_x + $macro_width + $staging_channel}] R0]
+puts "floorplan: register file columns at $table_a_x $table_b_x $staging_a_x $staging_b_x"
 
 # Staging file k holds data bits 64k to 64k+63, so files 0 and 1 take the
 # south row, next to the low half of the data pins on both edges.
@@ -45,6 +59,8 @@ foreach {south north x orientation} [list \
   place_macro -macro_name $south -location [list $x 0] -orientation $orientation -exact
   place_macro -macro_name $north -location [list $x $north_y] -orientation $orientation -exact
 }
+
+guard_macro_pins 0.3
 
 # ROWS AND TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

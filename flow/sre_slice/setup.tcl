@@ -46,4 +46,18 @@ set loop_margin_ns 0.100
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set clock_cluster_size 24
-set hold_margin 10                      ;# ps
+set clock_max_skew 60                    ;# ps
+set hold_margin 5                        ;# ps
+set hold_buffer_percent 40               ;# of the cells, for hold repair
+
+# The input register's gate takes its enable straight from dist_valid.
+set split_clock_gates {u_input_gate.u_icg ICGx2_ASAP7_75t_SL}
+
+# GLOBAL ROUTE
+set route_adjustments {M2-M6 0.25}
+set route_slack_limit 0.015              ;# ns
+set route_setup_margin 10                ;# ps, kept for extraction
+set route_repair_design 1
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -32,4 +32,18 @@ set place_density 0.55
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set clock_cluster_size 24
-set hold_margin 10                      ;# ps
+set clock_max_skew 60                    ;# ps
+set hold_margin 10                       ;# ps
+set hold_buffer_percent 40               ;# of the cells, for hold repair
+
+# GLOBAL ROUTE
+set route_adjustments {M2-M7 0.25}
+set route_slack_limit 0.015              ;# ns
+set route_setup_margin 10                ;# ps, kept for extraction
+# Routed estimates at the top break no slew, capacitance or fanout limit,
+# but repair_design on them added 4,779 buffers along the long top nets,
+# and the spine overflowed.
+set route_repair_design 0
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
