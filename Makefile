@@ -14,6 +14,8 @@ include tools/equivalence.mk
 include tools/pnr.mk
 include tools/sim.mk
 include model/model.mk
+include tools/checks.mk
+include checks/checks.mk
 
 synth: $(addprefix synth-,$(LEVELS))
 

@@ -1,0 +1,47 @@
+# SETTINGS
+STA             ?= sta
+CHECKS_DIR      ?= build/checks
+CHECK_THREADS   ?= 4
+CHECK_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR     ?= build/signoff
+TARGET_LEVELS   := sre_slice sre_front windlass_sre
+FLAT_MODES      := func shift
+
+# TARGETS_DEF_LEVEL names another DEF, such as a final one.
+targets_def = $(or $(TARGETS_DEF_$(1)),build/$(1)/place/placed.def)
+
+.PHONY: checks check-targets check-flat-timing $(addprefix check-flat-timing-,$(FLAT_MODES)) check-ir-sum
+
+checks: check-scan check-reset-x check-targets check-flat-timing check-ir-sum
+
+# SLVT SHARE AND UTILIZATION
+check-targets:
+	python3 checks/targets.py $(foreach level,$(TARGET_LEVELS),--def $(level)=$(call targets_def,$(level))) \
+	  --lef '$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef' '$(CHECK_PLATFORM)/lef/fakeregfile_*.lef' \
+	  'build/sre_*/abstract/sre_*.lef'
+
+# FLAT TIMING
+# Every level's final netlist and parasitics, timed together against the top's
+# constraints, one session for each mode. They come from the sign-off runs,
+# or with FLAT_INPUTS=flow from the layout flow's final stage, whose one
+# extraction serves both corners.
+FLAT_INPUTS          ?= signoff
+flat_netlist_signoff := $(SIGNOFF_DIR)/LEVEL/layout/final.v
+flat_spef_signoff    := $(SIGNOFF_DIR)/LEVEL/parasitics/CORNER.spef
+flat_netlist_flow    := build/LEVEL/final/final.v
+flat_spef_flow       := build/LEVEL/final/final.spef
+
+check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_MODES))
+
+$(addprefix check-flat-timing-,$(FLAT_MODES)): check-flat-timing-%:
+	test -n "$(flat_netlist_$(FLAT_INPUTS))"
+	mkdir -p $(CHECKS_DIR)/flat_timing
+	SIGNOFF_MODE=$* PLATFORM_DIR=$(CHECK_PLATFORM) FLAT_REPORT_DIR=$(CHECKS_DIR)/flat_timing \
+	  FLAT_NETLIST=$(flat_netlist_$(FLAT_INPUTS)) FLAT_SPEF=$(flat_spef_$(FLAT_INPUTS)) \
+	  $(STA) -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl > $(CHECKS_DIR)/flat_timing/$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|flat timing)' $(CHECKS_DIR)/flat_timing/$*.log; \
+	  [ $$status -eq 0 ] && grep -q -E '^flat timing $*: [0-9]+ passed, 0 failed$$' $(CHECKS_DIR)/flat_timing/$*.log
+
+# SUMMED STATIC DROP
+check-ir-sum:
+	python3 checks/ir_sum.py --reports $(SIGNOFF_DIR)

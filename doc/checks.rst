@@ -1,0 +1,302 @@
+Project checks
+==============
+
+The sign-off command judges each level of Windlass-SRE on its own. A few
+properties lie outside it: whether the stitched scan chains really shift,
+whether a control output can stay unknown after reset, the SLVT share and
+utilization targets, timing across the levels with the partitions flattened
+in, and the static drop of top and partition added on one rail. We check these
+with short scripts of our own. Each runs from make, prints one line for each
+thing it judges and exits 1 on any failure. A script that cannot run (a
+missing or unreadable input, a crash, a line it cannot parse, a time-out)
+fails as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Inputs
+   * - ``check-scan-LEVEL``, ``check-scan``
+     - ``checks/scan_chains.py``, ``tests/scan_shift_tb.sv``
+     - ``build/LEVEL/place/placed.v``, another stage by ``SCAN_STAGE``
+       (``final/final``), or ``SCAN_NETLIST``
+   * - ``check-reset-x``
+     - ``tests/reset_x_tb.sv``
+     - the RTL of ``windlass_sre``, with ``RESET_X_PATCH`` if given
+   * - ``check-targets``
+     - ``checks/targets.py``
+     - ``build/LEVEL/place/placed.def``, or ``TARGETS_DEF_LEVEL``
+   * - ``check-flat-timing``
+     - ``checks/flat_timing.tcl``
+     - ``layout/final.v`` and ``parasitics/SS.spef``, ``FF.spef`` of each
+       level under ``SIGNOFF_DIR`` (``build/signoff``)
+   * - ``check-ir-sum``
+     - ``checks/ir_sum.py``
+     - ``report.json`` of each level under ``SIGNOFF_DIR``
+   * - ``checks``
+     - all of the above
+     -
+
+Results go to ``build/checks/``. The two simulations take under a minute
+together, the targets a few seconds and the flat timing about seven minutes
+for each mode on four threads.
+
+Scan shift
+----------
+
+``scan_chains.py`` reads a placed netlist and follows each chain from
+``scan_in[N]`` through buffers and inverters to the SI pin of the next scan
+flop, and from its QN onwards, until it reaches ``scan_out[N]``. The chain
+length is the number of flops on the way, and the chain inverts when the
+flops and the inverters on the way add up to an odd number. A fork, a break,
+a loop, a chain ending on another scan output, or a scan flop on no chain
+fails the trace. The top's netlist holds the partitions as black boxes, so
+their placed netlists are linked under it and each partition chain counts as
+one segment of the top chain that passes through it. All twelve chains are
+therefore shifted from the top's own ports, and chains 10 and 11 are the top's
+own registers.
+
+The simulation runs the netlist with the kit's Verilog cell models, their
+specify blocks left out. The LVT and SLVT cells are simulated by the RVT model
+of the same function. The clock gate model of the testbench and the register
+file models are used as in the bench. Every clock port is driven from one
+100 MHz shift clock, ``scan_en`` is 1 and every other input is 0. Each chain
+gets a 16-bit LFSR stream of its own. Because every flop starts unknown, the
+output must stay unknown for exactly the chain length and then return the
+200 bits sent, inverted where the chain inverts.
+
+Results on the current placed netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Clock
+     - Flops
+     - Inverters
+     - Output
+     - Result
+   * - ``sre_slice``
+     - 0
+     - ``clk``
+     - 6,835
+     - 158
+     - inverted
+     - pass
+   * - 
+     - 1
+     - ``ring_clk``
+     - 41
+     - 2
+     - inverted
+     - pass
+   * - ``sre_front``
+     - 0
+     - ``clk``
+     - 1,108
+     - 16
+     - not inverted
+     - pass
+   * - 
+     - 1
+     - ``ring_clk``
+     - 49
+     - 4
+     - inverted
+     - pass
+   * - ``windlass_sre``
+     - 0 to 9
+     - both
+     - as the partitions
+     - as the partitions
+     - as the partitions
+     - pass
+   * - 
+     - 10
+     - ``clk``
+     - 73
+     - 0
+     - inverted
+     - pass
+   * - 
+     - 11
+     - ``ring_clk``
+     - 76
+     - 0
+     - not inverted
+     - pass
+
+The inverters are functional ones that the optimizer put between QN and the
+next SI, and the simulation agrees with the parity counted from the netlist.
+The final netlists of both partitions, with their clock trees and hold
+buffers, pass as well (``SCAN_STAGE=final/final``). There chain 0 of the slice
+has 166 inverters.
+
+Bad inputs. ``tests/cases/scan_se_low.sed`` ties the SE pin of the first scan
+flop in a netlist to 0. On the front end, chain 0 then failed with 390
+outputs known too early and 97 of 200 bits wrong, while chain 1 passed::
+
+    mkdir -p build/checks/bad
+    sed -f tests/cases/scan_se_low.sed build/sre_front/place/placed.v > build/checks/bad/se_low.v
+    make check-scan-sre_front SCAN_NETLIST=build/checks/bad/se_low.v
+
+A netlist with one SI tied to 0 fails the trace (``chain 0: broken after
+u_ingress.beat_seq[5]$_DFF_P_``), and a missing netlist fails before the
+simulation.
+
+Reset from unknown state
+------------------------
+
+``reset_x_tb`` runs the RTL of ``windlass_sre`` in the four-state simulator
+with no initial values, so every register starts unknown. Both resets are
+low from the start and each is released after 4 rising edges of its own
+clock, the minimum in the Resets section of :doc:`interface`. ``clk`` runs at
+1.25 ns and ``ring_clk`` at 20 ns, offset so that no edge of one meets an edge
+of the other. The journal, model memory, clock controller, ring and scan
+inputs are held at their idle values (all 0).
+
+From the first falling ``clk`` edge after an edge that saw the core reset,
+the bench samples ``jin_ready``, ``frz_req``, ``frz_done``, ``frz_error``,
+``mw0_valid`` to ``mw3_valid`` and ``scan_out`` at every falling edge, for 400
+cycles after both resets have ended. ``ring_so`` is sampled in the same way
+at every falling ``ring_clk`` edge after the ring reset has acted. The run
+fails when any sample is unknown, and also when the control outputs are
+already known before the first clock edge, which would mean that the
+simulator did not start from unknown state.
+
+On the current RTL every output is known in all 464 core samples and 28 ring
+samples. Note that the core leaves reset about 4 ns before the first
+``ring_clk`` edge, so the core sees an unknown settings toggle from the ring
+for a few cycles, and no output becomes unknown from it. The RTL takes the
+else branch of an ``if`` on an unknown condition, so this run shows that
+every control register is reset and that nothing unknown reaches the outputs
+through data paths. It does not show the same for the netlist. In this reset
+order the three cycles in which the core ignores the toggle end about one
+cycle before the ring reset clears the start bit, so a netlist run would see
+an unknown start for that cycle. In silicon both copies of the toggle are
+equal then, and no start is taken.
+
+Bad input. ``tests/cases/reset_x_frz_error.patch`` removes the reset of
+``frz_error`` in the restore controller. With
+``make check-reset-x RESET_X_PATCH=tests/cases/reset_x_frz_error.patch``
+the patch is applied to a copy of the RTL, and the run failed::
+
+    RESET X FAIL frz_error unknown in 464 samples, first at 1.250 ns
+
+Targets
+-------
+
+``targets.py`` reads the DEF of each level and the kit's LEF sizes. Fill and
+decap cells are left out, and taps count towards utilization, as in the
+flow's own figures, but not towards the number of cells. The top's partition
+instances are blocks and count in neither.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - ``sre_slice``
+     - ``sre_front``
+     - ``windlass_sre``
+     - Whole design
+   * - SLVT share of cells
+     - at most 32%
+     - 1.26% of 19,437
+     - 0.78% of 4,126
+     - 0% of 2,901
+     - 1.19% of 84,775
+   * - Utilization
+     - 54% slice, 52% front end, within 3 points
+     - 53.77%
+     - 52.09%
+     -
+     -
+
+The whole design counts the slice four times. On the final DEFs of the
+partitions, which add the clock trees and the hold repair, the slice is at
+56.90% and passes, while the front end is at 57.59% and fails the 52% target
+by 2.6 points beyond the tolerance. The check reads the placed DEFs unless
+told otherwise, and at which stage the target holds is for the plan to say.
+
+Latency and throughput are not judged here, because the sign-off command
+turns the bench's ``FIGURE`` lines into ``bench_latency_cycles`` and
+``bench_records_per_kcycle`` and its goals check holds them to the locked
+bounds (9 cycles against at most 13, and 1,000 against at least 1,000, at the
+last run of bench and goals).
+
+Bad inputs. ``tests/cases/targets_all_slvt.sed`` turns every RVT and LVT cell
+of a DEF into SLVT. Given as ``TARGETS_DEF_sre_front``, it made the front end
+fail at 100% SLVT. A DEF cut off before its components fails as unreadable.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` runs in OpenROAD's ``sta``, one session for each mode. It
+reads the slow and fast Liberty of the kit and the register files, the final
+netlist of every level, links ``windlass_sre`` and reads each level's
+extracted parasitics, those of the partitions with ``-path`` for each
+instance (``u_front``, ``u_slice0`` to ``u_slice3``). The inputs are those of
+the sign-off runs by default. With ``FLAT_INPUTS=flow`` they are the final
+netlists and the one extraction of the layout flow, which then serves both
+corners. The top's constraints are read with the clocks propagated, and the
+register files get the same 10% derate as in the partitions. Setup and hold
+are reported at SS with the slow parasitics and at FF with the fast ones. The
+20 worst paths of each check are left in ``build/checks/flat_timing/``.
+
+The check fails on any negative slack, a corner with no constrained path, a
+missing input, and a driver whose net has loads but no parasitics or
+parasitics for part of its loads. Drivers of nets without loads (unused carry
+outputs and register file read bits) carry no wire and are left out. Note
+that in this version of ``sta`` a second ``read_spef -corner`` replaces the
+parasitics of that corner (only ``u_slice3`` kept its own), so the partitions
+are read into the named set that the top's read created.
+
+Only the slice has been through sign-off so far, so the check fails on the
+missing inputs of the front end and the top::
+
+    FAIL flat timing func: 6 inputs missing, first build/signoff/sre_front/layout/final.v ...
+
+Bad input. We ran the function mode on the final netlists and extraction of
+both partitions from the layout flow, with the top's placed netlist and
+parasitics for one net of the top. The run took about seven minutes on four
+threads and failed on hold and on the top's missing parasitics (counts over
+both corners)::
+
+    PASS setup func ss: worst slack +0.049 ns
+    FAIL hold func ss: worst slack -0.094 ns
+    PASS setup func ff: worst slack +0.423 ns
+    FAIL hold func ff: worst slack -0.059 ns
+    FAIL parasitics func: 3284 drivers without parasitics, 6012 only in part
+
+These figures mix routed partitions with an unrouted top and are no result.
+They show that the partitions' parasitics are taken in whole. The drivers in
+the partitions that lack parasitics drive nothing (spare gates, unused carry
+outputs and register file bits), and those with parasitics for part of their
+loads are exactly the partitions' outputs (280 in each slice and 294 in the
+front end), whose wires go on at the top.
+
+Summed static drop
+------------------
+
+The drops of the top and of a partition add for every cell in that partition.
+``ir_sum.py`` reads the ``drop/NET`` items of the ir check in each level's
+sign-off report and adds, for each rail, the top's worst drop to that of each
+partition. The sum must be at most 3% of the supply on every rail (2.5% at the
+top plus 0.5% in the partition, as the Power grid section of :doc:`plan`
+shares it). A missing report, a report without an ir check, an item without
+a measured value or a rail missing at one level fails.
+
+Only the slice has a sign-off report so far. Its ir items read as 0.842% on
+VDD and 0.802% on VSS, both over the slice's own 0.5%, and the check fails on
+the missing reports of the top and the front end::
+
+    FAIL summed drop cannot be judged: no sign-off report build/signoff/windlass_sre/report.json
+
+Bad input. ``tests/cases/ir_sum_within`` and ``tests/cases/ir_sum_over`` hold
+reports with made-up drops. The first passes, and the second fails on VSS,
+with the top at 2.4% and the slice at 0.71%::
+
+    FAIL VSS top + sre_slice: 2.400% + 0.710% = 3.110% (21.8 mV, at most 3%)
