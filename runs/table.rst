@@ -69,8 +69,43 @@ Area is the standard-cell area without macros.
      - 551
      - 5a4c3df
 
+   * - routed, whole sign-off
+     - ``sre_slice``
+     - GDS, sign-off (drop open)
+     - +0.016
+     - 0
+     - +0.002
+     - 0
+     - 0
+     - 4,201
+     - a8fea94
+   * - routed
+     - ``sre_front``
+     - GDS
+     - +0.024
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 
+     - a8fea94
+   * - clock tree and global route
+     - ``windlass_sre``
+     - global route (stops)
+     - +0.106
+     - 
+     - +0.010
+     - 4,305
+     - 
+     - 
+     - a8fea94
+
 Records:
 
 * :doc:`first_synthesis`
 * :doc:`placement`
 * :doc:`bench`
+* :doc:`clock_tree`
+* :doc:`register_file_pins`
+* :doc:`routing`
+* :doc:`signoff_slice`

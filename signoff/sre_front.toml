@@ -2,7 +2,7 @@ include = "signoff/sre_front.limits.toml"
 design = "designs/sre_front.json"
 
 [vars]
-def = "build/sre_front/place/placed.def"
+def = "build/sre_front/final/final.def"
 
 [files]
 synth = "build/sre_front/synth/synth.v"

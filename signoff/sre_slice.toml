@@ -2,7 +2,7 @@ include = "signoff/sre_slice.limits.toml"
 design = "designs/sre_slice.json"
 
 [vars]
-def = "build/sre_slice/place/placed.def"
+def = "build/sre_slice/final/final.def"
 
 [files]
 synth = "build/sre_slice/synth/synth.v"
