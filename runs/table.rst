@@ -68,7 +68,6 @@ Area is the standard-cell area without macros.
      - not routed
      - 551
      - 5a4c3df
-
    * - routed, whole sign-off
      - ``sre_slice``
      - GDS, sign-off (drop open)
@@ -101,7 +100,6 @@ Area is the standard-cell area without macros.
      - a8fea94
 
 Records:
-
 * :doc:`first_synthesis`
 * :doc:`placement`
 * :doc:`bench`
