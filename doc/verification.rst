@@ -47,13 +47,18 @@ The components are:
 
 * The journal driver offers beats in journal order and holds each one until
   it is accepted. It can leave random idle cycles, space beats a fixed number
-  of edges apart, and count accepted beats and stalled cycles in a window.
+  of edges apart, hold its next beat until a given edge, and count accepted
+  beats and stalled cycles in a window. A wait for a stall counts only after
+  a beat has been taken, so the cycles before a restore starts never pass for
+  one.
 * One model-memory responder for each write port. It takes a write in every
   cycle, fails a write sent with all 8 credits owed or to a bank written in
   either of the two cycles before, stores the data and returns each credit
-  after a random delay of 1 to 24 cycles, one credit an edge. It is reset
-  with ``rst_n`` and then owes nothing. A test can hold its credit line low or
-  place one unowed credit at a chosen edge.
+  after a random delay of 1 to 24 cycles, one credit an edge or further apart
+  if a test asks. It is reset with ``rst_n`` and then owes nothing. A test can
+  hold its credit line low, place one unowed credit at a chosen edge, or place
+  one at the edge of the next write that finds nothing owed, after which the
+  credit line stays low for 120 cycles.
 * The clock-controller responder raises ``frz_ack`` a programmable number of
   edges after ``frz_req`` rises and lowers it a programmable number after
   ``frz_req`` falls. A test can drop it while ``frz_req`` is high.
@@ -61,7 +66,8 @@ The components are:
   update or reset. A full pass is a capture, 256 shifts and an update, about
   5.2 us. It keeps a copy of the shift registers, so a test can also shift a
   few bits and update, which turns one image into another within a few ring
-  cycles.
+  cycles, or update alone to repeat the last start. It notes the core edge at
+  which each capture is driven.
 * The scoreboard follows the restore through the handshake, feeds accepted
   beats to the reference model, checks every write as it arrives and checks
   the outcome, the final image and the ring status.
@@ -97,7 +103,9 @@ These checks run in every run, whatever the test:
   only while ``frz_ack`` is low. It falls only while ``frz_ack`` is high, except
   after ``frz_ack`` was dropped. ``frz_done`` rises exactly when ``frz_req``
   falls, falls only after a start, and ``frz_error`` holds while ``frz_done`` is
-  high.
+  high. The one exception is an abort while a taken start still waits for
+  ``frz_ack`` to fall, where ``frz_done`` and ``frz_error`` rise with no
+  ``frz_req`` at all.
 * A beat is accepted only in a running restore, no earlier than 2 edges after
   the edge at which ``frz_ack`` was sampled high, and never after the last end
   record of an enabled stream.
@@ -119,8 +127,17 @@ These checks run in every run, whatever the test:
   ``error``, ``aborted``, ``start_refused``, ``credits_owed`` after an abort or
   a core reset, ``frz_req``, the front-end flags
   and counters, and for each slice ``applied``, ``filtered``, ``credits`` and
-  ``credit_error``. We read status only when the design is quiet, apart from
-  one capture in mid-restore that checks the steady bits.
+  ``credit_error``. We read status when the design is quiet, apart from one
+  capture in mid-restore that checks the steady bits and one in the capture
+  window described below.
+* A capture in mid-restore must show none of the changes made by a page record
+  and a dropped beat taken 2 and 3 edges after ``ring_capture`` is driven, in
+  any segment.
+* Every ring reset leaves all 256 shift-register bits at 0. The bench holds
+  capture, shift and update high at the first edge with ``ring_rst_n`` high,
+  which is still inside the reset, so a segment that leaves reset one edge
+  early shows its capture image or a shifted bit. ``ring_so`` is R[0] itself,
+  so a pattern shifted in comes back after exactly 256 shifts.
 * A watchdog ends every run, and each wait in a test has its own time-out.
 
 Each failed check prints one line starting with ``BENCH FAIL``. The run then
@@ -157,26 +174,39 @@ Each run is one plusargs entry, and sign-off adds ``+period_ns=1.25``.
        versions at, just below and just above a target of 1,000, targets of 0
        and 65,535, and dense traffic on 12 pages. Two restores back to back
        touching page 5, with ``frz_ack`` still high when the second start is
-       taken, so ``frz_req`` must wait.
+       taken, so ``frz_req`` must wait. Then a third start while ``frz_ack``
+       is still high, aborted before it falls, which must end the restore
+       with ``frz_done`` and ``frz_error`` and no ``frz_req``.
      - DR-11
    * - ``+test=journal``
      - Order errors, a gap before an end record, reserved kinds, records and a
        second end after an end, an end with a wrong ``seq``, stream 5 masked and
-       sending a newer version of a live page, beats offered after the last
-       end record, an empty enable mask, a clean restore with the ignored
-       header bits set, and random faults at 15%.
+       sending a newer version of a live page, an empty enable mask, a clean
+       restore with the ignored header bits set, and random faults at 15%.
+       Eight short restores in which each stream in turn is the last one
+       live, sends page records alone and then its end record with a beat
+       offered right behind it, which must not be taken. A capture in the
+       window of a running restore.
      - DR-05, DR-09
    * - ``+test=drain``
      - A page record and its end record back to back on ports 0 and 3,
-       twelve records to one bank followed by the end record, and a filtered
-       record with its end, all with credits returned after 24 cycles.
+       twelve records to one bank followed by the end record, and an older
+       record dropped right before its end, all with credits returned after
+       24 cycles. The first write of the twelve gets an unowed credit at its
+       own edge, which must set ``credit_error`` and leave the count alone, so
+       no more than 7 further writes may follow while the credit line is then
+       held low.
      - DR-01
    * - ``+test=storm``
-     - All traffic to one bank of one slice, one slice with credits after 24
-       cycles, two banks of one port in turn, uniform traffic with credits
-       after one cycle, and uniform traffic with each port's credit line held
-       low in turn until the FIFO stalls, which fills all 128 slots of that
-       slice and frees them out of order.
+     - Each bank of port 0 in turn with credits returned at least 8 cycles
+       apart, so that its queue is full once at every position. One slice
+       with credits after 24 cycles, two banks of one port in turn, and
+       uniform traffic with credits after one cycle. Then 44 records for each
+       bank of each port in turn while that port's credit line is held low,
+       more than the queue and the 8 writes take, so the front end must stop
+       at the bank credit. Last, uniform traffic with each port's credit line
+       held low in turn until the FIFO stalls, which fills all 128 slots of
+       that slice and frees them out of order.
      -
    * - ``+test=core_reset``
      - Core reset in mid-traffic with credits owed, with a beat offered across
@@ -189,9 +219,10 @@ Each run is one plusargs entry, and sign-off adds ``+period_ns=1.25``.
      - Ring reset in mid-traffic, after which the restore must finish as set
        and the settings read back as defaults. A restore whose settings are
        shifted in from the first edge after a ring reset. After both resets
-       the ring, shifted out without a capture, must hold the same image as
-       after the first reset of the run. Capture and write back after a
-       restore, then an abort with nothing running.
+       the ring, shifted out without a capture, must read all zeros. Capture
+       and write back after a restore, then an update with both ``start`` and
+       ``abort`` set with nothing running, which must start nothing and leave
+       ``start_refused`` clear.
      - DR-10
    * - ``+test=abort``
      - An abort before ``frz_ack`` rises (counters must still show the last
@@ -201,7 +232,9 @@ Each run is one plusargs entry, and sign-off adds ``+period_ns=1.25``.
        ``frz_done`` rises, which must write every new page and no old one.
      - DR-13
    * - ``+test=credit_hold``
-     - Credit line of port 1 held low until the FIFO stalls, then an abort.
+     - Credit line of port 1 held low while every record goes to slice 1,
+       spread evenly over its banks. Exactly 198 beats must be taken before
+       ``jin_ready`` stays low (see below). Then an abort.
        ``frz_done`` must come no sooner than 256 cycles after the abort, with
        ``credits_owed`` = 0010. A start is refused while the credits are owed.
        A core reset clears them, and the next restore must pass.
@@ -266,16 +299,6 @@ Design review findings
 Readings of the specification
 -----------------------------
 
-* The ring table says R[0] is "next at ``ring_so``", which fits both
-  ``ring_so`` being R[0] itself and one more flip-flop after it. The bench
-  shifts a known pattern through twice after reset, finds which of the two
-  the design does, prints it, and reads status that way for the rest of the
-  run. Any other alignment fails.
-* The status rows give no default for their shift registers. We require only
-  that the ring reads the same after every ring reset, with the settings at
-  0, because each register returns to a fixed default. During a ring reset
-  the bench holds capture, shift and update high, so a segment that leaves
-  reset one edge early shows up as a different image.
 * The four-phase rule says ``frz_req`` is lowered only while ``frz_ack`` is
   high, but after ``frz_ack`` falls early the restore must still end. We
   accept ``frz_req`` falling with ``frz_ack`` low in that case only.
@@ -285,16 +308,28 @@ Readings of the specification
 * ``credits_owed`` is defined at the end of an abort. We check it after
   aborts and after a core reset (all zero), not after a restore that ended
   normally.
-* Whether a start that comes with ``abort`` set counts as refused is not said.
-  The bench sends it only after a plain start was refused, so
-  ``start_refused`` is 1 either way.
 * After an abort the front-end and slice counters depend on where the abort
   caught each record, so they are not compared with the model. A record that
-  was applied and then discarded by the abort is "discarded by an abort" and
-  so counted in ``filtered``, but the page does not say whether it leaves
-  ``applied``. We therefore check only that ``filtered`` plus the writes seen
-  adds up to ``forwarded`` over the four slices, which holds under either
-  reading.
+  was applied and then discarded from its queue counts in both ``applied`` and
+  ``filtered``, but the page does not say which of the records in flight when
+  the abort is seen are applied first. We therefore check only that
+  ``filtered`` plus the writes seen adds up to ``forwarded`` over the four
+  slices, and that ``applied`` is at least the writes seen.
+* The capture window of the control ring is read as the 4 ``clk`` cycles after
+  the ``ring_clk`` edge that launches ``ring_capture``. The bench drives it
+  2 ns after that edge, and a beat taken 2 edges after the drive changes
+  ``dropped``, ``forwarded`` or ``applied`` no earlier than the fourth
+  ``clk`` edge after the drive, which is past the window.
+* The page does not say what a capture shows while the core is in reset, or
+  after a core reset with ``ring_capture`` held high through it. The bench
+  does neither.
+* The stall count in the credit hold run follows from the design plan (Front
+  end, Slice). With the credits of one port held, its slice sends 8 writes and
+  then fills its 128 staging slots. The records are spread evenly over the
+  eight banks, so no bank queue fills first. ``jin_ready`` falls once fewer
+  than 4 of the 64 FIFO entries are free, counting the input register, and
+  being a register it takes one more beat, so 62 beats wait in the front end.
+  That makes 8 + 128 + 62 = 198 beats.
 * The latency section gives exactly 9 cycles with idle ports, so the latency
   run fails any other value, although the bound is 13.
 
@@ -307,10 +342,12 @@ and either target fails if any run fails. The commands themselves are in
 ``tools/``.
 
 Most of the simulated time is spent on the ring, because a full pass takes
-258 cycles of 20 ns, about 4,100 core cycles. The twelve runs simulate 489 us
-in all. The times below are wall-clock seconds for each run on a shared
-machine with a load of about 8, including the build in the four-state
-simulator but not the 30 s Verilator build.
+258 cycles of 20 ns, about 4,100 core cycles. Where consecutive restores share
+their settings, the later ones start by an update alone, and a status read is
+left out where the capture of the next start checks the same state. The twelve
+runs simulate 457 us in all. The times below are wall-clock seconds for each
+run on a shared, lightly loaded machine, including the build in the
+four-state simulator but not the Verilator build.
 
 .. list-table::
    :header-rows: 1
@@ -322,63 +359,62 @@ simulator but not the 30 s Verilator build.
      - Four-state
    * - ``+test=workload``
      - 37 us
-     - 2.6 s
-     - 1.8 s
+     - 1.9 s
+     - 2.0 s
    * - ``+test=latency``
      - 14 us
-     - 0.8 s
-     - 1.4 s
+     - 1.1 s
+     - 1.5 s
    * - ``+test=merge``
-     - 40 us
+     - 46 us
+     - 2.2 s
+     - 1.6 s
+   * - ``+test=journal``
+     - 44 us
+     - 2.9 s
+     - 1.3 s
+   * - ``+test=drain``
+     - 16 us
+     - 1.0 s
+     - 1.2 s
+   * - ``+test=storm``
+     - 48 us
+     - 2.3 s
+     - 1.9 s
+   * - ``+test=core_reset``
+     - 47 us
+     - 2.2 s
+     - 1.8 s
+   * - ``+test=ring_reset``
+     - 50 us
      - 2.2 s
      - 1.7 s
-   * - ``+test=journal``
-     - 33 us
-     - 1.8 s
-     - 1.6 s
-   * - ``+test=drain``
-     - 32 us
-     - 1.7 s
-     - 1.6 s
-   * - ``+test=storm``
-     - 46 us
-     - 2.5 s
-     - 1.3 s
-   * - ``+test=core_reset``
-     - 57 us
-     - 3.3 s
-     - 1.2 s
-   * - ``+test=ring_reset``
-     - 55 us
-     - 3.5 s
-     - 1.5 s
    * - ``+test=abort``
-     - 65 us
-     - 4.1 s
-     - 1.6 s
+     - 55 us
+     - 3.3 s
+     - 1.8 s
    * - ``+test=credit_hold``
-     - 50 us
-     - 2.7 s
+     - 40 us
      - 1.7 s
+     - 1.6 s
    * - ``+test=random +seed=1``
      - 30 us
-     - 1.6 s
-     - 1.6 s
+     - 1.7 s
+     - 1.4 s
    * - ``+test=random +seed=2``
      - 30 us
-     - 1.8 s
+     - 1.3 s
      - 1.4 s
    * - total
-     - 489 us
-     - 29.9 s
-     - 18.4 s
+     - 457 us
+     - 23.8 s
+     - 19.2 s
 
-Sign-off's own bench check measured 30.0 s for the twelve runs at a similar
-load, under its 40 s bar, and 21.4 s for an earlier, slightly shorter set on a
-quiet machine. Every run passes on the current RTL, with
-``FIGURE records_per_kcycle 1000`` and ``FIGURE latency_cycles 9``. Sign-off's
-mutant check caught 26 of 30 drawn mutants and all 20 in control logic. The
-four survivors are in the ingress occupancy count, the applied decision of a
-slice during an abort, the reset of one status snapshot and the read enable of
-one table macro. The second shows only in the counters that the page leaves
-open after an abort.
+Sign-off's own bench check measured 26.6 s for the twelve runs at a load of
+about 2, under its 40 s bar. An earlier set of 488 us took 37.0 s there at a
+load of about 6, which is why the set was cut back to 457 us. Every run passes
+on the current RTL, with ``FIGURE records_per_kcycle 1000`` and
+``FIGURE latency_cycles 9``, and the workload and storm runs also pass with
+``BANK_QUEUE_DEPTH`` at 8.
+
+MUTANT_RESULTS

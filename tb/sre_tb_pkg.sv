@@ -37,9 +37,12 @@ package sre_tb_pkg;
     int                port;
     int                delay_low = 1;
     int                delay_high = 24;
+    int unsigned       spacing = 1;        // least edges between two credits
     bit                hold;               // keep the credit line low
     bit                credit_out;
     int unsigned       inject_edge;        // unowed credit at this edge, 0 for none
+    bit                probe_surplus;      // unowed credit with the next write that finds nothing owed
+    int unsigned       hold_until;         // credit line low up to this edge
     int unsigned       due[$];
     int unsigned       last_due;
     int                outstanding;
@@ -85,7 +88,17 @@ package sre_tb_pkg;
         return;
       end
 
-      if (!credit && !hold && due.size() != 0 && due[0] <= edge_no) begin
+      // An unowed credit at the same edge as a write is still an error, so
+      // the next writes are held back to see that the count did not take it.
+      if (probe_surplus && !credit && outstanding == 0 && vif.mw_valid[port] === 1'b1) begin
+        credit = 1'b1;
+        injected = 1'b1;
+        probe_surplus = 1'b0;
+        hold_until = edge_no + 120;
+        board.exp_credit_error[port] = 1'b1;
+      end
+
+      if (!credit && !hold && edge_no > hold_until && due.size() != 0 && due[0] <= edge_no) begin
         credit = 1'b1;
         void'(due.pop_front());
       end
@@ -106,8 +119,8 @@ package sre_tb_pkg;
         cells[{row[7:0], bank[2:0]}] = vif.mw_data[port];
         outstanding++;
         when = edge_no + random.range(delay_low, delay_high);
-        if (when <= last_due)
-          when = last_due + 1;
+        if (when < last_due + spacing)
+          when = last_due + spacing;
         last_due = when;
         due.push_back(when);
         board.write(port, bank, row, vif.mw_data[port], edge_no);
@@ -177,6 +190,7 @@ package sre_tb_pkg;
     logic [255:0]      data_out;
     int                gap_percent;
     int unsigned       spacing;            // idle edges after each accepted beat
+    int unsigned       start_edge;         // first edge at which a beat may be offered
     int unsigned       accepted;
     int unsigned       last_accept_edge;
     int unsigned       ready_low_run;      // edges in a row with a beat offered and not taken
@@ -215,7 +229,7 @@ package sre_tb_pkg;
       bit ready;
 
       // offer
-      if (!offering && queue.size() != 0) begin
+      if (!offering && queue.size() != 0 && edge_no >= start_edge) begin
         if (spacing != 0)
           go = accepted == 0 || edge_no > last_accept_edge + spacing;
         else
@@ -286,7 +300,7 @@ package sre_tb_pkg;
 
     // restore state
     phase_e            phase;
-    bit                start_pending;
+    bit                start_pending;      // start sent, frz_req not risen yet
     bit [15:0]         start_target;
     bit [7:0]          start_enable;
     bit                abort_sent;
@@ -396,6 +410,11 @@ package sre_tb_pkg;
           abort_sent = 1'b1;
           abort_edge = edge_no;
         end
+        else if (start_pending) begin
+          abort_sent = 1'b1;
+          abort_before_ack = 1'b1;
+          abort_edge = edge_no;
+        end
       end
       else if (start) begin
         if (start_expected) begin
@@ -478,7 +497,14 @@ package sre_tb_pkg;
       end
 
       // outcome lines
-      if (done && !done_last)
+      // An abort while the start still waits for frz_ack to fall ends the
+      // restore with no handshake at all.
+      if (done && !done_last && !req && !req_last && start_pending && abort_before_ack) begin
+        start_pending = 1'b0;
+        exp_refused = 1'b0;
+        restore_ended(edge_no, error);
+      end
+      else if (done && !done_last)
         check(!req && req_last, $sformatf("frz_done rose at edge %0d without frz_req falling", edge_no));
       if (!done && done_last)
         check(start_pending || req, $sformatf("frz_done fell at edge %0d with no start taken", edge_no));
@@ -722,6 +748,32 @@ package sre_tb_pkg;
       end
     endfunction
 
+    // A capture while a restore runs, with every counter known. The core takes
+    // its image within 4 clk cycles of the ring edge that drives ring_capture,
+    // so a change after that must not show.
+    function void check_window_status(logic [255:0] ring, sre_tb_expected_status status, string when);
+      int base;
+      status_reads++;
+      check(!$isunknown(ring), $sformatf("%s: status image has unknown bits", when));
+      field(when, "target_version", ring, CONTROL_BASE, 16, status.settings[15:0]);
+      field(when, "stream_enable", ring, CONTROL_BASE + 16, 8, status.settings[23:16]);
+      field(when, "command and reserved bits", ring, CONTROL_BASE + 24, 8, 0);
+      field(when, "running, done, error, aborted and start_refused", ring, CONTROL_BASE + 32, 5, 5'b00001);
+      field(when, "credits_owed", ring, CONTROL_BASE + 37, 4, 0);
+      field(when, "frz_req", ring, CONTROL_BASE + 41, 1, 1);
+      field(when, "stream_error", ring, FRONT_BASE, 8, status.stream_error);
+      field(when, "stream_ended", ring, FRONT_BASE + 8, 8, status.stream_ended);
+      field(when, "dropped", ring, FRONT_BASE + 16, 16, status.dropped);
+      field(when, "forwarded", ring, FRONT_BASE + 32, 16, status.forwarded);
+      for (int n = 0; n < PORTS; n++) begin
+        base = slice_base(n);
+        field(when, $sformatf("slice %0d applied", n), ring, base, 16, status.applied[n]);
+        field(when, $sformatf("slice %0d filtered", n), ring, base + 16, 16, status.filtered[n]);
+        field(when, $sformatf("slice %0d credits", n), ring, base + 32, 4, status.credits[n]);
+        field(when, $sformatf("slice %0d credit_error", n), ring, base + 36, 1, status.credit_error[n]);
+      end
+    endfunction
+
     // A capture while a restore runs, where only steady bits are judged.
     function void check_running_status(logic [255:0] ring, bit [31:0] settings, string when);
       status_reads++;
@@ -755,13 +807,13 @@ package sre_tb_pkg;
     ring_action_t      out;
     logic              samples[$];
     logic [255:0]      shadow;             // the shift registers as far as known
-    int                lag = -1;           // 0: ring_so is R[0], 1: one flip-flop after R[0]
-    logic [255:0]      reset_image;
     int unsigned       driven;
     int unsigned       queued;
     int unsigned       transfers;
     int unsigned       updates;
     int unsigned       last_update_edge;   // clk edge count at the last update
+    int unsigned       captures;
+    int unsigned       capture_cycle;      // clk edge count when the last capture was driven
 
     function new(virtual sre_tb_if vif, sre_tb_scoreboard board);
       this.vif = vif;
@@ -788,6 +840,8 @@ package sre_tb_pkg;
         board.ring_reset();
       end
       else if (out.capture) begin
+        captures++;
+        capture_cycle = vif.cycle;
         shadow = 'x;
         shadow[CONTROL_BASE +: 32] = {8'h00, board.ring_settings[23:0]};
       end
@@ -839,7 +893,7 @@ package sre_tb_pkg;
     function logic [255:0] readout();
       logic [255:0] image;
       for (int k = 0; k < 256; k++)
-        image[k] = samples[k + (lag == 1 ? 1 : 0)];
+        image[k] = samples[k];
       return image;
     endfunction
 
@@ -871,43 +925,32 @@ package sre_tb_pkg;
       finish();
     endtask
 
-    // Shift a known pattern 256 places and find where ring_so shows its
-    // first 16 bits.
+    // Shift a known pattern through the ring. ring_so is R[0] itself, so the
+    // pattern comes back after exactly 256 shifts, behind the reset image.
     task calibrate(sre_tb_random random);
       logic [255:0] pattern;
-      logic [15:0] seen0;
-      logic [15:0] seen1;
+      logic [15:0] seen;
       pattern = random.word();
       samples.delete();
       for (int k = 0; k < 272; k++)
         push(1, 0, 1, 0, k < 256 ? pattern[k % 256] : 1'b0, 1);
       push(1, 0, 0, 0, 0, 1);
       finish();
-      for (int k = 0; k < 16; k++) begin
-        seen0[k] = samples[256 + k];
-        seen1[k] = samples[257 + k];
-      end
-      if (seen0 === pattern[15:0] && seen1 !== pattern[15:0])
-        lag = 0;
-      else if (seen1 === pattern[15:0] && seen0 !== pattern[15:0])
-        lag = 1;
-      check(lag >= 0, "ring: a pattern shifted in does not come back out after 256 shifts");
-      if (lag == 0)
-        $display("ring: ring_so shows R[0] directly");
-      else if (lag == 1)
-        $display("ring: ring_so shows R[0] one shift later");
-      reset_image = readout();
-      check(!$isunknown(reset_image), "ring: unknown bits in the ring after reset");
-      check(reset_image[CONTROL_BASE +: 32] === '0, "ring: settings not at their defaults after reset");
+      for (int k = 0; k < 16; k++)
+        seen[k] = samples[256 + k];
+      check(seen === pattern[15:0],
+            $sformatf("ring: pattern %h shifted in reads %h at ring_so 256 shifts later", pattern[15:0], seen));
+      check_reset_image(readout(), "first ring reset");
     endtask
 
-    // Every ring register returns to a fixed default, so the ring must read
-    // the same after each ring reset, whatever the core was doing.
+    // Every shift register is 0 after a ring reset. The reset ends with
+    // capture, shift and update high at the first edge with ring_rst_n high,
+    // which the ring must still ignore, so a segment that leaves reset one edge
+    // early shows its capture image here.
     function void check_reset_image(logic [255:0] image, string when);
       for (int k = 0; k < 256; k++)
-        if (image[k] !== reset_image[k]) begin
-          fail($sformatf("%s: ring bit %0d reads %b after the ring reset, %b after the first one",
-                         when, k, image[k], reset_image[k]));
+        if (image[k] !== 1'b0) begin
+          fail($sformatf("%s: ring bit %0d reads %b after the ring reset, expected 0", when, k, image[k]));
           break;
         end
     endfunction
@@ -1033,6 +1076,18 @@ package sre_tb_pkg;
       driver.flush();
     endtask
 
+    // Start again with the image that the last start left in the shift
+    // registers, by an update alone.
+    task restart(sre_tb_journal journal, string when, int unsigned timeout = 30000);
+      int unsigned count;
+      count = board.done_count + 1;
+      driver.load(journal);
+      board.start_expected = 1'b1;
+      ring.update();
+      wait_done(count, timeout, when);
+      driver.flush();
+    endtask
+
     task read_status(string when);
       logic [255:0] image;
       sre_tb_expected_status expected;
@@ -1055,14 +1110,33 @@ package sre_tb_pkg;
       check(driver.accepted >= count, $sformatf("%s: only %0d beats accepted", when, driver.accepted));
     endtask
 
+    // Wait until every applied record is written and every credit is home.
+    task wait_written(int unsigned timeout, string when);
+      int unsigned waited;
+      int owed;
+      waited = 0;
+      do begin
+        @(posedge vif.clk);
+        waited++;
+        owed = 0;
+        foreach (memory[n])
+          owed += memory[n].outstanding;
+      end while ((model.pending_count != 0 || owed != 0) && waited < timeout);
+      check(model.pending_count == 0 && owed == 0,
+            $sformatf("%s: %0d writes and %0d credits still out", when, model.pending_count, owed));
+    endtask
+
     task wait_stall(int unsigned length, int unsigned timeout, string when);
       int unsigned waited;
+      int unsigned taken;
       waited = 0;
-      while (driver.ready_low_run < length && waited < timeout) begin
+      taken = driver.accepted;
+      while ((driver.accepted == taken || driver.ready_low_run < length) && waited < timeout) begin
         @(posedge vif.clk);
         waited++;
       end
-      check(driver.ready_low_run >= length, $sformatf("%s: jin_ready never stayed low for %0d cycles", when, length));
+      check(driver.accepted != taken && driver.ready_low_run >= length,
+            $sformatf("%s: jin_ready never stayed low for %0d cycles after taking beats", when, length));
     endtask
 
     // Watch for frz_req staying low, as after a start that must be refused.

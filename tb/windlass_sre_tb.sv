@@ -142,6 +142,15 @@ module windlass_sre_tb;
     return page_of(port, env.random.below(8), env.random.below(256));
   endfunction
 
+  // A start image that eight shifts turn into an abort image, so that the
+  // abort lands a few ring cycles after the start.
+  function automatic logic [255:0] start_then_abort_image(bit [15:0] target, bit [7:0] enable);
+    logic [255:0] image;
+    image = settings_image(target, enable, 1, 0);
+    image[CONTROL_BASE + 33] = 1'b1;
+    return image;
+  endfunction
+
   // A journal with every kind of fault at a low rate.
   function automatic sre_tb_journal faulty_journal(int count, bit [7:0] enable, int page_base, int page_count,
                                                    int low, int high, int fault_percent);
@@ -220,6 +229,9 @@ module windlass_sre_tb;
   // MERGE
   task automatic test_merge();
     sre_tb_journal journal;
+    sre_tb_expected_status expected;
+    logic [255:0] captured;
+    int unsigned count;
     int page;
     int other;
     int last;
@@ -279,14 +291,32 @@ module windlass_sre_tb;
     journal.traffic(200, 8'h01, 0, 64, 0, 80);
     journal.finish(0);
     env.run(journal, 100, 8'h01, "DR-11 second restore, page 5 at version 40 first");
+
+    // abort while a taken start waits for frz_ack to fall
+    env.freeze.fall_delay = 9000;
+    count = env.board.done_count + 1;
+    expected = env.board.expected_status();
+    env.board.start_expected = 1'b1;
+    env.ring.transfer(start_then_abort_image(100, 8'h01), captured, 1, 1);
+    env.board.check_status(captured, expected, "after DR-11");
+    env.ring.shift('0, 8);
+    env.ring.update();
+    check(env.freeze.ack, "abort while waiting for frz_ack to fall: frz_ack fell too early (bench)");
+    env.wait_done(count, 400, "abort while the start waits for frz_ack to fall");
     env.freeze.fall_delay = 3;
-    env.read_status("after DR-11");
-    $display("run merge: back-to-back and two-apart records to one page, duplicates, older versions, filter at 0, 1000 and 65535; DR-11 with frz_ack still high at the next start");
+    env.read_status("after an abort while the start waited for frz_ack to fall");
+    $display("run merge: back-to-back and two-apart records to one page, duplicates, older versions, filter at 0, 1000 and 65535; DR-11 with frz_ack still high at the next start, then an abort while a start waits for it");
   endtask
 
   // JOURNAL CHECKS
   task automatic test_journal();
     sre_tb_journal journal;
+    sre_tb_journal late;
+    sre_tb_expected_status expected;
+    logic [255:0] captured;
+    int unsigned count;
+    int unsigned taken;
+    int unsigned captures;
     int page;
 
     // faults of every kind, stream 5 masked (DR-05, DR-09)
@@ -346,8 +376,66 @@ module windlass_sre_tb;
     // random faults at a high rate
     journal = faulty_journal(600, 8'h6B, 0, 128, 0, 3000, 15);
     env.run(journal, 2500, 8'h6B, "restore with random journal faults");
+
+    // each stream in turn the last one live, with a beat offered right behind
+    // its end record (DR-05)
+    for (int last = 0; last < STREAMS; last++) begin
+      journal = env.journal();
+      for (int stream = 0; stream < STREAMS; stream++)
+        journal.page(stream, random_page_on(stream % 4), 100 + stream);
+      for (int stream = 0; stream < STREAMS; stream++)
+        if (stream != last)
+          journal.finish(stream);
+      journal.page(last, random_page_on(last % 4), 200);
+      journal.page(last, random_page_on((last + 1) % 4), 201);
+      journal.finish(last);
+      journal.page((last + 1) % STREAMS, random_page_on(2), 300);
+      if (last == 0)
+        env.run(journal, 16'hFFFF, 8'hFF, "stream 0 ending last");
+      else
+        env.restart(journal, $sformatf("stream %0d ending last", last));
+    end
+
+    // capture in mid-restore, with a page record and a dropped beat taken 2
+    // and 3 edges after ring_capture is driven, too late for the image
+    journal = env.journal();
+    for (int stream = 0; stream < STREAMS; stream++)
+      journal.page(stream, random_page_on(stream % 4), 400 + stream);
+    count = env.board.done_count + 1;
+    taken = env.driver.accepted + journal.beats.size();
+    env.driver.load(journal);
+    env.board.start_expected = 1'b1;
+    env.ring.update();
+    env.wait_accepted(taken, 2000, "capture window restore");
+    env.wait_written(2000, "capture window restore");
+    late = env.journal();
+    late.next_seq = journal.next_seq;
+    late.page(0, random_page_on(0), 500);
+    late.raw(1, late.next_seq[1] + 5, random_page_on(1), 501, KIND_PAGE);
+    env.driver.start_edge = '1;
+    env.driver.load(late);
+    expected = env.board.expected_status();
+    captures = env.ring.captures;
+    fork
+      env.ring.transfer(settings_image(16'hFFFF, 8'hFF, 0, 0), captured, 1, 0);
+      begin
+        while (env.ring.captures == captures)
+          @(posedge bus.clk);
+        env.driver.start_edge = env.ring.capture_cycle + 2;
+      end
+    join
+    check(env.driver.accepted == taken + 2 && env.driver.last_accept_edge == env.ring.capture_cycle + 3,
+          "capture window: the late beats were not taken 2 and 3 edges after ring_capture (bench)");
+    env.board.check_window_status(captured, expected, "capture with beats taken just after ring_capture");
+    env.driver.start_edge = 0;
+    journal = env.journal();
+    journal.next_seq = late.next_seq;
+    journal.finish_all(8'hFF);
+    env.driver.load(journal);
+    env.wait_done(count, 2000, "capture window restore");
+    env.driver.flush();
     env.read_status("after the journal restores");
-    $display("run journal: order errors, gaps before an end record (DR-09), reserved kinds, records after end, masked streams and beats after the last end record (DR-05), empty mask");
+    $display("run journal: order errors, gaps before an end record (DR-09), reserved kinds, records after end, masked streams, each stream ending last with a beat right behind (DR-05), empty mask, capture window");
   endtask
 
   // DRAIN
@@ -357,27 +445,36 @@ module windlass_sre_tb;
     env.credit_delay(24, 24);
 
     // DR-01 page record then its end record back to back
-    for (int n = 0; n < 4; n += 3) begin
-      journal = env.journal();
-      journal.page(0, random_page_on(n), 7);
-      journal.finish(0);
-      env.run(journal, 16'hFFFF, 8'h01, $sformatf("DR-01 one record and its end on port %0d", n));
-    end
+    // Every restore here has the same settings, so after the first one each
+    // starts by an update alone.
+    journal = env.journal();
+    journal.page(0, random_page_on(0), 7);
+    journal.finish(0);
+    env.run(journal, 16'hFFFF, 8'h01, "DR-01 one record and its end on port 0");
+    journal = env.journal();
+    journal.page(0, random_page_on(3), 7);
+    journal.finish(0);
+    env.restart(journal, "DR-01 one record and its end on port 3");
 
-    // a queue of one bank still draining at the end record
+    // a queue of one bank still draining at the end record, with an unowed
+    // credit at the edge of the first write
     journal = env.journal();
     for (int i = 0; i < 12; i++)
-      journal.page(0, page_of(1, 6, i), 7);
+      journal.page(0, page_of(0, 6, i), 7);
     journal.finish(0);
-    env.run(journal, 16'hFFFF, 8'h01, "DR-01 twelve records to one bank and the end record");
+    env.memory[0].probe_surplus = 1'b1;
+    env.restart(journal, "DR-01 twelve records to one bank and the end record");
+    check(!env.memory[0].probe_surplus, "drain: no write found port 0 with nothing owed (bench)");
 
-    // a filtered record and its end record
+    // an older record dropped right before its end record
     journal = env.journal();
-    journal.page(0, random_page_on(2), 9);
+    page = random_page_on(2);
+    journal.page(0, page, 9);
+    journal.page(0, page, 8);
     journal.finish(0);
-    env.run(journal, 8, 8'h01, "DR-01 filtered record and its end");
+    env.restart(journal, "DR-01 dropped record and its end");
     env.read_status("after the drain restores");
-    $display("run drain: end record right behind the last page record (DR-01), credits back after 24 cycles");
+    $display("run drain: end record right behind the last page record (DR-01), credits back after 24 cycles, unowed credit with a write");
   endtask
 
   // STORMS
@@ -385,13 +482,17 @@ module windlass_sre_tb;
     sre_tb_journal journal;
     int unsigned count;
 
-    // every record to one bank of one slice
+    // One bank of port 0 at a time, with credits at least 8 cycles apart. The
+    // queue stays full between writes, so it is full once at every position.
     journal = env.journal();
-    for (int i = 0; i < 300; i++)
-      journal.page(i % 8, page_of(1, 5, env.random.below(256)), env.random.below(4000));
+    for (int bank = 0; bank < 8; bank++)
+      for (int row = 0; row < 68; row++)
+        journal.page(row % 8, page_of(0, bank, row), env.random.below(65536));
     journal.finish_all(8'hFF);
     env.credit_delay(1, 24);
-    env.run(journal, 3000, 8'hFF, "bank storm on port 1 bank 5");
+    env.memory[0].spacing = 8;
+    env.run(journal, 16'hFFFF, 8'hFF, "bank storms on port 0 with full queues");
+    env.memory[0].spacing = 1;
 
     // one slice, slow credits
     journal = env.journal();
@@ -416,25 +517,37 @@ module windlass_sre_tb;
     env.credit_delay(1, 1);
     env.run(journal, 16'hFFFF, 8'hFF, "uniform traffic with credits after one cycle");
 
-    // each port's credits held in turn until the FIFO stalls, so that every
-    // queue of that slice fills and its slots come free out of order
+    // Each bank of each port in turn gets more records than its queue holds
+    // while the port's credits are held, so the front end must stop at the
+    // bank credit. The port is let go once the FIFO stalls behind it. Uniform
+    // traffic follows, with each port held in turn until the FIFO stalls, so
+    // that the slots of that slice come free out of order.
     journal = env.journal();
-    journal.traffic(4000, 8'hFF, 0, PAGES, 0, 16'hFFFF);
+    for (int pair = 0; pair < 32; pair++)
+      for (int row = 0; row < 44; row++)
+        journal.page(row % 8, page_of(pair % 4, pair / 4, row), env.random.below(65536));
+    journal.traffic(3200, 8'hFF, 0, PAGES, 0, 16'hFFFF);
     journal.finish_all(8'hFF);
     env.credit_delay(1, 24);
+    env.memory[0].hold = 1'b1;
     env.driver.load(journal);
     count = env.board.done_count + 1;
-    env.start(16'hFFFF, 8'hFF, 1, "status before the credit storm");
+    env.board.start_expected = 1'b1;
+    env.ring.update();
+    for (int pair = 0; pair < 32; pair++) begin
+      env.wait_stall(16, 4000, $sformatf("bank credits of port %0d bank %0d", pair % 4, pair / 4));
+      env.memory[(pair + 1) % 4].hold = pair < 31;
+      env.memory[pair % 4].hold = 1'b0;
+    end
     for (int n = 0; n < 4; n++) begin
       env.memory[n].hold = 1'b1;
       env.wait_stall(32, 4000, $sformatf("credit storm on port %0d", n));
       env.memory[n].hold = 1'b0;
-      env.edges(100);
     end
     env.wait_done(count, 40000, "credit storm");
     env.driver.flush();
     env.read_status("after the storms");
-    $display("run storm: one bank of one slice, one slice with slow credits, two banks in turn, fast credits, each port held in turn");
+    $display("run storm: full bank queues of port 0 at every position, one slice with slow credits, two banks in turn, fast credits, every bank of every port past its queue depth, each port held in turn");
   endtask
 
   // CORE RESET
@@ -486,7 +599,7 @@ module windlass_sre_tb;
     // DR-02 core reset after an even number of updates
     journal = env.journal();
     env.run(journal, 0, 8'h00, "empty restore, first update after the reset");
-    env.run(journal, 0, 8'h00, "empty restore, second update after the reset");
+    env.restart(journal, "empty restore, second update after the reset");
     env.core_reset(6, first_edge);
     env.expect_quiet(400, "DR-02 after two updates and a core reset");
 
@@ -502,13 +615,12 @@ module windlass_sre_tb;
       end
     join
     env.expect_quiet(400, "DR-02 after an update during the core reset");
-    env.read_status("after an update during the core reset");
 
     // the next update is taken
     journal = env.journal();
     journal.traffic(600, 8'h0F, 0, PAGES, 0, 16'hFFFF);
     journal.finish_all(8'h0F);
-    env.run(journal, 16'h7FFF, 8'h0F, "first restore after DR-02");
+    env.run(journal, 16'h7FFF, 8'h0F, "restore after an update during the core reset");
     env.read_status("after the core reset run");
     $display("run core_reset: core reset in mid-traffic with credits owed (DR-03), after odd and even updates and with an update during reset (DR-02), credit and beat at the first edges after reset");
   endtask
@@ -548,24 +660,27 @@ module windlass_sre_tb;
     env.ring.check_reset_image(image, "ring reset while idle");
     env.wait_done(env.board.done_count + 1, 20000, "restore set up right after a ring reset");
     env.driver.flush();
-    env.read_status("after the restore set up right after a ring reset");
 
     // DR-10 capture and write back after a restore
+    expected = env.board.expected_status();
     image = settings_image(env.board.ring_settings[15:0], env.board.ring_settings[23:16], 0, 0);
     env.ring.transfer(image, captured, 1, 0);
+    env.board.check_status(captured, expected, "after the restore set up right after a ring reset");
     check(captured[CONTROL_BASE + 24] === 1'b0 && captured[CONTROL_BASE + 25] === 1'b0,
           "DR-10: start or abort read back as 1");
     env.ring.write(captured);
     env.expect_quiet(400, "DR-10 after writing back a captured image");
 
-    // abort with no restore running, sent with the status read
+    // start and abort together with no restore running, sent with the status
+    // read: an abort that does nothing, and no refused start
     expected = env.board.expected_status();
-    env.ring.transfer(settings_image(env.board.ring_settings[15:0], env.board.ring_settings[23:16], 0, 1),
+    env.ring.transfer(settings_image(env.board.ring_settings[15:0], env.board.ring_settings[23:16], 1, 1),
                       captured, 1, 1);
     env.board.check_status(captured, expected, "DR-10 after writing back a captured image");
-    env.expect_quiet(300, "abort while idle");
-    env.read_status("after an abort while idle");
-    $display("run ring_reset: ring reset in mid-traffic, a shift at the first edge after a ring reset, capture and write back (DR-10), abort while idle");
+    check(!env.board.exp_refused, "abort while idle: start_refused already expected (bench)");
+    env.expect_quiet(300, "start and abort while idle");
+    env.read_status("after start and abort while idle");
+    $display("run ring_reset: ring reset in mid-traffic, a shift at the first edge after a ring reset, capture and write back (DR-10), start and abort while idle");
   endtask
 
   // ABORT
@@ -592,8 +707,7 @@ module windlass_sre_tb;
     journal.traffic(50, 8'hFF, 0, PAGES, 0, 16'hFFFF);
     journal.finish_all(8'hFF);
     env.driver.load(journal);
-    image = settings_image(16'h00FF, 8'hFF, 1, 0);
-    image[CONTROL_BASE + 33] = 1'b1;
+    image = start_then_abort_image(16'h00FF, 8'hFF);
     count = env.board.done_count + 1;
     env.board.start_expected = 1'b1;
     env.ring.transfer(image, captured, 0, 1);
@@ -603,7 +717,6 @@ module windlass_sre_tb;
     env.wait_done(count, 4000, "abort before frz_ack");
     env.freeze.rise_delay = 3;
     env.driver.flush();
-    env.read_status("after an abort before frz_ack");
 
     // abort command mid-restore, with a start refused on the way
     journal = env.journal();
@@ -612,7 +725,7 @@ module windlass_sre_tb;
     env.driver.gap_percent = 70;
     env.driver.load(journal);
     count = env.board.done_count + 1;
-    env.start(16'hFFFF, 8'hFF, 1, "status before the abort command");
+    env.start(16'hFFFF, 8'hFF, 1, "status after an abort before frz_ack");
     env.wait_accepted(150, 20000, "abort command traffic");
     settings = env.board.ring_settings;
     env.ring.transfer(settings_image(16'h0100, 8'h0F, 1, 0), captured, 1, 1);
@@ -621,7 +734,6 @@ module windlass_sre_tb;
     env.wait_done(count, 6000, "abort command");
     env.driver.flush();
     env.driver.gap_percent = 0;
-    env.read_status("after an abort command with a refused start");
 
     // DR-13 frz_ack dropped mid-restore
     journal = env.journal();
@@ -629,7 +741,7 @@ module windlass_sre_tb;
     journal.finish_all(8'hFF);
     env.driver.load(journal);
     count = env.board.done_count + 1;
-    env.start(16'hFFFF, 8'hFF, 1, "status before DR-13");
+    env.start(16'hFFFF, 8'hFF, 1, "status after an abort command with a refused start");
     env.wait_accepted(400, 20000, "DR-13 traffic");
     env.freeze.drop_request = 1'b1;
     env.wait_done(count, 4000, "DR-13 frz_ack dropped");
@@ -671,38 +783,56 @@ module windlass_sre_tb;
   endtask
 
   // CREDIT HOLD
+  // Beats taken while one port's credits are held and every record goes to
+  // its slice: 8 writes, 128 staging slots and 62 FIFO entries. jin_ready falls
+  // once fewer than 4 of the 64 entries are free and, being a register, lets one
+  // more beat in.
+  localparam int STALL_BEATS = CREDITS + 128 + 64 - 4 + 2;
+
   task automatic test_credit_hold();
     sre_tb_journal journal;
     int unsigned count;
+    int unsigned accepted;
     int unsigned first_edge;
+    sre_tb_expected_status expected;
+    logic [255:0] captured;
 
     // DR-04 credit line held low, then abort
+    // The journal opens with records for port 1 alone, spread evenly over its
+    // banks, so the staging slots of slice 1 run out before any bank queue
+    // fills and the front end then stalls at a known count.
     env.credit_delay(1, 24);
     env.memory[1].hold = 1'b1;
     journal = env.journal();
-    journal.traffic(3000, 8'hFF, 0, PAGES, 0, 16'hFFFF);
+    for (int i = 0; i < 2 * STALL_BEATS; i++)
+      journal.page(i % 8, page_of(1, i % 8, i / 8), env.random.below(65536));
+    journal.traffic(2600, 8'hFF, 0, PAGES, 0, 16'hFFFF);
     journal.finish_all(8'hFF);
     env.driver.load(journal);
     count = env.board.done_count + 1;
+    accepted = env.driver.accepted;
     env.start(16'hFFFF, 8'hFF, 1, "status before DR-04");
     env.wait_stall(200, 30000, "DR-04 port 1 credits held");
+    check(env.driver.accepted - accepted == STALL_BEATS,
+          $sformatf("DR-04: %0d beats taken before jin_ready stayed low, expected %0d",
+                    env.driver.accepted - accepted, STALL_BEATS));
     env.abort();
     env.wait_done(count, 4000, "DR-04 abort with a credit owed");
     check(env.board.done_edge >= env.ring.last_update_edge + 256,
           $sformatf("DR-04: frz_done rose %0d cycles after the abort, before the 256-cycle credit wait",
                     env.board.done_edge - env.ring.last_update_edge));
     env.driver.flush();
-    env.read_status("DR-04 after the abort");
 
     // a start while the credit is owed is refused
-    env.ring.write(settings_image(16'hFFFF, 8'hFF, 1, 0));
+    expected = env.board.expected_status();
+    env.ring.transfer(settings_image(16'hFFFF, 8'hFF, 1, 0), captured, 1, 1);
+    env.board.check_status(captured, expected, "DR-04 after the abort");
     env.expect_quiet(600, "DR-04 start with credits owed");
     env.read_status("DR-04 after the refused start");
 
     // a core reset brings the credits back
     env.core_reset(6, first_edge);
     env.memory[1].hold = 1'b0;
-    env.read_status("DR-04 after the core reset");
     journal = env.journal();
     journal.traffic(1200, 8'hFF, 0, PAGES, 0, 16'hFFFF);
     journal.finish_all(8'hFF);
