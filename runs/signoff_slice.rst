@@ -49,3 +49,14 @@ the top may take 4 to 6 ps of it.
 
 Not run at this level: the record of the figures (``--record``), which the
 next whole run writes.
+
+Front end
+---------
+
+The whole sign-off of ``sre_front`` on its routed layout (same commit) took
+about 20 minutes and failed on two real items. The structure check found 14
+unread inputs, ``jin_hdr[63:50]``, which the specification reserves and
+ignores, so they are now listed with that reason. The static drop is 1.20%
+on VDD and 1.19% on VSS at the header register file, against 0.5%; like the
+slice, the macro column needs denser straps. Setup is +26.8 ps and hold
++8.3 ps; every other check passed.

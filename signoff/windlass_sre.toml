@@ -69,3 +69,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["jin_hdr[50]", "jin_hdr[51]", "jin_hdr[52]", "jin_hdr[53]", "jin_hdr[54]", "jin_hdr[55]", "jin_hdr[56]", "jin_hdr[57]", "jin_hdr[58]", "jin_hdr[59]", "jin_hdr[60]", "jin_hdr[61]", "jin_hdr[62]", "jin_hdr[63]"]
+reason = "header bits 63:50 are reserved and ignored by the specification"
