@@ -58,6 +58,12 @@ if {$mode eq "shift"} {
   set scan_in 750
   set scan_out 750
 }
+
+# The top sees the slice's model writes about 41 ps sooner than the slice's
+# own check does, so the slice holds them and its repair buffers them inside
+# its own area, clear of the narrow strip at the top's east edge.
+set model_hold 55
+
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
@@ -80,7 +86,7 @@ set_output_delay {*}$core -min 0 [get_ports st_credits_home]
 
 # model write port
 set_output_delay {*}$core -max $model_out [get_ports {mw_valid mw_data[*] mw_row[*] mw_bank[*]}]
-set_output_delay {*}$core -min 0 [get_ports {mw_valid mw_data[*] mw_row[*] mw_bank[*]}]
+set_output_delay {*}$core -min -$model_hold [get_ports {mw_valid mw_data[*] mw_row[*] mw_bank[*]}]
 set_input_delay {*}$core -max $model_in [get_ports mw_credit]
 set_input_delay {*}$core -min 0 [get_ports mw_credit]
 

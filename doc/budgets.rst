@@ -9,7 +9,8 @@ configuration of each partition holds them as its port limits.
 
 Every delay counts from the mean clock arrival at the registers of its level,
 with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load, as at the top. Every
-``-min`` delay is 0.
+``-min`` delay is 0, except on the slice's model write outputs (see Hold
+budget of the model writes).
 
 Links between partitions
 ------------------------
@@ -82,6 +83,32 @@ Shift mode
 In shift mode both clocks run at 10 ns and the top allows 4 ns at every port.
 With S = 4 ns, W = 1 ns and D = 5 ns, every partition input sees 5 ns and
 every partition output 6 ns.
+
+Hold budget of the model writes
+-------------------------------
+
+The model write outputs (``mw_valid``, ``mw_data``, ``mw_row``,
+``mw_bank``) run from the slice's registers to the top's east edge with no
+register between, and the top times their hold against its own reference
+register. The top sees this data earlier than the slice's own check does:
+
+* its registers sit about 32 ps after the slices' mean at FF on routing
+  estimates, since one stage of its tree is 30 to 60 ps and the balance
+  after the tree is built can come no closer,
+* the slice's view gives the early clock-to-output arc with no credit for
+  the clock path that the slice's own check shares (about 9 ps, with the
+  view's arc about 6 ps below the slice's path).
+
+On the top's first global route with the balanced tree, the worst output
+(``mw1_data[146]``) met hold by 3.6 ps at the top and by 44.3 ps in the
+slice, a gap of 41 ps. The top repairs hold to a margin of 10 ps and allows
+5 ps for the step from routing estimates to extraction, while the slice
+repairs to 10 ps, so the slice must hold these outputs 41 + 10 + 5 - 10 = 46
+ps after its mean clock arrival. We take 55 ps, which also covered the
+earlier hold margin of 5 ps in the slice, as ``-min -55`` on the
+outputs in function and shift mode. The slice then buffers them inside its
+own area, where there is room, and not in the 2.16 um strip between the
+slice column and the top's east edge.
 
 Budget table
 ------------

@@ -461,13 +461,21 @@ registers (``split_clock_gates`` in each level's settings). Every input
 gets a port buffer before the tree. The run record *Clock trees of the
 partitions* has the figures.
 
+At the top the tree builder balances the top's own registers against each
+partition's latest register, taken from its view, while every port budget
+counts from the mean. After the tree is built, the clock stage therefore
+takes out buffers above the top's registers while that brings their mean
+closer to the partitions' mean at both SS and FF. Each partition writes that
+mean beside its views. The run record *Routing of the top* has the figures.
+
 Routing
 -------
 
 The partitions route on M2 to M6 with the stock global adjustment of 0.25,
 which leaves every layer under 42 % use. The repair after global routing
-aims for 10 ps of setup slack, and hold is repaired with a margin of 5 ps in
-the slice and 10 ps in the front end. Hold repair also covers the shift
+aims for 10 ps of setup slack, and hold is repaired with a margin of 10 ps
+in both partitions (the slice's margin of 5 ps missed hold at sign-off by
+2.2 ps on four ``dist_data`` inputs; see *Routing of the top*). Hold repair also covers the shift
 mode's check on ``ring_capture`` at the same edge. Fill is plain fillers of
 all three thresholds, with no decap cells after routing. Each level leaves,
 in ``build/LEVEL/final/``, the database, ``final.def``, ``final.v`` and

@@ -317,9 +317,9 @@ Readings of the specification
   slices, and that ``applied`` is at least the writes seen.
 * The capture window of the control ring is read as the 4 ``clk`` cycles after
   the ``ring_clk`` edge that launches ``ring_capture``. The bench drives it
-  2 ns after that edge, and a beat taken 2 edges after the drive changes
-  ``dropped``, ``forwarded`` or ``applied`` no earlier than the fourth
-  ``clk`` edge after the drive, which is past the window.
+  2 ns after that edge. The page record and the dropped beat, taken 2 and 3
+  edges after the drive, change ``forwarded``, ``applied`` and ``dropped`` no
+  earlier than the fourth ``clk`` edge after it, which is past the window.
 * The page does not say what a capture shows while the core is in reset, or
   after a core reset with ``ring_capture`` held high through it. The bench
   does neither.
@@ -417,4 +417,55 @@ on the current RTL, with ``FIGURE records_per_kcycle 1000`` and
 ``FIGURE latency_cycles 9``, and the workload and storm runs also pass with
 ``BANK_QUEUE_DEPTH`` at 8.
 
-MUTANT_RESULTS
+Sign-off's coverage and mutant checks give these results on the current
+bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 21 21
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``windlass_sre``
+     - 98.5%
+     - 99.3%
+     - 27 of 30
+     - 20 of 20
+   * - ``sre_slice``
+     - 100%
+     - 100%
+     - 30 of 30
+     - 18 of 20
+   * - ``sre_front``
+     - 100%
+     - 100%
+     - 28 of 30
+     - 19 of 20
+
+The branch left uncovered at the top is the abort seen by the controller at
+the same edge as the first high ``frz_ack``. The edge at which the core takes
+an update is not given, so a test could aim at it only by accepting two
+outcomes, and we leave it.
+
+The surviving mutants and why the bench does not catch them:
+
+* Read enable of a table macro stuck high (top, and twice in the slice).
+  The extra reads land in cycles whose data no decision uses, since every
+  decision takes the read made for its own record one edge before.
+* Output gate of the distributor forced on (front end). The output register
+  then loads in every cycle, but a slice takes it only with ``dist_valid``,
+  which always follows a valid head.
+* Bank credits left out of the front end's idle (front end). Every send and
+  every return moves a slot credit and a bank credit together, so all slot
+  credits home implies all bank credits home.
+* Bit 15 of the ``dropped`` count held at 0 (front end). It needs 32,768
+  dropped beats in one restore, about 26 us of journal.
+* A record applied when it reaches the decision stage during an abort
+  (top). It shows only in ``applied``, and which of the records in flight
+  count as applied is left open (see the readings above).
+* Reset of a slice's status snapshot lost (top). It shows only in a capture
+  taken while the core is in reset, or with ``ring_capture`` held high
+  through a core reset, neither of which the page defines.

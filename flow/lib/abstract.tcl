@@ -33,5 +33,11 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 read_spef [file join $::env(RESULTS_DIR) final final.spef]
+
+# The top balances its own registers against this mean.
+set file [open [file join $directory clock_arrival_$corner.txt] w]
+puts $file "clk [format %.1f [mean_clock_arrival clk]]"
+close $file
+
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   [file join $directory timing_$corner.lib]

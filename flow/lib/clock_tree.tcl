@@ -87,6 +87,33 @@ foreach {root pins} $detached {
 detailed_placement
 set_propagated_clock [all_clocks]
 
+# TOP REGISTERS AGAINST THE PARTITIONS
+# The tree builder balances the top's registers against the latest register
+# of each partition, the max_clock_tree_path of its view, while every port
+# budget counts from the mean. Stages above the top's registers are taken
+# out for as long as that brings the means closer at both corners.
+if {[llength $block_views]} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  set root [[$block findBTerm clk] getNet]
+  set offsets [lmap corner {ss ff} {partition_offset $corner}]
+  puts "clock tree: top registers [lmap offset $offsets {format %.1f $offset}] ps after the partitions' at SS and FF"
+  while {[set stage [top_register_stage $root]] ne ""} {
+    set name [$stage getName]
+    set shifted [lmap corner {ss ff} offset $offsets {
+      expr {$offset - [pin_latency [get_pins $name/Y] $corner] + [pin_latency [get_pins $name/A] $corner]}
+    }]
+    set worst [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+    if {[tcl::mathfunc::max {*}[lmap offset $shifted {expr {abs($offset)}}]] >= $worst} {
+      break
+    }
+    remove_buffers [get_cells $name]
+    estimate_parasitics -placement
+    set offsets [lmap corner {ss ff} {partition_offset $corner}]
+    puts "clock tree: $name taken out, top registers [lmap offset $offsets {format %.1f $offset}] ps after the partitions' at SS and FF"
+  }
+}
+
 # PORT BUDGETS
 # The constraints place port delays against the mean clock arrival at the
 # registers once the tree is built, so they are read again behind it.

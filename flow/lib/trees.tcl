@@ -202,3 +202,83 @@ proc split_clock_gate {name master cluster_size} {
   }
   puts "clock tree: $name split into [llength $groups] gates of $cluster_size registers at most"
 }
+
+# TOP REGISTERS AGAINST THE PARTITIONS
+# Latency of a clock at a pin at one corner, midway between early and late.
+proc pin_latency {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Mean register arrival that each partition wrote beside its views.
+proc partition_means {corner} {
+  set means {}
+  foreach block $::block_views {
+    set file [open [file join $block abstract clock_arrival_$corner.txt]]
+    dict set means [file tail $block] [lindex [read $file] 1]
+    close $file
+  }
+  return $means
+}
+
+# Offset of the top's registers from the partitions' registers on clk at a
+# corner, the latter averaged over all partition instances.
+proc partition_offset {corner} {
+  set means [partition_means $corner]
+  set sum 0.0
+  set count 0
+  foreach inst [get_cells -filter "is_macro == 1" *] {
+    set master [get_property $inst ref_name]
+    if {![dict exists $means $master]} {
+      continue
+    }
+    set pin [get_pins [get_full_name $inst]/clk]
+    set sum [expr {$sum + [pin_latency $pin $corner] + [dict get $means $master]}]
+    incr count
+  }
+  return [expr {[mean_clock_arrival clk $corner] - $sum / $count}]
+}
+
+# Clock sinks below a net, of partitions (blocks 1) or of the level's own
+# cells (blocks 0).
+proc tree_sinks {root blocks} {
+  set count 0
+  foreach {net parity} [driven_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_clock_sink $iterm]
+          && [[[$iterm getInst] getMaster] isBlock] == $blocks} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# The first buffer of a tree that lies above every register of the level
+# and above no partition.
+proc top_register_stage {root} {
+  set registers [tree_sinks $root 0]
+  set net $root
+  while {$net ne ""} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {[tree_sinks $output 0] != $registers} {
+        continue
+      }
+      if {[tree_sinks $output 1] == 0} {
+        return $inst
+      }
+      set next $output
+    }
+    set net $next
+  }
+  return ""
+}
