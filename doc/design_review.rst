@@ -123,7 +123,10 @@ run that covers it, with its result on the RTL as committed.
      - serious
      - One crossing, at the top. The copy of the toggle follows for 3 cycles
        after reset.
-     - bench ``test=core_reset`` (update during reset), passes
+     - bench ``test=core_reset``: an update during reset, and updates that
+       the core first samples at the edge at which it leaves reset and at
+       the 2 edges before it (discarded), 1 to 4 and 7 edges after it
+       (taken), passes
    * - R2-4
      - An abort before ``frz_ack`` drops ``frz_req`` in mid-handshake and the
        clock controller stays frozen.

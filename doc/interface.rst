@@ -369,12 +369,16 @@ A core reset (``rst_n`` low) alone:
 * keeps the ring's settings and status shift registers, which are on
   ``ring_clk``.
 
-The first update whose toggle reaches the core more than 3 ``clk`` cycles
-after the core leaves reset is taken. An update made before or during the
-reset, or in those 3 cycles, is discarded and never replayed. The core then
-holds the default settings until the next update. An update whose toggle
-changes within 3 ``clk`` cycles either side of that window's end may be
-taken or discarded.
+The core's copy of the toggle follows the synchronized toggle during the
+reset and at the first edges after it, until a toggle that changed during
+the reset has passed the two-flop synchronizer. An update made before or
+during the reset, that is, one whose first ``clk`` edge after the ring's
+update edge comes at or before the edge at which the core leaves reset, is
+therefore discarded and never replayed, and the core holds the default
+settings until the next update. An update made after the core leaves reset
+is taken. In silicon, the synchronizer's first flop may resolve a toggle one
+edge late, so an update whose first ``clk`` edge is the edge at which the
+core leaves reset may also be taken.
 
 A ring reset (``ring_rst_n`` low) alone:
 

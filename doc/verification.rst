@@ -214,7 +214,13 @@ Each run is one plusargs entry, and sign-off adds ``+period_ns=1.25``.
        the first edge after reset on port 0 (``credit_error``), then a full
        restore. Core resets after one and after two updates, and an update
        during a reset, each followed by 400 quiet cycles, then a restore.
-     - DR-02, DR-03
+       Then eight core resets, each with an update that repeats the last start
+       and that the core first samples at a chosen edge, from 2 edges before
+       the edge at which it leaves reset to 7 edges after it (see the
+       readings below). A discarded update must leave 200 quiet cycles with a
+       journal offered, and a taken one must run a short restore to its
+       normal end. A status read follows the discarded ones.
+     - DR-02, DR-03, R2-3
    * - ``+test=ring_reset``
      - Ring reset in mid-traffic, after which the restore must finish as set
        and the settings read back as defaults. A restore whose settings are
@@ -332,6 +338,28 @@ Readings of the specification
   That makes 8 + 128 + 62 = 198 beats.
 * The latency section gives exactly 9 cycles with idle ports, so the latency
   run fails any other value, although the bound is 13.
+* The interface page discards an update made before or during a core reset
+  and takes one made after it. We time an update by the ``ring_clk`` edge
+  that flips the toggle, and name it by the first ``clk`` edge after it,
+  where the core first samples the new toggle. We count from the edge at
+  which the core leaves reset (the second edge with ``rst_n`` sampled high).
+  An update first sampled at that edge or before it was made during the
+  reset and must be discarded. One first sampled 7 or more edges later must
+  be taken. From 1 to 6 edges later the bench accepts either outcome, but an
+  update must never be discarded when an earlier one of these cases was
+  taken; this is looser than the interface page, which takes them all. The
+  bench aims at the exit edge and the 2 edges before it, at 1 to 4 edges
+  after it and at 7 edges after it.
+* The RTL discards up to the exit edge and takes every update from 1 edge
+  after it: its 3-cycle window covers the synchronizer's delay. With the
+  window cut to 0, 1 or 2 cycles in a copy of the RTL, the run fails at the
+  cases that the shorter window no longer covers (``frz_req rose, the update
+  was taken``). The core reset run as it stood before these cases passed
+  with the window at 0, so it did not cover R2-3.
+* Simulation resolves the synchronizer's first flop at once. An update
+  whose toggle changes just before the exit edge can in silicon be sampled
+  one edge late and then be taken, as the interface page allows; no
+  simulation shows it.
 
 Running the bench
 -----------------
@@ -345,7 +373,7 @@ Most of the simulated time is spent on the ring, because a full pass takes
 258 cycles of 20 ns, about 4,100 core cycles. Where consecutive restores share
 their settings, the later ones start by an update alone, and a status read is
 left out where the capture of the next start checks the same state. The twelve
-runs simulate 457 us in all. The times below are wall-clock seconds for each
+runs simulate 464 us in all. The times below are wall-clock seconds for each
 run on a shared, lightly loaded machine, including the build in the
 four-state simulator but not the Verilator build.
 
@@ -359,60 +387,61 @@ four-state simulator but not the Verilator build.
      - Four-state
    * - ``+test=workload``
      - 37 us
-     - 1.9 s
-     - 2.0 s
+     - 1.6 s
+     - 1.3 s
    * - ``+test=latency``
      - 14 us
-     - 1.1 s
-     - 1.5 s
+     - 0.5 s
+     - 0.8 s
    * - ``+test=merge``
      - 46 us
-     - 2.2 s
-     - 1.6 s
+     - 2.0 s
+     - 1.1 s
    * - ``+test=journal``
      - 44 us
-     - 2.9 s
-     - 1.3 s
+     - 1.8 s
+     - 1.0 s
    * - ``+test=drain``
      - 16 us
-     - 1.0 s
-     - 1.2 s
+     - 0.6 s
+     - 0.8 s
    * - ``+test=storm``
      - 48 us
-     - 2.3 s
-     - 1.9 s
+     - 2.0 s
+     - 1.0 s
    * - ``+test=core_reset``
-     - 47 us
-     - 2.2 s
-     - 1.8 s
+     - 54 us
+     - 2.3 s
+     - 1.0 s
    * - ``+test=ring_reset``
      - 50 us
-     - 2.2 s
-     - 1.7 s
+     - 1.8 s
+     - 1.1 s
    * - ``+test=abort``
      - 55 us
-     - 3.3 s
-     - 1.8 s
+     - 2.5 s
+     - 1.2 s
    * - ``+test=credit_hold``
      - 40 us
-     - 1.7 s
-     - 1.6 s
+     - 1.5 s
+     - 0.8 s
    * - ``+test=random +seed=1``
      - 30 us
-     - 1.7 s
-     - 1.4 s
+     - 1.3 s
+     - 0.8 s
    * - ``+test=random +seed=2``
      - 30 us
-     - 1.3 s
-     - 1.4 s
+     - 1.1 s
+     - 0.7 s
    * - total
-     - 457 us
-     - 23.8 s
-     - 19.2 s
+     - 464 us
+     - 19.0 s
+     - 11.6 s
 
-Sign-off's own bench check measured 26.6 s for the twelve runs at a load of
-about 2, under its 40 s bar. An earlier set of 488 us took 37.0 s there at a
-load of about 6, which is why the set was cut back to 457 us. Every run passes
+Sign-off's own bench check measured 18.4 s of simulation for the twelve runs
+(27 s with its build) at a load of about 3, under its 40 s bar. An earlier set
+of 488 us took 37.0 s there at a load of about 6, which is why the set was cut
+back to 457 us before the reset exit cases added 7 us. Every run passes
 on the current RTL, with ``FIGURE records_per_kcycle 1000`` and
 ``FIGURE latency_cycles 9``, and the workload and storm runs also pass with
 ``BANK_QUEUE_DEPTH`` at 8.

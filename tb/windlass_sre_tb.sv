@@ -138,6 +138,11 @@ module windlass_sre_tb;
   endtask
 
   // HELPERS
+  // Rising clk edge n comes at n - 0.5 periods.
+  function automatic int unsigned clk_edge_after(real time_ns);
+    return $rtoi($floor(time_ns / period_ns + 0.5)) + 1;
+  endfunction
+
   function automatic int random_page_on(int port);
     return page_of(port, env.random.below(8), env.random.below(256));
   endfunction
@@ -566,10 +571,111 @@ module windlass_sre_tb;
     env.read_status(when);
   endtask
 
+  // Outcomes of an update at the end of a core reset
+  localparam int UPDATE_DISCARDED = 0;
+  localparam int UPDATE_TAKEN     = 1;
+  localparam int UPDATE_EITHER    = 2;
+  localparam int EXIT_RESET_EDGES = 6;
+
+  // Repeat the last start by an update alone, timed so that the core first
+  // samples the new toggle offset edges after the edge at which a core reset
+  // ends. The reset is placed against the update, because an update can only
+  // land on a ring_clk edge.
+  task automatic update_at_reset_exit(int offset, int outcome, output bit taken);
+    sre_tb_journal journal;
+    bit [7:0] enable;
+    int unsigned count;
+    int unsigned sample_edge;
+    int unsigned seen_edge;
+    int unsigned exit_edge;
+    real ring_period;
+    real flip_time;
+    int lead;
+    string when;
+
+    when = $sformatf("R2-3 toggle first sampled at reset exit %s%0d", offset < 0 ? "-" : "+",
+                     offset < 0 ? -offset : offset);
+    enable = env.board.ring_settings[23:16];
+    journal = env.journal();
+    journal.traffic(8, enable, 0, PAGES, 0, env.board.ring_settings[15:0]);
+    journal.finish_all(enable);
+    env.driver.load(journal);
+    count = env.board.done_count + 1;
+
+    // ring_clk period
+    env.ring.tick();
+    ring_period = $realtime;
+    env.ring.tick();
+    ring_period = $realtime - ring_period;
+
+    // An update queued now is driven 2 ns after this ring_clk edge and flips
+    // the toggle at the next one. A core reset begun now ends
+    // EXIT_RESET_EDGES + 3 edges from now.
+    flip_time = $realtime + ring_period;
+    lead = int'(clk_edge_after(flip_time)) - offset - int'(bus.cycle) - EXIT_RESET_EDGES - 3;
+    while (lead < 0) begin
+      env.ring.push(1, 0, 0, 0, 0, 0);
+      flip_time += ring_period;
+      lead = int'(clk_edge_after(flip_time)) - offset - int'(bus.cycle) - EXIT_RESET_EDGES - 3;
+    end
+    sample_edge = clk_edge_after(flip_time);
+
+    env.board.start_expected = 1'b0;
+    fork
+      begin
+        env.ring.push(1, 0, 0, 1, 0, 0);
+        env.ring.finish();
+        seen_edge = bus.cycle + 1;
+      end
+      begin
+        env.edges(lead);
+        env.core_reset(EXIT_RESET_EDGES, exit_edge);
+      end
+    join
+    check(seen_edge == sample_edge && exit_edge == sample_edge - offset,
+          $sformatf("%s: toggle sampled at edge %0d with the reset left at edge %0d, aimed at %0d and %0d (bench)",
+                    when, seen_edge, exit_edge, sample_edge, sample_edge - offset));
+
+    // The scoreboard took the update when it was driven, and the reset then
+    // cleared it. Where the core may take it, it is entered again.
+    env.board.exp_refused = 1'b0;
+    if (outcome != UPDATE_DISCARDED) begin
+      env.board.start_expected = 1'b1;
+      env.board.ring_update(env.board.ring_settings, bus.cycle);
+    end
+
+    // The page gives no latency from an update to frz_req, so the bench
+    // allows 32 cycles, as after an abort.
+    env.edges(32);
+    taken = env.board.phase != PHASE_IDLE || env.board.done_count >= count;
+    if (outcome == UPDATE_DISCARDED)
+      check(!taken, $sformatf("%s: frz_req rose, the update was taken", when));
+    if (outcome == UPDATE_TAKEN)
+      check(taken, $sformatf("%s: frz_req stayed low, the update was discarded", when));
+    if (taken) begin
+      $display("%s: taken", when);
+      env.wait_done(count, 4000, when);
+    end
+    else begin
+      $display("%s: discarded", when);
+      env.board.start_expected = 1'b0;
+      env.board.start_pending = 1'b0;
+      env.expect_quiet(200, when);
+    end
+    env.driver.flush();
+  endtask
+
   task automatic test_core_reset();
     sre_tb_journal journal;
     int unsigned owed;
     int unsigned first_edge;
+    int exit_offsets[8] = '{-2, -1, 0, 1, 2, 3, 4, 7};
+    int exit_outcomes[8] = '{UPDATE_DISCARDED, UPDATE_DISCARDED, UPDATE_DISCARDED, UPDATE_EITHER,
+                             UPDATE_EITHER, UPDATE_EITHER, UPDATE_EITHER, UPDATE_TAKEN};
+    bit taken;
+    bit any_taken;
+    sre_tb_expected_status expected;
+    logic [255:0] captured;
 
     // DR-03 core reset in mid-traffic with credits outstanding
     journal = env.journal();
@@ -621,8 +727,28 @@ module windlass_sre_tb;
     journal.traffic(600, 8'h0F, 0, PAGES, 0, 16'hFFFF);
     journal.finish_all(8'h0F);
     env.run(journal, 16'h7FFF, 8'h0F, "restore after an update during the core reset");
+
+    // R2-3 updates at the end of a core reset
+    // The page leaves the outcome open from 1 to 6 edges after the reset
+    // ends, so there the bench only asks that an update is never discarded
+    // when an earlier one was taken.
+    any_taken = 1'b0;
+    foreach (exit_offsets[i]) begin
+      update_at_reset_exit(exit_offsets[i], exit_outcomes[i], taken);
+      check(taken || !any_taken,
+            $sformatf("R2-3: update at reset exit %0d discarded, but an earlier one was taken", exit_offsets[i]));
+      any_taken |= taken;
+
+      // status after the discarded updates, shifting the start image back in
+      if (exit_offsets[i] == 0) begin
+        expected = env.board.expected_status();
+        env.ring.transfer(settings_image(env.board.ring_settings[15:0], env.board.ring_settings[23:16], 1, 0),
+                          captured, 1, 0);
+        env.board.check_status(captured, expected, "R2-3 after the updates discarded at the reset exit");
+      end
+    end
     env.read_status("after the core reset run");
-    $display("run core_reset: core reset in mid-traffic with credits owed (DR-03), after odd and even updates and with an update during reset (DR-02), credit and beat at the first edges after reset");
+    $display("run core_reset: core reset in mid-traffic with credits owed (DR-03), after odd and even updates and with an update during reset (DR-02), credit and beat at the first edges after reset, updates sampled 2 edges before to 7 edges after the reset ends (R2-3)");
   endtask
 
   // RING RESET
