@@ -48,8 +48,8 @@ if {$mode eq "shift"} {
   set scan_in 5000
   set scan_out 6000
 } else {
-  set link_in 1000
-  set link_out 1000
+  set link_in 975
+  set link_out 975
   set reset_in 750
   set journal_in 600
   set journal_out 600

@@ -32,11 +32,23 @@ top wiring. We take about 100 ps at each end (clock to output of a flip-flop
 at the slow corner and a port buffer) and about 350 ps for the buffered top
 wire. That leaves 700 ps to spare, which we share out as follows:
 
-* each partition gets 250 ps, 2.5 times its estimate, so that the port
+* each partition gets 275 ps, 2.75 times its estimate, so that the port
   registers need not sit right at the pins,
-* the top gets 750 ps, about twice its estimate, because the wire lengths are
+* the top gets 700 ps, twice its estimate, because the wire lengths are
   estimates until the top is placed, and because the clock skew between the
   partitions' trees falls into the top's share.
+
+The first split gave each partition 250 ps and the top 750 ps. On the routed
+slice, the sign-off missed setup on 35 ``dist_data`` inputs by up to 13.6 ps
+at SS. The input registers sit behind the split input clock gate, which the
+gate's own enable from ``dist_valid`` keeps late at the leaf: their clock came
+43 ps ahead of the mean at SS and 35 ps after it at FF, so that hold at FF
+needed five buffers on each input, which cost 170 ps at SS. Moving the gates
+one stage up the tree to clock the registers earlier broke the enable's
+clock-gating setup by 46 ps, since the enable comes from the same port with
+the same budget. The routed top meets setup with 166 ps to spare on the
+partitions' views, so the top's wire share gives up 50 ps, 25 ps to each
+end.
 
 The control (``ctl_*``) and status (``st_*``) links between the top's
 controller and the partitions use the same split, with the top's own register
@@ -128,32 +140,32 @@ All times are in ps, in function mode unless marked.
      - Output delay
    * - ``dist_*`` (front end to slice)
      - ``clk``
-     - 250
-     - 750
-     - 250
-     - 1,000
-     - 1,000
+     - 275
+     - 700
+     - 275
+     - 975
+     - 975
    * - ``cr_*`` (slice to front end)
      - ``clk``
-     - 250
-     - 750
-     - 250
-     - 1,000
-     - 1,000
+     - 275
+     - 700
+     - 275
+     - 975
+     - 975
    * - ``ctl_*`` (top to partitions)
      - ``clk``
-     - 250
-     - 750
-     - 250
-     - 1,000
+     - 275
+     - 700
+     - 275
+     - 975
      -
    * - ``st_*`` (partitions to top)
      - ``clk``
-     - 250
-     - 750
-     - 250
+     - 275
+     - 700
+     - 275
      -
-     - 1,000
+     - 975
    * - ``jin_*`` (port to front end)
      - ``clk``
      - 500

@@ -329,9 +329,10 @@ update. A ring reset clears the toggle, and the core may then see an update
 of the default image, which starts and aborts nothing. The core's copy of
 the settings follows updates only while no restore runs. The toggle passes through ``sre_sync`` (two
 flip-flops), and a change loads the held settings into the core (a qualified
-crossing). During a core reset and for 3 cycles after it, the core's copy of
-the toggle follows the synchronized toggle, so that an update before, during
-or just after the reset is discarded.
+crossing). During a core reset and for 3 cycles from its last edge, the
+core's copy of the toggle follows the synchronized toggle, so that an update
+made before or during the reset is discarded once it has passed the
+synchronizer, and one made after the reset is taken.
 
 Status crosses the other way through a snapshot register in each level's core
 logic, loaded when the synchronized ``ring_capture`` rises. The ring shift
@@ -470,7 +471,7 @@ Margins
      - at least 100 ps
      - room for the modulo-65,536 compare of the later ECO
    * - Partition link split
-     - 250 / 750 / 250 ps
+     - 275 / 700 / 275 ps
      - derived in :doc:`budgets`
    * - Typical-only macro derate
      - 10%

@@ -45,22 +45,22 @@ output_ns = [0.0, 0.6]
 [[timing.port]]
 name = "dist_*"
 modes = ["func"]
-output_ns = [0.0, 1.0]
+output_ns = [0.0, 0.975]
 
 [[timing.port]]
 name = "cr_*"
 modes = ["func"]
-input_ns = [0.0, 1.0]
+input_ns = [0.0, 0.975]
 
 [[timing.port]]
 name = "ctl_*"
 modes = ["func"]
-input_ns = [0.0, 1.0]
+input_ns = [0.0, 0.975]
 
 [[timing.port]]
 name = "st_*"
 modes = ["func"]
-output_ns = [0.0, 1.0]
+output_ns = [0.0, 0.975]
 
 [[timing.port]]
 name = "scan_*"
