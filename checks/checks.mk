@@ -10,9 +10,9 @@ FLAT_MODES      := func shift
 # TARGETS_DEF_LEVEL names another DEF, such as a final one.
 targets_def = $(or $(TARGETS_DEF_$(1)),build/$(1)/place/placed.def)
 
-.PHONY: checks check-targets check-flat-timing $(addprefix check-flat-timing-,$(FLAT_MODES)) check-ir-sum
+.PHONY: checks check-targets check-flat-timing $(addprefix check-flat-timing-,$(FLAT_MODES)) check-port-clocks check-ir-sum
 
-checks: check-scan check-reset-x check-targets check-flat-timing check-ir-sum
+checks: check-scan check-reset-x check-targets check-flat-timing check-port-clocks check-ir-sum
 
 # SLVT SHARE AND UTILIZATION
 check-targets:
@@ -41,6 +41,33 @@ $(addprefix check-flat-timing-,$(FLAT_MODES)): check-flat-timing-%:
 	  $(STA) -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl > $(CHECKS_DIR)/flat_timing/$*.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|flat timing)' $(CHECKS_DIR)/flat_timing/$*.log; \
 	  [ $$status -eq 0 ] && grep -q -E '^flat timing $*: [0-9]+ passed, 0 failed$$' $(CHECKS_DIR)/flat_timing/$*.log
+
+# PORT REGISTER CLOCKS
+# Each level alone against its own constraints, one session for each corner,
+# all six side by side. The inputs are those of the flat timing, and
+# PORT_NETLIST_LEVEL names another netlist of a level, such as an edited one.
+PORT_LEVELS  ?= sre_slice sre_front windlass_sre
+PORT_CORNERS := SS FF
+PORT_WALL_S  ?= 900
+port_netlist = $(or $(PORT_NETLIST_$(1)),$(subst LEVEL,$(1),$(flat_netlist_$(FLAT_INPUTS))))
+port_spef    = $(subst CORNER,$(2),$(subst LEVEL,$(1),$(flat_spef_$(FLAT_INPUTS))))
+port_logs    = $(foreach level,$(PORT_LEVELS),$(foreach corner,$(PORT_CORNERS),$(CHECKS_DIR)/port_clocks/$(level)_$(corner).log))
+port_session = { SIGNOFF_MODE=func PORT_LEVEL=$(1) PORT_CORNER=$(2) PORT_NETLIST=$(call port_netlist,$(1)) \
+  PORT_SPEF=$(call port_spef,$(1),$(2)) PORT_REPORT_DIR=$(CHECKS_DIR)/port_clocks PLATFORM_DIR=$(CHECK_PLATFORM) \
+  timeout $(PORT_WALL_S) $(STA) -no_splash -exit checks/port_clocks.tcl; echo "exit status $$?"; } \
+  > $(CHECKS_DIR)/port_clocks/$(1)_$(2).log 2>&1 &
+
+check-port-clocks:
+	test -n "$(flat_netlist_$(FLAT_INPUTS))"
+	rm -rf $(CHECKS_DIR)/port_clocks
+	mkdir -p $(CHECKS_DIR)/port_clocks
+	$(foreach level,$(PORT_LEVELS),$(foreach corner,$(PORT_CORNERS),$(call port_session,$(level),$(corner)))) wait
+	status=0; for log in $(port_logs); do \
+	  grep -E '^(PASS|FAIL|port clocks|  )' $$log; \
+	  if ! grep -q -E '^port clocks .*: [0-9]+ passed, 0 failed$$' $$log || ! grep -q '^exit status 0$$' $$log; then \
+	    status=1; grep -q -E '^(FAIL|port clocks .*: [0-9]+ passed)' $$log || echo "FAIL port clocks: no result in $$log, $$(tail -n 1 $$log)"; \
+	  fi; \
+	done; exit $$status
 
 # SUMMED STATIC DROP
 check-ir-sum:

@@ -5,9 +5,11 @@ The sign-off command judges each level of Windlass-SRE on its own. A few
 properties lie outside it: whether the stitched scan chains really shift,
 whether a control output can stay unknown after reset, the SLVT share and
 utilization targets, timing across the levels with the partitions flattened
-in, and the static drop of top and partition added on one rail. We check these
-with short scripts of our own. Each runs from make, prints one line for each
-thing it judges and exits 1 on any failure. A script that cannot run (a
+in, and the static drop of top and partition added on one rail. We also
+measure the clock insertion delay at each level's port registers and hold
+their skew to the bound of the trees. We check these with short scripts of our
+own. Each runs from make, prints one line for each thing it judges and exits 1
+on any failure. A script that cannot run (a
 missing or unreadable input, a crash, a line it cannot parse, a time-out)
 fails as well.
 
@@ -31,6 +33,9 @@ fails as well.
      - ``checks/flat_timing.tcl``
      - ``layout/final.v`` and ``parasitics/SS.spef``, ``FF.spef`` of each
        level under ``SIGNOFF_DIR`` (``build/signoff``)
+   * - ``check-port-clocks``
+     - ``checks/port_clocks.tcl``
+     - as ``check-flat-timing``, or ``PORT_NETLIST_LEVEL`` for one level
    * - ``check-ir-sum``
      - ``checks/ir_sum.py``
      - ``report.json`` of each level under ``SIGNOFF_DIR``
@@ -40,7 +45,8 @@ fails as well.
 
 Results go to ``build/checks/``. The two simulations take under a minute
 together, the targets a few seconds and the flat timing about seven minutes
-for each mode on four threads.
+for each mode on four threads. The port register clocks take under half a
+minute for all six sessions.
 
 Scan shift
 ----------
@@ -277,6 +283,153 @@ the partitions that lack parasitics drive nothing (spare gates, unused carry
 outputs and register file bits), and those with parasitics for part of their
 loads are exactly the partitions' outputs (280 in each slice and 294 in the
 front end), whose wires go on at the top.
+
+Port register clocks
+--------------------
+
+Every port budget of a level counts from the mean clock arrival at the
+registers of that level (see :doc:`budgets`). A port register whose clock
+arrives early or late therefore takes the difference out of its path's share.
+``port_clocks.tcl`` measures that difference for the port registers on
+``clk``:
+
+* input registers, whose D pin is reached from an input port through
+  combinational logic alone,
+* output registers, which drive an output port through combinational logic
+  alone.
+
+Clock ports, the scan ports and ``scan_en`` are left out, and so is the SI
+pin. The ring's registers on ``ring_clk`` are not judged.
+
+The script runs in ``sta``, with one session for each level and corner,
+because the latencies of two corners mix when both are loaded in one session.
+The six sessions run side by side. Each reads the kit's Liberty of its corner
+and the register files' typical view, the level's final netlist, the level's
+own constraints in function mode with the tree taken as built and the clocks
+propagated, and then the extracted parasitics of that corner. The inputs are
+chosen by ``FLAT_INPUTS`` as for the flat timing. ``PORT_NETLIST_LEVEL``
+replaces the netlist of one level and ``PORT_LEVELS`` limits the run to some
+levels.
+
+The level's mean is given by ``mean_clock_arrival``, which the constraints
+load from the sign-off installation. Each register's arrival is taken midway
+between early and late, as in that mean. In ``sta``, which has no LEF views,
+``mean_clock_arrival`` also counts the read clock pin of each register file,
+and that moved the mean by 0.33 ps at most (front end at SS). At the top the
+partitions stay black boxes, so that only the top's own 73 registers on
+``clk`` make up its mean. The extraction's pins on the partitions' buses then
+find no match, and the log holds about 5,900 warnings for those data nets.
+With the partitions' timing views read instead, the mean of the top's own
+registers at SS was the same.
+
+A port register more than 60 ps from its level's mean at either corner fails
+the check. That is the skew bound to which the trees are built (see the Clock
+trees section of :doc:`floorplan`). Each failing group lists its five worst
+registers. A session also fails on a missing or unreadable input, a level
+without port registers on one side, a register without a rising ``clk``
+arrival, a crash, or a run longer than ``PORT_WALL_S`` (900 s). Every port
+register's arrival and offset are listed in
+``build/checks/port_clocks/LEVEL_CORNER.rpt``.
+
+No level had been through sign-off in this build folder when the check was
+first run, so the default inputs failed::
+
+    FAIL port clocks sre_front ss: 2 inputs missing, first build/signoff/sre_front/layout/final.v
+
+We ran the check with ``FLAT_INPUTS=flow`` on the final netlists and the one
+extraction of the layout flow for each of the three levels, so both corners
+use the same parasitics. Every session passed. All times are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Mean
+     - Input registers
+     - Min, mean, max
+     - Output registers
+     - Min, mean, max
+     - Farthest
+     - Result
+   * - ``sre_slice``
+     - SS
+     - 277.7
+     - 306
+     - 263.2, 273.6, 285.1
+     - 277
+     - 273.3, 285.7, 288.2
+     - 14.5
+     - pass
+   * -
+     - FF
+     - 147.8
+     - 306
+     - 142.7, 148.2, 154.4
+     - 277
+     - 146.0, 152.9, 154.6
+     - 6.8
+     - pass
+   * - ``sre_front``
+     - SS
+     - 165.7
+     - 353
+     - 153.4, 166.4, 175.4
+     - 291
+     - 157.0, 173.5, 177.7
+     - 12.3
+     - pass
+   * -
+     - FF
+     - 87.5
+     - 353
+     - 79.4, 89.0, 93.8
+     - 291
+     - 80.9, 90.3, 94.4
+     - 8.1
+     - pass
+   * - ``windlass_sre``
+     - SS
+     - 438.9
+     - 62
+     - 437.9, 439.0, 440.2
+     - 3
+     - 439.3, 439.5, 439.5
+     - 1.3
+     - pass
+   * -
+     - FF
+     - 230.6
+     - 62
+     - 229.5, 230.6, 231.6
+     - 3
+     - 230.7, 230.8, 230.9
+     - 1.1
+     - pass
+
+The farthest register of any level sits 14.5 ps from its mean, a quarter of
+the bound. In both partitions the output registers come about 8 ps after the
+mean on average at SS. At the top, 61 of the 62 input registers are reached
+from ``rst_n`` (18 of them also from ``frz_ack``), and the last is the first
+stage of the ``ring_capture`` synchronizer. The three output registers drive
+``frz_req``, ``frz_done`` and ``frz_error``.
+
+Bad input. ``tests/cases/port_clock_root.sed`` moves the clock pin of the
+front end's ``jin_ready`` register, which is both an input and an output
+register, from its leaf onto the ``clk`` port ahead of the tree. Both groups
+then failed at both corners, with the register 159.1 ps ahead of the mean at
+SS and 84.3 ps at FF::
+
+    mkdir -p build/checks/bad
+    sed -f tests/cases/port_clock_root.sed build/sre_front/final/final.v > build/checks/bad/port_clock_root.v
+    make check-port-clocks FLAT_INPUTS=flow PORT_LEVELS=sre_front PORT_NETLIST_sre_front=build/checks/bad/port_clock_root.v
+
+    FAIL port clocks sre_front ss inputs: 353 registers at 6.5 min, 165.9 mean, 175.4 max ps, farthest 159.1 ps from the mean (limit 60)
+      u_ingress.jin_ready$_SDFF_PP0_ at 6.5 ps, -159.1 ps from the mean
+      u_ingress.beat_data[147]$_DFF_P_ at 153.4 ps, -12.2 ps from the mean
+
+A netlist that the reader cannot parse fails with its syntax error, and a
+session stopped by the time limit fails as ``no result`` with exit status 124.
 
 Summed static drop
 ------------------

@@ -1,0 +1,1 @@
+/\\u_ingress\.jin_ready\$/,/;/s/\.CLK([^)]*)/.CLK(clk)/
