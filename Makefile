@@ -4,7 +4,7 @@ LEVELS := sre_slice sre_front windlass_sre
 # unchanged get back the dates of the last build.
 $(shell mkdir -p build && python3 scripts/restore_mtimes.py)
 
-.PHONY: all ci model bench synth place signoff-early signoff-quick check-floorplan clean
+.PHONY: all ci model bench synth place layout signoff signoff-levels signoff-early signoff-quick check-floorplan clean
 
 all: place
 
@@ -20,6 +20,26 @@ include checks/checks.mk
 synth: $(addprefix synth-,$(LEVELS))
 
 place: $(addprefix place-,$(LEVELS))
+
+# LAYOUT
+# Every level to GDS, with the partitions' views and the pictures.
+layout: gds-windlass_sre pictures
+
+# SIGN-OFF
+# The whole sign-off of each level, one after another, with its figures
+# written to runs/signoff.csv, then the project's own checks on the final
+# layouts and the sign-off's reports. Every level and check runs; the target
+# fails if any of them failed.
+SIGNOFF_JOBS ?= 8
+FINAL_DEFS   := $(foreach level,$(LEVELS),TARGETS_DEF_$(level)=build/$(level)/final/final.def)
+
+signoff: layout
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) -k checks SCAN_STAGE=final/final $(FINAL_DEFS) || status=1; \
+	exit $$status
 
 # SIGN-OFF, EARLY AND QUICK
 signoff-early: $(addprefix signoff-early-,$(LEVELS))
