@@ -99,17 +99,21 @@ Top
 The die is built up from the partitions:
 
 * Width: 2.16 um to the west edge, the front end (25.65 um), the spine
-  (20.034 um), the slice (134.028 um) and 2.16 um to the east edge, 184.032 um
+  (20.142 um), the slice (134.028 um) and 2.052 um to the east edge, 184.032 um
   in all.
-* Height: 10.26 um below ``u_slice0`` for the ring and scan wires, four slices
-  and three channels of 10.26 um (378.0 um to the top of ``u_slice3``), a gap
+* Height: 8.64 um below ``u_slice0`` for the ring and scan wires, four slices
+  and three channels of 10.8 um (378.0 um to the top of ``u_slice3``), a gap
   of 2.12 um and the 40 um keep-out, 420.12 um in all.
+
+Every partition's lower-left corner lies on the top's rows and sites and on
+its M5 and M6 tracks (x a multiple of 0.432 um, y of 8.64 um), so that each
+partition pin lies on a track of the top.
 
 The spine carries the distribution bus (``dist_valid``, ``dist_data``,
 ``dist_hdr``) and the credit returns, 319 wires, from the front end to at most
 two slices north or south. On the vertical layers M3, M5 and M7 that takes
 about 5 um of tracks, or 10 um at half use, and the rest of the 20 um holds
-the bus repeaters and the top's own cells. The channels between slices (38 rows, under the 12 um
+the bus repeaters and the top's own cells. The channels between slices (40 rows, under the 12 um
 limit) hold the ring link from one slice to the next and the repeaters of
 the scan wires.
 
@@ -123,19 +127,19 @@ Partition placement
      - Lower-left corner (um)
      - Orientation
    * - ``u_slice0``
-     - 47.844, 10.26
+     - 47.952, 8.64
      - R0
    * - ``u_slice1``
-     - 47.844, 104.76
+     - 47.952, 103.68
      - R0
    * - ``u_slice2``
-     - 47.844, 199.26
+     - 47.952, 198.72
      - R0
    * - ``u_slice3``
-     - 47.844, 293.76
+     - 47.952, 293.76
      - R0
    * - ``u_front``
-     - 2.16, 123.66
+     - 2.16, 120.96
      - R0
 
 The slices stand in one column with their model ports on the east edge and
@@ -143,7 +147,8 @@ The slices stand in one column with their model ports on the east edge and
 keep-out rather than moving the north slice west, so that all four slices meet
 the east edge and the north strip west of the keep-out holds the restore
 controller and the freeze ports. The front end is level with the middle of
-the column (194.1 um), so that the bus runs at most two slice heights.
+the column (191.2 um, the centre of the column at 193.3 um taken down to
+the 8.64 um grid), so that the bus runs at most two slice heights.
 
 The keep-out at the north-east corner (144.032 to 184.032 um by 380.12 to
 420.12 um) is a placement blockage with routing obstructions on M1 to M7. Rows

@@ -6,7 +6,21 @@ set directory [file join $::env(RESULTS_DIR) abstract]
 if {![info exists ::env(CORNER)]} {
   source $flow_dir/lib/kit.tcl
   read_db [file join $::env(RESULTS_DIR) final final.odb]
-  write_abstract_lef -bloat_occupied_layers [file join $directory $design.lef]
+  set lef [file join $directory $design.lef]
+  write_abstract_lef -bloat_occupied_layers $lef
+  # The blockage of each layer covers the pins on it too: open a notch
+  # around each signal pin, as wide as the spacing that the router keeps to
+  # the blockage, which it takes for wide metal.
+  set tech [ord::get_db_tech]
+  set wide [[[ord::get_db_block] getDieArea] dx]
+  set spacings {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      set spacing [expr {double([$layer getSpacing $wide $wide]) / [$tech getDbUnitsPerMicron]}]
+      lappend spacings "[$layer getName]=$spacing"
+    }
+  }
+  puts [exec python3 $flow_dir/lib/open_pins.py $lef {*}$spacings]
   exit
 }
 

@@ -53,6 +53,9 @@ if {[info exists split_clock_gates]} {
 # PORT BUFFERS
 # Every input that switches meets a buffer before any logic.
 buffer_ports -inputs
+if {[info exists buffer_outputs] && $buffer_outputs} {
+  buffer_ports -outputs
+}
 detailed_placement
 
 # CLOCK TREE

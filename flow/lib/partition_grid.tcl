@@ -17,10 +17,17 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # REGISTER FILES
-# Their supply lies on horizontal M4 bars, which the core's M5 straps cross.
+# Their supply lies on horizontal M4 bars. The core's M5 straps cross a file
+# once or twice, which left 0.84% of drop in the slice and 1.20% in the
+# front end at the files, against the partition's 0.5%. Seven M5 straps of
+# their own over each file, clear of its pin edge, join the bars to the M6
+# straps.
 define_pdn_grid -name register_files -macro -cells {fakeregfile_.*} -halo {2 2 2 2} \
   -voltage_domains CORE
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 0.81 \
+  -offset 1.6 -number_of_straps 7
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen
 keep_supply_pins M6

@@ -31,15 +31,22 @@ set slice_width [expr {[$slice_master getWidth] / $unit}]
 set slice_height [expr {[$slice_master getHeight] / $unit}]
 set front_height [expr {[$front_master getHeight] / $unit}]
 
-set slice_x [snap [expr {$die_width - $edge_margin - $slice_width}] 0.054]
+# Each partition's origin sits on the top's rows and sites and on its M5 and
+# M6 tracks, so that every partition pin lies on a track of the top: x on
+# 0.432 um (sites 0.054, M5 0.048), y on 8.64 um (rows 0.27, M6 0.064). The
+# slice column takes the next such x east of the spine's width.
+set slice_x [expr {[snap [expr {$die_width - $edge_margin - $slice_width}] $x_grid] + $x_grid}]
 set y $south_margin
 foreach slice [sorted_names [get_cells -filter "ref_name == sre_slice" *]] {
+  if {abs($y / $y_grid - round($y / $y_grid)) > 1e-6} {
+    error "floorplan: $slice at y $y is off the $y_grid um grid"
+  }
   place_macro -macro_name $slice -location [list $slice_x $y] -orientation R0 -exact
   set column_top [expr {$y + $slice_height}]
   set y [expr {$y + $slice_height + $slice_channel}]
 }
 set middle [expr {($south_margin + $column_top) / 2}]
-set front_y [snap [expr {$middle - $front_height / 2}] 0.27]
+set front_y [snap [expr {$middle - $front_height / 2}] $y_grid]
 set front [get_full_name [get_cells -filter "ref_name == sre_front" *]]
 place_macro -macro_name $front -location [list $edge_margin $front_y] -orientation R0 -exact
 set front_width [expr {[$front_master getWidth] / $unit}]
@@ -98,10 +105,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 4.0
+# M8 and M9 are thin for their width. With straps of 1.6 um every 21.6 um
+# the drop at the top was 4.4%, against its 2.5%, so they take the widest
+# strap the grid allows (2 um) at half that pitch.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -7,8 +7,10 @@ set design windlass_sre
 set die_width 184.032
 set die_height 420.12
 set edge_margin 2.16                     ;# partitions to the die edge
-set south_margin 10.26                   ;# ring and scan escape below u_slice0
-set slice_channel 10.26                  ;# between slices, 38 rows
+set south_margin 8.64                    ;# ring and scan escape below u_slice0
+set slice_channel 10.8                   ;# between slices, 40 rows
+set x_grid 0.432                         ;# partition origins: sites and M5 tracks
+set y_grid 8.64                          ;# partition origins: rows and M6 tracks
 set spine_width 20.034
 set keepout_size 40.0                    ;# process and thermal monitor
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
@@ -27,6 +29,11 @@ set scan_max_fanout 24
 
 # PLACEMENT
 set place_density 0.55
+
+# PORTS
+# The model write outputs come straight from the slices' pins, so the top
+# gives every output a buffer of its own, as it does every input.
+set buffer_outputs 1
 
 # CLOCK TREE
 set clock_root_buffer BUFx12f_ASAP7_75t_R
