@@ -10,7 +10,8 @@ PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 BUILD           ?= build
 PNR_PARTITIONS  := sre_slice sre_front
 PNR_LEVELS      := $(PNR_PARTITIONS) windlass_sre
-PNR_LIBRARY     := $(wildcard flow/lib/*.tcl)
+# The views and the pictures are steps of their own, which no stage reads.
+PNR_LIBRARY     := $(filter-out flow/lib/abstract.tcl flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl))
 
 netlist_of = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth/synth.v)
 sdc_of     = $(or $(SDC_$(1)),constraints/$(1).sdc)
@@ -120,7 +121,7 @@ $(addprefix eco-,$(PNR_LEVELS)): eco-%: $(ECO_FROM) $(ECO_PATCH) flow/%/eco.tcl 
 # no view takes another corner's delays.
 $(addprefix abstract-,$(PNR_PARTITIONS)): abstract-%: $(BUILD)/%/abstract/timing_ff.lib
 
-$(BUILD)/%/abstract/timing_ff.lib: $(BUILD)/%/final/final.odb flow/lib/abstract.tcl
+$(BUILD)/%/abstract/timing_ff.lib: $(BUILD)/%/final/final.odb flow/lib/abstract.tcl flow/lib/open_pins.py
 	mkdir -p $(BUILD)/$*/abstract
 	$(call pnr_run,$*,flow/lib/abstract.tcl,abstract_lef)
 	CORNER=ss $(call pnr_run,$*,flow/lib/abstract.tcl,abstract_ss)
