@@ -58,6 +58,11 @@ if {$mode eq "shift"} {
   set scan_in 750
   set scan_out 750
 }
+# Each link's source holds its outputs 20 ps past its mean clock arrival,
+# so that the destination counts on 20 ps of hold at its inputs (see Hold
+# budget of the links).
+set link_hold 20
+
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
@@ -74,15 +79,15 @@ set_output_delay {*}$core -min 0 [get_ports jin_ready]
 
 # distribution bus and credit return
 set_output_delay {*}$core -max $link_out [get_ports {dist_valid[*] dist_data[*] dist_hdr[*]}]
-set_output_delay {*}$core -min 0 [get_ports {dist_valid[*] dist_data[*] dist_hdr[*]}]
+set_output_delay {*}$core -min -$link_hold [get_ports {dist_valid[*] dist_data[*] dist_hdr[*]}]
 set_input_delay {*}$core -max $link_in [get_ports {cr_drop_valid[*] cr_drop_bank[*] cr_write_valid[*] cr_write_bank[*]}]
-set_input_delay {*}$core -min 0 [get_ports {cr_drop_valid[*] cr_drop_bank[*] cr_write_valid[*] cr_write_bank[*]}]
+set_input_delay {*}$core -min $link_hold [get_ports {cr_drop_valid[*] cr_drop_bank[*] cr_write_valid[*] cr_write_bank[*]}]
 
 # control and status
 set_input_delay {*}$core -max $link_in [get_ports {ctl_clear ctl_run ctl_abort ctl_stream_enable[*]}]
-set_input_delay {*}$core -min 0 [get_ports {ctl_clear ctl_run ctl_abort ctl_stream_enable[*]}]
+set_input_delay {*}$core -min $link_hold [get_ports {ctl_clear ctl_run ctl_abort ctl_stream_enable[*]}]
 set_output_delay {*}$core -max $link_out [get_ports {st_ends_done st_idle st_stream_error}]
-set_output_delay {*}$core -min 0 [get_ports {st_ends_done st_idle st_stream_error}]
+set_output_delay {*}$core -min -$link_hold [get_ports {st_ends_done st_idle st_stream_error}]
 
 # scan chain 0
 set_input_delay {*}$core -max $scan_in [get_ports {scan_in[0]}]

@@ -64,6 +64,11 @@ if {$mode eq "shift"} {
 # its own area, clear of the narrow strip at the top's east edge.
 set model_hold 55
 
+# Each link's source holds its outputs 20 ps past its mean clock arrival,
+# so that the destination counts on 20 ps of hold at its inputs (see Hold
+# budget of the links).
+set link_hold 20
+
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
@@ -74,15 +79,15 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # distribution bus and credit return
 set_input_delay {*}$core -max $link_in [get_ports {dist_valid dist_data[*] dist_hdr[*]}]
-set_input_delay {*}$core -min 0 [get_ports {dist_valid dist_data[*] dist_hdr[*]}]
+set_input_delay {*}$core -min $link_hold [get_ports {dist_valid dist_data[*] dist_hdr[*]}]
 set_output_delay {*}$core -max $link_out [get_ports {cr_drop_valid cr_drop_bank[*] cr_write_valid cr_write_bank[*]}]
-set_output_delay {*}$core -min 0 [get_ports {cr_drop_valid cr_drop_bank[*] cr_write_valid cr_write_bank[*]}]
+set_output_delay {*}$core -min -$link_hold [get_ports {cr_drop_valid cr_drop_bank[*] cr_write_valid cr_write_bank[*]}]
 
 # control and status
 set_input_delay {*}$core -max $link_in [get_ports {ctl_clear ctl_abort ctl_target_version[*]}]
-set_input_delay {*}$core -min 0 [get_ports {ctl_clear ctl_abort ctl_target_version[*]}]
+set_input_delay {*}$core -min $link_hold [get_ports {ctl_clear ctl_abort ctl_target_version[*]}]
 set_output_delay {*}$core -max $link_out [get_ports st_credits_home]
-set_output_delay {*}$core -min 0 [get_ports st_credits_home]
+set_output_delay {*}$core -min -$link_hold [get_ports st_credits_home]
 
 # model write port
 set_output_delay {*}$core -max $model_out [get_ports {mw_valid mw_data[*] mw_row[*] mw_bank[*]}]

@@ -9,8 +9,9 @@ configuration of each partition holds them as its port limits.
 
 Every delay counts from the mean clock arrival at the registers of its level,
 with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load, as at the top. Every
-``-min`` delay is 0, except on the slice's model write outputs (see Hold
-budget of the model writes).
+``-min`` delay is 0, except on the links between partitions (see Hold budget
+of the links) and on the slice's model write outputs (see Hold budget of the
+model writes).
 
 Links between partitions
 ------------------------
@@ -53,6 +54,22 @@ end.
 The control (``ctl_*``) and status (``st_*``) links between the top's
 controller and the partitions use the same split, with the top's own register
 as the source or the destination.
+
+Hold budget of the links
+------------------------
+
+With a ``-min`` of 0 at both ends of a link, the destination must hold its
+inputs against data that may change at its own mean clock arrival, while the
+source's flip-flop and port buffer take 30 ps or more at FF before its pin
+moves. On the routed slice that cost each distribution input five hold
+buffers (about 50 ps at FF and 170 ps at SS) in its 275 ps setup share, and
+sign-off still missed setup by 2.8 ps on one input. The hold share is
+therefore split like the setup share: the source holds each link output
+20 ps past its mean clock arrival (``-min -20``), and the destination counts
+on 20 ps at each link input (``-min 20``). The top's wire adds to it and
+takes nothing from it. This covers ``dist_*``, ``cr_*``, ``ctl_*`` and
+``st_*`` at both partitions; ``ctl_*`` comes from the top's own registers,
+which the top times with the partitions' views.
 
 Top ports passing through
 -------------------------

@@ -39,12 +39,12 @@ input_ns = [0.0, 0.75]
 [[timing.port]]
 name = "dist_*"
 modes = ["func"]
-input_ns = [0.0, 0.975]
+input_ns = [0.02, 0.975]
 
 [[timing.port]]
 name = "ctl_*"
 modes = ["func"]
-input_ns = [0.0, 0.975]
+input_ns = [0.02, 0.975]
 
 [[timing.port]]
 name = "cr_*"
@@ -81,6 +81,16 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = "dist_*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
 
 [[timing.port]]
 name = "*"
