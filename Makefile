@@ -28,17 +28,17 @@ layout: gds-windlass_sre pictures
 # SIGN-OFF
 # The whole sign-off of each level, one after another, with its figures
 # written to runs/signoff.csv, then the project's own checks on the final
-# layouts and the sign-off's reports. Every level and check runs; the target
-# fails if any of them failed.
+# layouts and the sign-off's reports. The utilization targets size the
+# outlines at placement, so check-targets reads the placed DEFs. Every level
+# and check runs; the target fails if any of them failed.
 SIGNOFF_JOBS ?= 8
-FINAL_DEFS   := $(foreach level,$(LEVELS),TARGETS_DEF_$(level)=build/$(level)/final/final.def)
 
 signoff: layout
 	@status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) -k checks SCAN_STAGE=final/final $(FINAL_DEFS) || status=1; \
+	$(MAKE) -k checks SCAN_STAGE=final/final || status=1; \
 	exit $$status
 
 # SIGN-OFF, EARLY AND QUICK
