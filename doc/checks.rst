@@ -221,11 +221,14 @@ instances are blocks and count in neither.
      -
      -
 
-The whole design counts the slice four times. On the final DEFs of the
-partitions, which add the clock trees and the hold repair, the slice is at
-56.90% and passes, while the front end is at 57.59% and fails the 52% target
-by 2.6 points beyond the tolerance. The check reads the placed DEFs unless
-told otherwise, and at which stage the target holds is for the plan to say.
+The whole design counts the slice four times. The utilization targets size
+the outlines at placement (*RTL freeze* in the plan), so ``make signoff``
+reads the placed DEFs: on the layout of commit 3ed5b82 the slice is at
+53.76% and the front end at 52.12%, and the SLVT share of the whole design
+is 0.45% of 84,843 cells. On the final DEFs of the same commit, which add the
+clock trees and the hold repair, the slice is at 57.48% and the front end at
+58.16%, both beyond the tolerance, and the SLVT share is 1.44% of 106,163
+cells.
 
 Latency and throughput are not judged here, because the sign-off command
 turns the bench's ``FIGURE`` lines into ``bench_latency_cycles`` and
@@ -260,10 +263,19 @@ that in this version of ``sta`` a second ``read_spef -corner`` replaces the
 parasitics of that corner (only ``u_slice3`` kept its own), so the partitions
 are read into the named set that the top's read created.
 
-Only the slice has been through sign-off so far, so the check fails on the
-missing inputs of the front end and the top::
+On the sign-off inputs of every level (layout of commit 3ed5b82) setup is
+clean in both modes and hold fails by 0.57 ps at FF in both, on one path::
 
-    FAIL flat timing func: 6 inputs missing, first build/signoff/sre_front/layout/final.v ...
+    PASS setup func ss: worst slack +0.052 ns
+    PASS hold func ss: worst slack +0.028 ns
+    PASS setup func ff: worst slack +0.419 ns
+    FAIL hold func ff: worst slack -0.001 ns
+    PASS parasitics func: 0 drivers without parasitics, 0 only in part
+
+The path runs from ``ring_capture`` into the front end's capture
+synchroniser, whose hold the constraints time at the launching edge. The
+top's own sign-off reads it at +7.6 ps on the front end's view. The miss is
+in the pending list.
 
 Bad input. We ran the function mode on the final netlists and extraction of
 both partitions from the layout flow, with the top's placed netlist and
@@ -442,11 +454,13 @@ top plus 0.5% in the partition, as the Power grid section of :doc:`plan`
 shares it). A missing report, a report without an ir check, an item without
 a measured value or a rail missing at one level fails.
 
-Only the slice has a sign-off report so far. Its ir items read as 0.842% on
-VDD and 0.802% on VSS, both over the slice's own 0.5%, and the check fails on
-the missing reports of the top and the front end::
+On the sign-off reports of every level (layout of commit 3ed5b82) it
+passes::
 
-    FAIL summed drop cannot be judged: no sign-off report build/signoff/windlass_sre/report.json
+    PASS VDD top + sre_slice: 1.622% + 0.341% = 1.963% (13.8 mV, at most 3%)
+    PASS VDD top + sre_front: 1.622% + 0.411% = 2.033% (14.3 mV, at most 3%)
+    PASS VSS top + sre_slice: 2.469% + 0.375% = 2.844% (19.9 mV, at most 3%)
+    PASS VSS top + sre_front: 2.469% + 0.417% = 2.886% (20.2 mV, at most 3%)
 
 Bad input. ``tests/cases/ir_sum_within`` and ``tests/cases/ir_sum_over`` hold
 reports with made-up drops. The first passes, and the second fails on VSS,

@@ -59,13 +59,15 @@ run that covers it, with its result on the RTL as committed.
        so some slice instances would not be joined.
      - serious
      - Vertical M7 straps at the top over every partition and the top's rows.
-     - top grid and IR runs, not run yet (the top is placed, not routed)
+     - top ``signoff`` grid and ir (each slice instance joined; drop 1.62% VDD,
+       2.47% VSS), passes
    * - DR-07
      - Macro current over the front end drops the top's grid past its share.
      - serious (estimate)
      - 2.5% at the top and 0.5% in each partition, bumps fed as points across
        the pad.
-     - ``signoff`` ir at each level and the summed drop, not run yet
+     - ``signoff`` ir at each level (top 2.47%, slice 0.375%, front end
+       0.417%) and ``check-ir-sum`` (at most 2.89%), passes
    * - DR-08
      - The front end's cells and five macros do not fit 45 x 120 um.
      - serious

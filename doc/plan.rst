@@ -479,3 +479,35 @@ Margins
    * - Utilization tolerance at placement
      - 3 points
      - taps, repair and the clock tree add area after sizing
+
+RTL freeze
+----------
+
+The RTL, ``BANK_QUEUE_DEPTH`` (32) and the outline of every partition are
+fixed from here. The RTL has not changed since the first full-size
+synthesis. A later change to any of them needs a reason from a report, a
+review or a failing test, named in its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die and core (um)
+     - Utilization at placement (target)
+     - Utilization at the final stage
+   * - ``sre_slice``
+     - 134.028 x 84.24, core equal to die
+     - 53.76% (54%)
+     - 57.48%
+   * - ``sre_front``
+     - 25.65 x 140.4, core equal to die
+     - 52.12% (52%)
+     - 58.16%
+   * - ``windlass_sre``
+     - 184.032 x 420.12, core equal to die
+     - 63.70% (partitions as blocks)
+     - 63.89%
+
+Utilization counts cells, taps and macros over the core. The figures come
+from the run *final, link hold budget, whole sign-off* in the run table;
+the clock trees and hold repair add the difference between the two columns.

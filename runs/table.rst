@@ -98,6 +98,46 @@ Area is the standard-cell area without macros.
      - 
      - 
      - a8fea94
+   * - top routed, pin notches
+     - ``windlass_sre``
+     - GDS
+     - +0.130
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 
+     - 4c8422d
+   * - final, link hold budget, whole sign-off
+     - ``sre_slice``
+     - GDS, SIGNOFF PASS
+     - +0.033
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 4,167
+     - 3ed5b82
+   * - final, link hold budget, whole sign-off
+     - ``sre_front``
+     - GDS, SIGNOFF PASS
+     - +0.052
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 894
+     - 3ed5b82
+   * - final, link hold budget, whole sign-off
+     - ``windlass_sre``
+     - GDS, SIGNOFF PASS
+     - +0.162
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 403
+     - 3ed5b82
 
 Records:
 * :doc:`first_synthesis`
@@ -107,3 +147,5 @@ Records:
 * :doc:`register_file_pins`
 * :doc:`routing`
 * :doc:`signoff_slice`
+* :doc:`top_routing`
+* :doc:`signoff_final`

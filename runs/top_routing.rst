@@ -2,10 +2,10 @@ Routing of the top
 ==================
 
 The top is placed and its tree built against the routed partitions' views.
-Its global route used to overflow once hold was repaired. With the two
-fixes below the global route now passes with no overflow. The detailed route
-stops on pin access at the partitions, so the top has no routed database, no
-GDS and no picture yet.
+Its global route used to overflow once hold was repaired; two fixes removed
+the overflow. The detailed route then stopped on pin access at the
+partitions, and two more fixes (Pin access, below) let it route with no
+violation to GDS.
 
 Cause
 -----
@@ -112,19 +112,59 @@ gave::
 The four misses, 2.2 ps on the distribution input, are not on the model
 writes. The earlier slice passed the same check by 1.6 ps.
 
-Open
-----
+Pin access
+----------
 
-* The top's detailed route stops with ``DRT-0073``. The router finds no
-  access point for 1,307 partition pins (all of the front end's journal
-  pins, and every slice pin except those of the model write port). The
-  message says that these pins lie on no track of their layer, or that
-  fixed metal shuts them in. This was not reached before, because the global
-  route never passed. Fill, GDS, the merge of the partitions' GDS and
-  ``runs/windlass_sre_routed.png`` all wait on it.
-* The slice's hold miss on ``dist_data`` is still open.
-* The sign-off's port limit for the slice's ``mw_*`` outputs still reads a
-  ``-min`` of 0, and must become -0.055 ns to match the constraints.
-* The slice was rerun on the new balance step and hold budget, and the front
-  end's views were written again for its mean arrival. Neither partition has
-  had a whole sign-off since.
+The next detailed route stopped with ``DRT-0073``: the router found no
+access point for 1,307 partition pins (all of the front end's journal pins,
+and every slice pin except those of the model write port). The partitions'
+abstracts are written with every used layer blocked over the whole
+partition, and that blockage covered the pins on M5 and M6 as well. It also
+reached 23 nm past the partition's north and south edges, which shut the M5
+pins there from outside.
+
+Fixes:
+
+* Pin notches. After the abstract is written, each signal pin gets a notch
+  in the blockage of its layer, the pin grown by the spacing that the router
+  keeps to wide metal (72 nm on M5 and M6). With the layer's plain spacing
+  (24 and 32 nm) the route left 6,060 spacing markers between the top's
+  wires and the blockage beside the pins, and 120 shorts where M5 pins were
+  reached through M6; with the wide spacing and the notches cut through the
+  blockage's overhang it left none.
+* Partition origins on the top's tracks: x on a multiple of 0.432 um (sites
+  and M5 tracks), y of 8.64 um (rows and M6 tracks). The slice column moved
+  to x = 47.952 um, the south margin to 8.64 um and the channels to 10.8 um;
+  the front end to y = 120.96 um.
+
+The top then routed with no violation. Its later runs added output port
+buffers (the sign-off's electrical check found 534 model write outputs with
+no buffer), 2 um M8 and M9 straps at half the pitch (the drop was 4.4%
+against 2.5%) and a wider cut pitch on its M2 to M7 vias (18,386 V6 spacing
+markers in the deck). Each routed with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top run
+     - Router violations
+     - Setup WNS SS (ps)
+     - Hold WNS FF (ps)
+     - Cells
+   * - pin notches at plain spacing
+     - 6,184
+     - 
+     - 
+     - 11,706
+   * - pin notches at wide-metal spacing
+     - 0
+     - +130
+     - +17
+     - 11,131
+   * - output buffers, denser M8 and M9, link hold budget
+     - 0
+     - +159
+     - +7
+     - 12,233
+
+The figures are the flow's final stage; the sign-off's are in the run table.

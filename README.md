@@ -9,34 +9,54 @@ write ports. It is built in ASAP7 for 800 MHz as a top (`windlass_sre`) with
 two hardened partitions, the front end (`sre_front`) and the slice
 (`sre_slice`, placed four times), and 37 register-file macros.
 
-<img src="runs/windlass_sre_placed.png" alt="Placed top level" width="160">
+<img src="runs/windlass_sre_routed.png" alt="Routed top level" width="160"> <img src="runs/sre_slice_routed.png" alt="Routed slice" width="300"> <img src="runs/sre_front_routed.png" alt="Routed front end" width="60">
 
-**Status: placed at every level; not routed and not signed off.** The clock
-trees, routing, GDS and the full sign-off runs are the next work, and every
-open item is listed in `signoff/pending`.
+**Status: every level routed to GDS and signed off: SIGNOFF PASS at
+`sre_slice`, `sre_front` and `windlass_sre` (layout of commit 3ed5b82).**
+The project's own flat timing across the hierarchy misses hold by 0.6 ps in
+one path (`ring_capture` into the front end's capture synchroniser at FF),
+which is listed in `signoff/pending`. The RTL, `BANK_QUEUE_DEPTH` (32) and
+the partition outlines are frozen (see *RTL freeze* in `doc/plan.rst`).
 
 ## Targets and results
 
+Sign-off figures are from `make signoff` on the layout of commit 3ed5b82
+(run table rows *final, link hold budget, whole sign-off*, `runs/table.rst`).
+
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup uncertainty 30 ps, hold 8 ps | placed setup WNS +102 ps (slice), +62 ps (front end), +275 ps (top); ideal clocks, estimate | `runs/placement.rst`, commit 5a4c3df |
-| Newest-wins loop slack | at least 100 ps for the later ECO | 258 ps at placement | `runs/placement.rst`, commit 5a4c3df |
-| Latency, journal to model port | at most 13 cycles | 9 cycles | bench `test=latency`, commit 5a4c3df |
-| Throughput, uniform pages | one record a cycle | 1000 records per 1000 cycles | bench `test=workload`, commit 5a4c3df |
-| SLVT share of cells | at most 32% | 0.5% (slice), 0.6% (front end), 0% (top) at placement | `runs/placement.rst` |
-| Utilization | 54% slice, 52% front end | 53.8%, 52.1% | `runs/placement.rst` |
-| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | not run yet | |
-| Port budgets and flat timing, both modes and corners | clean | not run yet | |
-| Sign-off | SIGNOFF PASS at every level | lock, design and bench pass; the rest not run yet | |
+| Core clock, setup at SS and hold at FF, both modes | 1.25 ns, setup uncertainty 30 ps, hold 8 ps, 5% OCV | slice +32.8 / +4.0 ps, front end +52.1 / +9.4 ps, top +162.4 / +7.6 ps | sign-off `slack`, 3ed5b82 |
+| Newest-wins loop slack | at least 100 ps for the later ECO | 232 ps (flow's final stage, SS) | `build/sre_slice/final/figures.txt`, 3ed5b82 |
+| Latency, journal to model port | at most 13 cycles | 9 cycles | bench `test=latency`, sign-off `bench`, 3ed5b82 |
+| Throughput, uniform pages | one record a cycle | 1000 records per 1000 cycles | bench `test=workload`, sign-off `bench`, 3ed5b82 |
+| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | slice 0.375%, front end 0.417%, top 1.62% VDD, 2.47% VSS (fed at M9 bumps) | sign-off `ir`, 3ed5b82 |
+| Power at the workload | (estimate; register files at 3 mW each) | slice 64.1 mW, front end 39.7 mW, top 297.6 mW (partitions from their own runs) | sign-off `power`, 3ed5b82 |
+| SLVT share of cells | at most 32% | 1.41% (slice), 0.45% (front end), 0% (top) | flow's final stage, 3ed5b82 |
+| Utilization | 54% slice, 52% front end | 53.76% and 52.12% at placement; 57.48% and 58.16% final | flow, 3ed5b82 |
+| Coverage of lines and branches | at least 90% | 100% / 100% (slice, front end), 98.5% / 99.3% (top) | sign-off `coverage`, 3ed5b82 |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 100% / 90%, front end 93% / 95%, top 90% / 100% | sign-off `mutants`, 3ed5b82 |
+| Port registers near the mean clock arrival | within 60 ps | at most 15.7 ps off (slice inputs, SS) | `make check-port-clocks`, sign-off inputs of 3ed5b82 |
+| Flat timing across the hierarchy | clean in both modes and corners | setup clean in both modes; hold misses by 0.6 ps at FF in both modes on one path (listed) | `make check-flat-timing`, sign-off inputs of 3ed5b82 |
+| Summed drop, top and partition | 3% per rail | at most 2.89% (VSS, top and front end) | `make check-ir-sum`, sign-off reports of 3ed5b82 |
+| Sign-off | SIGNOFF PASS at every level | PASS at all three levels | `make signoff`, 3ed5b82 |
+
+The SRAM views are typical only and carry a 10% derate; every figure that
+rests on them (timing through the register files, power) is an estimate.
 
 ## Using it
 
-The test command is `bash .ci/run` (it runs `make ci`). Other targets:
+The test command is `bash .ci/run` (it runs `make ci`: the function checks
+of every level with coverage and mutants, the slice's flow through
+placement with its equivalence and floorplan checks, and the early sign-off
+of every level). Other targets:
 
 | Command | What it does |
 |---|---|
 | `make synth` | synthesis of every level |
 | `make place` | floorplan and placement of every level, partitions first |
+| `make layout` | every level to GDS, with the partitions' views and the pictures |
+| `make signoff` | the whole sign-off of each level in turn, then the project's own checks |
+| `make checks` | the own checks: scan shift, four-state reset, SLVT and utilization, port register clocks, flat timing, summed drop |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
 | `make bench`, `make bench-verilator` | the twelve testbench runs in either simulator |
 | `make equiv-LEVEL`, `make equiv-LEVEL-placed` | equivalence of a netlist with the RTL |
@@ -44,20 +64,22 @@ The test command is `bash .ci/run` (it runs `make ci`). Other targets:
 | `make signoff-early` | the sign-off command's early run on every placed level |
 
 The project needs the installed sign-off command `signoff`, which is the
-project's sign-off, and the tools listed with their versions in
-`tools/README.rst`. `build/` holds every result and is never committed.
+project's sign-off: only its SIGNOFF PASS signs a level off. It also needs
+the tools listed with their versions in `tools/README.rst`. `build/` holds
+every result and is never committed.
 
 ## Where things are
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`interface.rst`), plan, budgets, floorplan, verification, design review, protocol models |
+| `doc/` | specification (`interface.rst`), plan, budgets, floorplan, verification, checks, design review, protocol models, integration |
 | `rtl/` | SystemVerilog, one module a file |
 | `macros/` | simulation models of the register-file macros |
 | `tb/` | self-checking top-level testbench and reference model |
 | `model/` | protocol models |
 | `constraints/` | SDC of each level for the `func` and `shift` modes |
 | `flow/` | layout scripts by level and stage |
+| `checks/`, `tests/` | the project's own checks and their benches and bad inputs |
 | `tools/` | the make includes and scripts that name the tools |
-| `designs/`, `signoff/` | sign-off configurations and the locked limits |
-| `runs/` | run table, run records and layout pictures |
+| `designs/`, `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `runs/` | run table, run records, sign-off figures and layout pictures |
