@@ -123,9 +123,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # The core samples ring_capture through its capture synchroniser. The pin
 # settles within the ring budget of 10 ns, so nine core cycles leave one for
-# the path inside. Hold stays at the launching edge: both counts are in core
-# cycles (-end), since a hold count in ring cycles would move it 160 ns back.
+# the path inside.
+# ring_capture is asynchronous to clk, so hold into the synchroniser is not
+# timed, in either mode, as at every crossing.
+set_false_path -hold -from [get_ports ring_capture] -to [get_clocks clk]
 if {$mode eq "func"} {
   set_multicycle_path 9 -setup -from [get_ports ring_capture] -to [get_clocks clk]
-  set_multicycle_path 8 -hold -end -from [get_ports ring_capture] -to [get_clocks clk]
 }

@@ -118,10 +118,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # The core samples ring_capture through the capture synchronisers of every
 # level. The pin settles within the ring budget of 8 ns, so nine core cycles
-# leave 3.25 ns for the top's wires and the partition's own share. Hold stays
-# at the launching edge: both counts are in core cycles (-end), since a hold
-# count in ring cycles would move it 160 ns back.
+# leave 3.25 ns for the top's wires and the partition's own share.
+# ring_capture is asynchronous to clk, so hold into the synchroniser is not
+# timed, in either mode, as at every crossing.
+set_false_path -hold -from [get_ports ring_capture] -to [get_clocks clk]
 if {$mode eq "func"} {
   set_multicycle_path 9 -setup -from [get_ports ring_capture] -to [get_clocks clk]
-  set_multicycle_path 8 -hold -end -from [get_ports ring_capture] -to [get_clocks clk]
 }

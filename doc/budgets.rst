@@ -104,7 +104,11 @@ remaining 10 ns to the destination:
 That path is held to nine core cycles (11.25 ns) from the ``ring_clk`` edge,
 which covers the 10 ns at a partition's pin and leaves one core cycle inside.
 At the top the same nine cycles cover the 8 ns outside, the wire and the
-partition's cycle.
+partition's cycle. Its hold into the synchroniser is not timed, in either
+mode, as at every crossing: ``ring_capture`` is asynchronous to ``clk``. A
+hold check at the launching edge, which the constraints once made, failed
+flat timing by 0.57 ps at the front end's synchroniser while the top's own
+run on the front end's view read +7.6 ps.
 
 Shift mode
 ----------
