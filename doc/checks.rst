@@ -223,11 +223,11 @@ instances are blocks and count in neither.
 
 The whole design counts the slice four times. The utilization targets size
 the outlines at placement (*RTL freeze* in the plan), so ``make signoff``
-reads the placed DEFs: on the layout of commit 3ed5b82 the slice is at
+reads the placed DEFs: on the layout of commit 68d121d the slice is at
 53.76% and the front end at 52.12%, and the SLVT share of the whole design
-is 0.45% of 84,843 cells. On the final DEFs of the same commit, which add the
-clock trees and the hold repair, the slice is at 57.48% and the front end at
-58.16%, both beyond the tolerance, and the SLVT share is 1.44% of 106,163
+is 0.45% of 84,812 cells. On the final DEFs of the same commit, which add the
+clock trees and the hold repair, the slice is at 57.47% and the front end at
+58.23%, both beyond the tolerance, and the SLVT share is 1.51% of 106,153
 cells.
 
 Latency and throughput are not judged here, because the sign-off command
@@ -263,19 +263,21 @@ that in this version of ``sta`` a second ``read_spef -corner`` replaces the
 parasitics of that corner (only ``u_slice3`` kept its own), so the partitions
 are read into the named set that the top's read created.
 
-On the sign-off inputs of every level (layout of commit 3ed5b82) setup is
-clean in both modes and hold fails by 0.57 ps at FF in both, on one path::
+On the sign-off inputs of every level (layout of commit 68d121d) it passes
+in both modes::
 
-    PASS setup func ss: worst slack +0.052 ns
+    PASS setup func ss: worst slack +0.051 ns
     PASS hold func ss: worst slack +0.028 ns
-    PASS setup func ff: worst slack +0.419 ns
-    FAIL hold func ff: worst slack -0.001 ns
+    PASS setup func ff: worst slack +0.420 ns
+    PASS hold func ff: worst slack +0.010 ns
     PASS parasitics func: 0 drivers without parasitics, 0 only in part
 
-The path runs from ``ring_capture`` into the front end's capture
-synchroniser, whose hold the constraints time at the launching edge. The
-top's own sign-off reads it at +7.6 ps on the front end's view. The miss is
-in the pending list.
+On the layout of commit 3ed5b82 it failed hold by 0.57 ps at FF in both
+modes, from ``ring_capture`` into the front end's capture synchroniser,
+whose hold the constraints then timed at the launching edge; the top's own
+sign-off read that path at +7.6 ps on the front end's view. The constraints
+no longer time hold into the synchronisers (see the run record *Whole
+sign-off of every level*).
 
 Bad input. We ran the function mode on the final netlists and extraction of
 both partitions from the layout flow, with the top's placed netlist and
@@ -454,7 +456,7 @@ top plus 0.5% in the partition, as the Power grid section of :doc:`plan`
 shares it). A missing report, a report without an ir check, an item without
 a measured value or a rail missing at one level fails.
 
-On the sign-off reports of every level (layout of commit 3ed5b82) it
+On the sign-off reports of every level (layout of commit 68d121d) it
 passes::
 
     PASS VDD top + sre_slice: 1.622% + 0.341% = 1.963% (13.8 mV, at most 3%)

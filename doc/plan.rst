@@ -498,16 +498,17 @@ review or a failing test, named in its commit.
    * - ``sre_slice``
      - 134.028 x 84.24, core equal to die
      - 53.76% (54%)
-     - 57.48%
+     - 57.47%
    * - ``sre_front``
      - 25.65 x 140.4, core equal to die
      - 52.12% (52%)
-     - 58.16%
+     - 58.23%
    * - ``windlass_sre``
      - 184.032 x 420.12, core equal to die
      - 63.70% (partitions as blocks)
-     - 63.89%
+     - 63.90%
 
 Utilization counts cells, taps and macros over the core. The figures come
-from the run *final, link hold budget, whole sign-off* in the run table;
+from the run *final, ring_capture hold untimed, whole sign-off* in the run
+table;
 the clock trees and hold repair add the difference between the two columns.

@@ -1,49 +1,49 @@
 name,figure,value
 sre_front,bench_latency_cycles,9
 sre_front,bench_records_per_kcycle,1000
-sre_front,cell_area_um2,893.856
+sre_front,cell_area_um2,896.262
 sre_front,core_area_um2,2145.59
 sre_front,die_area_um2,3601.26
-sre_front,excepted_endpoints,194
+sre_front,excepted_endpoints,195
 sre_front,exceptions,6
-sre_front,hold_slack_ns,0.00942
+sre_front,hold_slack_ns,0.009659
 sre_front,max_delays_ns,1.25
-sre_front,multicycles,17
+sre_front,multicycles,9
 sre_front,period_ns,1.25
-sre_front,power_mw,39.6687
-sre_front,setup_slack_ns,0.052105
+sre_front,power_mw,39.6758
+sre_front,setup_slack_ns,0.051286
 sre_front,synth_cells,3592
 sre_front,timed_endpoints,5954
-sre_front,wire_length_um,44437
+sre_front,wire_length_um,44679.9
 sre_slice,bench_latency_cycles,9
 sre_slice,bench_records_per_kcycle,1000
-sre_slice,cell_area_um2,4167.14
+sre_slice,cell_area_um2,4166.06
 sre_slice,core_area_um2,11290.5
 sre_slice,die_area_um2,11290.5
-sre_slice,excepted_endpoints,150
+sre_slice,excepted_endpoints,151
 sre_slice,exceptions,6
-sre_slice,hold_slack_ns,0.003991
+sre_slice,hold_slack_ns,0.001957
 sre_slice,max_delays_ns,1.25
-sre_slice,multicycles,17
+sre_slice,multicycles,9
 sre_slice,period_ns,1.25
 sre_slice,power_mw,64.1183
-sre_slice,setup_slack_ns,0.032792
+sre_slice,setup_slack_ns,0.030172
 sre_slice,synth_cells,17497
 sre_slice,timed_endpoints,30396
-sre_slice,wire_length_um,176927
+sre_slice,wire_length_um,176961
 windlass_sre,bench_latency_cycles,9
 windlass_sre,bench_records_per_kcycle,1000
-windlass_sre,cell_area_um2,402.51
+windlass_sre,cell_area_um2,406.374
 windlass_sre,core_area_um2,77315.5
 windlass_sre,die_area_um2,77315.5
-windlass_sre,excepted_endpoints,244
+windlass_sre,excepted_endpoints,250
 windlass_sre,exceptions,8
-windlass_sre,hold_slack_ns,0.007647
+windlass_sre,hold_slack_ns,0.015239
 windlass_sre,max_delays_ns,1.25
-windlass_sre,multicycles,17
+windlass_sre,multicycles,9
 windlass_sre,period_ns,1.25
-windlass_sre,power_mw,297.624
-windlass_sre,setup_slack_ns,0.162418
+windlass_sre,power_mw,297.652
+windlass_sre,setup_slack_ns,0.15264
 windlass_sre,synth_cells,501
 windlass_sre,timed_endpoints,5968
-windlass_sre,wire_length_um,126031
+windlass_sre,wire_length_um,126221

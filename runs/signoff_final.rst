@@ -125,6 +125,61 @@ Project checks on the same inputs
   synchroniser at the launching edge (``set_multicycle_path 8 -hold
   -end``). The top's own run, on the front end's view, reads the same path
   at +7.6 ps; flat, with the front end's clock tree and wires read from its
-  own extraction, the path is 8 ps worse. The miss is listed in the pending
-  list.
+  own extraction, the path is 8 ps worse. The next run removed the miss
+  (below).
 
+
+Hold of ring_capture not timed
+------------------------------
+
+``ring_capture`` is asynchronous to ``clk`` and reaches each level's core
+only through a two-flop synchroniser, so its hold into the synchroniser is
+now not timed (``set_false_path -hold``), in both modes, as at every other
+crossing; the nine-cycle setup bound stays. Every level was laid out again
+(commit 68d121d: placement unchanged, hold repair no longer buffers that
+input) and signed off again::
+
+    SIGNOFF PASS sre_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS sre_front: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS windlass_sre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sre_slice``
+     - ``sre_front``
+     - ``windlass_sre``
+   * - setup slack, SS (ns)
+     - +0.0302
+     - +0.0513
+     - +0.1526
+   * - hold slack, FF (ns)
+     - +0.0020
+     - +0.0097
+     - +0.0152
+   * - static drop, worst rail
+     - 0.375%
+     - 0.417%
+     - 2.469%
+   * - power (mW)
+     - 64.1
+     - 39.7
+     - 297.7
+
+Flat timing on the same inputs passes in both modes::
+
+    PASS setup func ss: worst slack +0.051 ns
+    PASS hold func ss: worst slack +0.028 ns
+    PASS setup func ff: worst slack +0.420 ns
+    PASS hold func ff: worst slack +0.010 ns
+    PASS hold shift ff: worst slack +0.010 ns
+
+The other project checks pass on the same inputs: every scan chain of the
+final netlists shifts, no control output is unknown after reset, SLVT is
+0.45% of the placed design, every port register lies within 17.7 ps of its
+level's mean arrival, and the summed drop is at most 2.886% (VSS, top and
+front end).
+
+The slice's hold slack of 2.0 ps is the thinnest figure of the three levels
+(the distribution inputs, whose margin is 12 ps in the flow).

@@ -138,6 +138,36 @@ Area is the standard-cell area without macros.
      - 0
      - 403
      - 3ed5b82
+   * - final, ring_capture hold untimed, whole sign-off
+     - ``sre_slice``
+     - GDS, SIGNOFF PASS
+     - +0.030
+     - 0
+     - +0.002
+     - 0
+     - 0
+     - 4,166
+     - 68d121d
+   * - final, ring_capture hold untimed, whole sign-off
+     - ``sre_front``
+     - GDS, SIGNOFF PASS
+     - +0.051
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 896
+     - 68d121d
+   * - final, ring_capture hold untimed, whole sign-off
+     - ``windlass_sre``
+     - GDS, SIGNOFF PASS
+     - +0.153
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - 406
+     - 68d121d
 
 Records:
 * :doc:`first_synthesis`
