@@ -28,3 +28,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 25.65 x 140.4 um, sized by the 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 3601.0
+max = 3602.0

@@ -28,3 +28,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 134.028 x 84.24 um, sized by the 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 11290.0
+max = 11291.0

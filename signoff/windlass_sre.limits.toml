@@ -84,3 +84,10 @@ max = 13
 [[goal]]
 figure = "bench_records_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: 184.032 x 420.12 um, built up from the partitions,
+# the channels and the 40 x 40 um monitor keep-out.
+[[goal]]
+figure = "die_area_um2"
+min = 77315.0
+max = 77316.0
