@@ -63,37 +63,45 @@ if {$mode eq "shift"} {
 # budget of the links).
 set link_hold 20
 
-set core [at_mean_arrival clk]
+# The layout flow times both corners in one session. There, setup counts
+# from the register nearest the slow corner's mean arrival and hold from the
+# one nearest the fast corner's, as sign-off does one corner at a time.
+set core_setup [at_mean_arrival clk]
+set core_hold $core_setup
+if {[info commands at_corner_mean] ne ""} {
+  set core_setup [at_corner_mean clk ss]
+  set core_hold [at_corner_mean clk ff]
+}
 set ring [at_mean_arrival ring_clk]
 
 # PORTS ON CLK
 # reset
-set_input_delay {*}$core -max $reset_in [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core_setup -max $reset_in [get_ports rst_n]
+set_input_delay {*}$core_hold -min 0 [get_ports rst_n]
 
 # journal in
-set_input_delay {*}$core -max $journal_in [get_ports {jin_valid jin_data[*] jin_hdr[*]}]
-set_input_delay {*}$core -min 0 [get_ports {jin_valid jin_data[*] jin_hdr[*]}]
-set_output_delay {*}$core -max $journal_out [get_ports jin_ready]
-set_output_delay {*}$core -min 0 [get_ports jin_ready]
+set_input_delay {*}$core_setup -max $journal_in [get_ports {jin_valid jin_data[*] jin_hdr[*]}]
+set_input_delay {*}$core_hold -min 0 [get_ports {jin_valid jin_data[*] jin_hdr[*]}]
+set_output_delay {*}$core_setup -max $journal_out [get_ports jin_ready]
+set_output_delay {*}$core_hold -min 0 [get_ports jin_ready]
 
 # distribution bus and credit return
-set_output_delay {*}$core -max $link_out [get_ports {dist_valid[*] dist_data[*] dist_hdr[*]}]
-set_output_delay {*}$core -min -$link_hold [get_ports {dist_valid[*] dist_data[*] dist_hdr[*]}]
-set_input_delay {*}$core -max $link_in [get_ports {cr_drop_valid[*] cr_drop_bank[*] cr_write_valid[*] cr_write_bank[*]}]
-set_input_delay {*}$core -min $link_hold [get_ports {cr_drop_valid[*] cr_drop_bank[*] cr_write_valid[*] cr_write_bank[*]}]
+set_output_delay {*}$core_setup -max $link_out [get_ports {dist_valid[*] dist_data[*] dist_hdr[*]}]
+set_output_delay {*}$core_hold -min -$link_hold [get_ports {dist_valid[*] dist_data[*] dist_hdr[*]}]
+set_input_delay {*}$core_setup -max $link_in [get_ports {cr_drop_valid[*] cr_drop_bank[*] cr_write_valid[*] cr_write_bank[*]}]
+set_input_delay {*}$core_hold -min $link_hold [get_ports {cr_drop_valid[*] cr_drop_bank[*] cr_write_valid[*] cr_write_bank[*]}]
 
 # control and status
-set_input_delay {*}$core -max $link_in [get_ports {ctl_clear ctl_run ctl_abort ctl_stream_enable[*]}]
-set_input_delay {*}$core -min $link_hold [get_ports {ctl_clear ctl_run ctl_abort ctl_stream_enable[*]}]
-set_output_delay {*}$core -max $link_out [get_ports {st_ends_done st_idle st_stream_error}]
-set_output_delay {*}$core -min -$link_hold [get_ports {st_ends_done st_idle st_stream_error}]
+set_input_delay {*}$core_setup -max $link_in [get_ports {ctl_clear ctl_run ctl_abort ctl_stream_enable[*]}]
+set_input_delay {*}$core_hold -min $link_hold [get_ports {ctl_clear ctl_run ctl_abort ctl_stream_enable[*]}]
+set_output_delay {*}$core_setup -max $link_out [get_ports {st_ends_done st_idle st_stream_error}]
+set_output_delay {*}$core_hold -min -$link_hold [get_ports {st_ends_done st_idle st_stream_error}]
 
 # scan chain 0
-set_input_delay {*}$core -max $scan_in [get_ports {scan_in[0]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$core -max $scan_out [get_ports {scan_out[0]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[0]}]
+set_input_delay {*}$core_setup -max $scan_in [get_ports {scan_in[0]}]
+set_input_delay {*}$core_hold -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$core_setup -max $scan_out [get_ports {scan_out[0]}]
+set_output_delay {*}$core_hold -min 0 [get_ports {scan_out[0]}]
 
 # PORTS ON RING_CLK
 # reset and control ring

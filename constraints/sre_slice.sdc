@@ -69,37 +69,45 @@ set model_hold 55
 # budget of the links).
 set link_hold 20
 
-set core [at_mean_arrival clk]
+# The layout flow times both corners in one session. There, setup counts
+# from the register nearest the slow corner's mean arrival and hold from the
+# one nearest the fast corner's, as sign-off does one corner at a time.
+set core_setup [at_mean_arrival clk]
+set core_hold $core_setup
+if {[info commands at_corner_mean] ne ""} {
+  set core_setup [at_corner_mean clk ss]
+  set core_hold [at_corner_mean clk ff]
+}
 set ring [at_mean_arrival ring_clk]
 
 # PORTS ON CLK
 # reset
-set_input_delay {*}$core -max $reset_in [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core_setup -max $reset_in [get_ports rst_n]
+set_input_delay {*}$core_hold -min 0 [get_ports rst_n]
 
 # distribution bus and credit return
-set_input_delay {*}$core -max $link_in [get_ports {dist_valid dist_data[*] dist_hdr[*]}]
-set_input_delay {*}$core -min $link_hold [get_ports {dist_valid dist_data[*] dist_hdr[*]}]
-set_output_delay {*}$core -max $link_out [get_ports {cr_drop_valid cr_drop_bank[*] cr_write_valid cr_write_bank[*]}]
-set_output_delay {*}$core -min -$link_hold [get_ports {cr_drop_valid cr_drop_bank[*] cr_write_valid cr_write_bank[*]}]
+set_input_delay {*}$core_setup -max $link_in [get_ports {dist_valid dist_data[*] dist_hdr[*]}]
+set_input_delay {*}$core_hold -min $link_hold [get_ports {dist_valid dist_data[*] dist_hdr[*]}]
+set_output_delay {*}$core_setup -max $link_out [get_ports {cr_drop_valid cr_drop_bank[*] cr_write_valid cr_write_bank[*]}]
+set_output_delay {*}$core_hold -min -$link_hold [get_ports {cr_drop_valid cr_drop_bank[*] cr_write_valid cr_write_bank[*]}]
 
 # control and status
-set_input_delay {*}$core -max $link_in [get_ports {ctl_clear ctl_abort ctl_target_version[*]}]
-set_input_delay {*}$core -min $link_hold [get_ports {ctl_clear ctl_abort ctl_target_version[*]}]
-set_output_delay {*}$core -max $link_out [get_ports st_credits_home]
-set_output_delay {*}$core -min -$link_hold [get_ports st_credits_home]
+set_input_delay {*}$core_setup -max $link_in [get_ports {ctl_clear ctl_abort ctl_target_version[*]}]
+set_input_delay {*}$core_hold -min $link_hold [get_ports {ctl_clear ctl_abort ctl_target_version[*]}]
+set_output_delay {*}$core_setup -max $link_out [get_ports st_credits_home]
+set_output_delay {*}$core_hold -min -$link_hold [get_ports st_credits_home]
 
 # model write port
-set_output_delay {*}$core -max $model_out [get_ports {mw_valid mw_data[*] mw_row[*] mw_bank[*]}]
-set_output_delay {*}$core -min -$model_hold [get_ports {mw_valid mw_data[*] mw_row[*] mw_bank[*]}]
-set_input_delay {*}$core -max $model_in [get_ports mw_credit]
-set_input_delay {*}$core -min 0 [get_ports mw_credit]
+set_output_delay {*}$core_setup -max $model_out [get_ports {mw_valid mw_data[*] mw_row[*] mw_bank[*]}]
+set_output_delay {*}$core_hold -min -$model_hold [get_ports {mw_valid mw_data[*] mw_row[*] mw_bank[*]}]
+set_input_delay {*}$core_setup -max $model_in [get_ports mw_credit]
+set_input_delay {*}$core_hold -min 0 [get_ports mw_credit]
 
 # scan chain 0
-set_input_delay {*}$core -max $scan_in [get_ports {scan_in[0]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$core -max $scan_out [get_ports {scan_out[0]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[0]}]
+set_input_delay {*}$core_setup -max $scan_in [get_ports {scan_in[0]}]
+set_input_delay {*}$core_hold -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$core_setup -max $scan_out [get_ports {scan_out[0]}]
+set_output_delay {*}$core_hold -min 0 [get_ports {scan_out[0]}]
 
 # PORTS ON RING_CLK
 # reset and control ring

@@ -49,41 +49,49 @@ if {$mode eq "shift"} {
   set ring_budget 8000
   set scan_budget 500
 }
-set core [at_mean_arrival clk]
+# The layout flow times both corners in one session. There, setup counts
+# from the register nearest the slow corner's mean arrival and hold from the
+# one nearest the fast corner's, as sign-off does one corner at a time.
+set core_setup [at_mean_arrival clk]
+set core_hold $core_setup
+if {[info commands at_corner_mean] ne ""} {
+  set core_setup [at_corner_mean clk ss]
+  set core_hold [at_corner_mean clk ff]
+}
 set ring [at_mean_arrival ring_clk]
 
 # PORTS ON CLK
 # reset
-set_input_delay {*}$core -max $reset_budget [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core_setup -max $reset_budget [get_ports rst_n]
+set_input_delay {*}$core_hold -min 0 [get_ports rst_n]
 
 # journal in
-set_input_delay {*}$core -max $journal_budget [get_ports {jin_valid jin_data[*] jin_hdr[*]}]
-set_input_delay {*}$core -min 0 [get_ports {jin_valid jin_data[*] jin_hdr[*]}]
-set_output_delay {*}$core -max $journal_budget [get_ports jin_ready]
-set_output_delay {*}$core -min 0 [get_ports jin_ready]
+set_input_delay {*}$core_setup -max $journal_budget [get_ports {jin_valid jin_data[*] jin_hdr[*]}]
+set_input_delay {*}$core_hold -min 0 [get_ports {jin_valid jin_data[*] jin_hdr[*]}]
+set_output_delay {*}$core_setup -max $journal_budget [get_ports jin_ready]
+set_output_delay {*}$core_hold -min 0 [get_ports jin_ready]
 
 # model write ports
 set model_write [get_ports {mw?_valid mw?_data[*] mw?_row[*] mw?_bank[*]}]
-set_output_delay {*}$core -max $model_budget $model_write
-set_output_delay {*}$core -min 0 $model_write
-set_input_delay {*}$core -max $model_budget [get_ports mw?_credit]
-set_input_delay {*}$core -min 0 [get_ports mw?_credit]
+set_output_delay {*}$core_setup -max $model_budget $model_write
+set_output_delay {*}$core_hold -min 0 $model_write
+set_input_delay {*}$core_setup -max $model_budget [get_ports mw?_credit]
+set_input_delay {*}$core_hold -min 0 [get_ports mw?_credit]
 
 # freeze handshake and status
-set_input_delay {*}$core -max $freeze_budget [get_ports frz_ack]
-set_input_delay {*}$core -min 0 [get_ports frz_ack]
-set_output_delay {*}$core -max $freeze_budget [get_ports {frz_req frz_done frz_error}]
-set_output_delay {*}$core -min 0 [get_ports {frz_req frz_done frz_error}]
+set_input_delay {*}$core_setup -max $freeze_budget [get_ports frz_ack]
+set_input_delay {*}$core_hold -min 0 [get_ports frz_ack]
+set_output_delay {*}$core_setup -max $freeze_budget [get_ports {frz_req frz_done frz_error}]
+set_output_delay {*}$core_hold -min 0 [get_ports {frz_req frz_done frz_error}]
 
 # scan chains
 # Even chains run on clk and odd ones on ring_clk.
 set core_scan_in [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8] scan_in[10]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8] scan_out[10]}]
-set_input_delay {*}$core -max $scan_budget $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max $scan_budget $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$core_setup -max $scan_budget $core_scan_in
+set_input_delay {*}$core_hold -min 0 $core_scan_in
+set_output_delay {*}$core_setup -max $scan_budget $core_scan_out
+set_output_delay {*}$core_hold -min 0 $core_scan_out
 
 # PORTS ON RING_CLK
 # reset and control ring

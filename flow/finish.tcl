@@ -25,6 +25,7 @@ write_spef $spef
 foreach corner [dict keys $timing_corners] {
   read_spef -corner $corner $spef
 }
+read_constraints
 
 # REPORTS
 set figures [routed_figures]

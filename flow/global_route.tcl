@@ -15,6 +15,7 @@ global_route -congestion_report_file [file join $directory congestion.rpt] -verb
 # The incremental session follows the repair's changes and routes them at
 # its end.
 estimate_parasitics -global_routing
+read_constraints
 global_route -start_incremental
 if {$route_repair_design} {
   repair_design

@@ -179,3 +179,4 @@ Records:
 * :doc:`signoff_slice`
 * :doc:`top_routing`
 * :doc:`signoff_final`
+* :doc:`hold_correlation`

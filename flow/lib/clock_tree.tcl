@@ -120,16 +120,12 @@ if {[llength $block_views]} {
 # PORT BUDGETS
 # The constraints place port delays against the mean clock arrival at the
 # registers once the tree is built, so they are read again behind it.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $flow_dir/lib/shift_hold.tcl
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_constraints
 
 # TIMING REPAIR
 # scan_en stays free, so the shift paths through SI get their hold repair
 # in the same pass as the functional paths.
-estimate_parasitics -placement
 set_max_fanout $scan_max_fanout [current_design]
 repair_design
 repair_timing -setup

@@ -47,9 +47,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set clock_cluster_size 24
 set clock_max_skew 60                    ;# ps
-# Sign-off reads hold at the distribution inputs about 6 ps worse than the
-# flow, and each ps of hold margin costs them about 2.5 ps of setup at SS.
-set hold_margin 12                       ;# ps
+# The flow's hold at the fast corner reads within about 1 ps of sign-off's,
+# whose worst is at the typical corner, 1 to 2 ps lower. Flat timing reads
+# hold inside a block 4 to 6 ps worse than the block alone.
+set hold_margin 8                        ;# ps
 set hold_buffer_percent 40               ;# of the cells, for hold repair
 
 # The input register's gate takes its enable straight from dist_valid.
