@@ -38,10 +38,14 @@ interface sre_tb_if;
   // Rising clk edges so far, so the edge about to come is cycle + 1.
   int unsigned       cycle = 0;
   logic              rst_n_sampled = 1'b0;
+  int unsigned       ring_edge_cycle = 0;  // clk edges before the last ring_clk edge
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     rst_n_sampled <= rst_n;
   end
+
+  always @(posedge ring_clk)
+    ring_edge_cycle = cycle;
 
 endinterface

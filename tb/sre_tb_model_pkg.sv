@@ -206,6 +206,7 @@ package sre_tb_model_pkg;
     bit [15:0]    forwarded;
     bit [15:0]    applied[PORTS];
     bit [15:0]    filtered[PORTS];
+    int unsigned  applied_edges[PORTS][$];   // acceptance edges of the applied records
     bit [15:0]    version[PAGES];
     bit           valid[PAGES];
     logic [255:0] image[PAGES];
@@ -229,6 +230,7 @@ package sre_tb_model_pkg;
       foreach (applied[n]) begin
         applied[n] = '0;
         filtered[n] = '0;
+        applied_edges[n].delete();
       end
       beats_seen = 0;
     endfunction
@@ -246,6 +248,20 @@ package sre_tb_model_pkg;
       foreach (pending[p])
         pending[p].delete();
       pending_count = 0;
+    endfunction
+
+    // Most records that one slice can have applied when the core sees an
+    // abort at edge abort_edge. Judging stops from the cycle before edge
+    // abort_edge + 2, so a record accepted at abort_edge - 4 or later is never
+    // applied. An earlier one is applied only if its slice judged it in time,
+    // and a slice judges its records in acceptance order.
+    function int unsigned applied_at_abort(int slice, int unsigned abort_edge);
+      int unsigned count;
+      count = 0;
+      foreach (applied_edges[slice][i])
+        if (applied_edges[slice][i] + 4 < abort_edge)
+          count++;
+      return count;
     endfunction
 
     function bit all_ended();
@@ -299,6 +315,7 @@ package sre_tb_model_pkg;
       valid[page] = 1'b1;
       version[page] = record_version;
       applied[slice]++;
+      applied_edges[slice].push_back(accepted_edge);
       image[page] = beat.data;
       entry.data = beat.data;
       entry.accepted = accepted_edge;

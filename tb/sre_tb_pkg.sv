@@ -191,6 +191,8 @@ package sre_tb_pkg;
     int                gap_percent;
     int unsigned       spacing;            // idle edges after each accepted beat
     int unsigned       start_edge;         // first edge at which a beat may be offered
+    int unsigned       pause_edge;         // no beat offered at this edge, 0 for none
+    int unsigned       accept_edges[$];    // edge of each beat taken since the last flush
     int unsigned       accepted;
     int unsigned       last_accept_edge;
     int unsigned       ready_low_run;      // edges in a row with a beat offered and not taken
@@ -213,6 +215,7 @@ package sre_tb_pkg;
 
     function void flush();
       queue.delete();
+      accept_edges.delete();
       offering = 1'b0;
       ready_low_run = 0;
     endfunction
@@ -239,13 +242,13 @@ package sre_tb_pkg;
           offering = 1'b1;
         end
       end
-      valid_out = offering;
-      hdr_out = offering ? current.hdr : '0;
-      data_out = offering ? current.data : '0;
+      valid_out = offering && edge_no != pause_edge;
+      hdr_out = valid_out ? current.hdr : '0;
+      data_out = valid_out ? current.data : '0;
 
       // transfer
       ready = vif.jin_ready === 1'b1;
-      if (offering && ready && !in_reset) begin
+      if (valid_out && ready && !in_reset) begin
         if (window_armed) begin
           window_armed = 1'b0;
           window_start = edge_no;
@@ -254,11 +257,12 @@ package sre_tb_pkg;
           window_accepted++;
         accepted++;
         last_accept_edge = edge_no;
+        accept_edges.push_back(edge_no);
         ready_low_run = 0;
         offering = 1'b0;
         board.accept(current, edge_no);
       end
-      else if (offering) begin
+      else if (valid_out) begin
         ready_low_run++;
         if (window_length != 0 && !window_armed && edge_no < window_start + window_length)
           window_stalls++;
@@ -280,6 +284,8 @@ package sre_tb_pkg;
     bit        counters_exact;
     bit        counters_after_abort;
     int unsigned abort_writes[PORTS];
+    bit        applied_exact;
+    int unsigned applied_limit[PORTS];
     bit [7:0]  stream_error;
     bit [7:0]  stream_ended;
     bit [15:0] dropped;
@@ -306,8 +312,11 @@ package sre_tb_pkg;
     bit                abort_sent;
     bit                abort_before_ack;
     bit                ack_dropped;
+    bit                abort_exact;        // the test keeps every record judged in time
     int unsigned       ack_edge;
     int unsigned       abort_edge;
+    int unsigned       abort_seen_edge;    // latest edge at which the core can see the abort
+    int unsigned       update_first_edge;  // first clk edge after the last update's ring edge
     int unsigned       done_edge;
     int unsigned       done_count;
     int unsigned       writes_after_abort[PORTS];
@@ -332,6 +341,8 @@ package sre_tb_pkg;
     bit                exp_counters_exact;
     bit                exp_counters_after_abort;
     int unsigned       exp_abort_writes[PORTS];
+    bit                exp_applied_exact;
+    int unsigned       exp_applied_limit[PORTS];
     bit [3:0]          exp_credit_error;
 
     // summary
@@ -432,10 +443,21 @@ package sre_tb_pkg;
       ring_settings = '0;
     endfunction
 
+    // Called once the ring edge that loads an update has passed. The core
+    // takes the toggle 2 edges after first_edge, or 3 where its synchronizer
+    // resolves late, so an abort counts as seen at the later one.
+    function void update_sampled(int unsigned first_edge);
+      update_first_edge = first_edge;
+      if (abort_sent && !abort_before_ack && abort_seen_edge == 0)
+        abort_seen_edge = first_edge + 3;
+    endfunction
+
     function void ack_dropped_at(int unsigned edge_no);
       if (phase == PHASE_RUNNING && !ack_dropped) begin
         ack_dropped = 1'b1;
         abort_edge = edge_no;
+        if (abort_seen_edge == 0)
+          abort_seen_edge = edge_no;
       end
     endfunction
 
@@ -529,6 +551,8 @@ package sre_tb_pkg;
       abort_sent = 1'b0;
       abort_before_ack = 1'b0;
       ack_dropped = 1'b0;
+      abort_exact = 1'b0;
+      abort_seen_edge = 0;
       exp_done = 1'b0;
       exp_error = 1'b0;
       exp_aborted = 1'b0;
@@ -537,6 +561,7 @@ package sre_tb_pkg;
       exp_owed = '0;
       exp_counters_exact = 1'b1;
       exp_counters_after_abort = 1'b0;
+      exp_applied_exact = 1'b0;
       exp_credit_error = '0;
     endfunction
 
@@ -561,8 +586,13 @@ package sre_tb_pkg;
         if (!abort_before_ack) begin
           exp_counters_exact = 1'b0;
           exp_counters_after_abort = 1'b1;
-          foreach (restore_writes[n])
+          exp_applied_exact = abort_exact && abort_seen_edge != 0;
+          check(abort_seen_edge != 0 || !abort_exact, $sformatf("%s: the abort's edge is not known (bench)", when));
+          foreach (restore_writes[n]) begin
             exp_abort_writes[n] = restore_writes[n];
+            exp_applied_limit[n] = abort_seen_edge != 0 ? model.applied_at_abort(n, abort_seen_edge)
+                                                        : model.applied_edges[n].size();
+          end
         end
       end
       else begin
@@ -587,6 +617,8 @@ package sre_tb_pkg;
       abort_sent = 1'b0;
       abort_before_ack = 1'b0;
       ack_dropped = 1'b0;
+      abort_exact = 1'b0;
+      abort_seen_edge = 0;
       done_count++;
     endfunction
 
@@ -663,8 +695,11 @@ package sre_tb_pkg;
       status.owed = exp_owed;
       status.counters_exact = exp_counters_exact;
       status.counters_after_abort = exp_counters_after_abort;
-      foreach (exp_abort_writes[n])
+      status.applied_exact = exp_applied_exact;
+      foreach (exp_abort_writes[n]) begin
         status.abort_writes[n] = exp_abort_writes[n];
+        status.applied_limit[n] = exp_applied_limit[n];
+      end
       status.stream_error = model.flagged;
       status.stream_ended = model.ended;
       status.dropped = model.dropped;
@@ -719,8 +754,9 @@ package sre_tb_pkg;
       end
 
       // After an abort a record that reached a slice was either written or
-      // counted as filtered. Whether an applied record that the abort then
-      // discarded also stays in applied is left open, so applied is only a bound.
+      // counted as filtered. applied counts the records judged before the
+      // abort stopped judging, which the bench knows exactly only where it kept
+      // every record before the abort from waiting in the front end.
       if (status.counters_after_abort) begin
         reached = 0;
         for (int n = 0; n < PORTS; n++) begin
@@ -728,6 +764,14 @@ package sre_tb_pkg;
           check(ring[base +: 16] >= status.abort_writes[n] % 65536,
                 $sformatf("%s: slice %0d applied reads %0d, below the %0d writes seen", when, n,
                           ring[base +: 16], status.abort_writes[n]));
+          if (status.applied_exact)
+            check(ring[base +: 16] == status.applied_limit[n] % 65536,
+                  $sformatf("%s: slice %0d applied reads %0d, expected the %0d records judged before the abort",
+                            when, n, ring[base +: 16], status.applied_limit[n]));
+          else if (status.applied_limit[n] < 65536)
+            check(ring[base +: 16] <= status.applied_limit[n],
+                  $sformatf("%s: slice %0d applied reads %0d, above the %0d records accepted early enough to be judged before the abort",
+                            when, n, ring[base +: 16], status.applied_limit[n]));
           reached += status.abort_writes[n] + ring[base + 16 +: 16];
         end
         check(reached % 65536 == ring[FRONT_BASE + 32 +: 16],
@@ -785,6 +829,19 @@ package sre_tb_pkg;
       field(when, "error", ring, CONTROL_BASE + 34, 1, 0);
       field(when, "frz_req", ring, CONTROL_BASE + 41, 1, 1);
     endfunction
+
+    // A capture at a ring edge at which the core is in reset. The core's
+    // snapshots are held at 0, and only the settings come from the ring side.
+    function void check_reset_capture(logic [255:0] ring, string when);
+      status_reads++;
+      check(!$isunknown(ring), $sformatf("%s: status image has unknown bits", when));
+      field(when, "target_version", ring, CONTROL_BASE, 16, ring_settings[15:0]);
+      field(when, "stream_enable", ring, CONTROL_BASE + 16, 8, ring_settings[23:16]);
+      field(when, "controller bits 47:24", ring, CONTROL_BASE + 24, 24, 0);
+      field(when, "front-end segment", ring, FRONT_BASE, 48, 0);
+      for (int n = 0; n < PORTS; n++)
+        field(when, $sformatf("slice %0d segment", n), ring, slice_base(n), 40, 0);
+    endfunction
   endclass
 
   // RING DRIVER
@@ -812,6 +869,7 @@ package sre_tb_pkg;
     int unsigned       transfers;
     int unsigned       updates;
     int unsigned       last_update_edge;   // clk edge count at the last update
+    bit                update_driven;      // the last action driven was an update
     int unsigned       captures;
     int unsigned       capture_cycle;      // clk edge count when the last capture was driven
 
@@ -825,6 +883,10 @@ package sre_tb_pkg;
 
     function void step();
       bit [31:0] value;
+      if (update_driven) begin
+        update_driven = 1'b0;
+        board.update_sampled(vif.ring_edge_cycle + 1);
+      end
       if (actions.size() == 0) begin
         out = '0;
         out.reset_n = 1'b1;
@@ -853,6 +915,7 @@ package sre_tb_pkg;
           fail("ring driver: update with unknown settings in the shift register");
         last_update_edge = vif.cycle;
         updates++;
+        update_driven = 1'b1;
         board.ring_update(value, vif.cycle);
       end
     endfunction

@@ -314,6 +314,8 @@ module windlass_sre_tb;
   endtask
 
   // JOURNAL CHECKS
+  localparam int DROPPED_BEATS = 33000;
+
   task automatic test_journal();
     sre_tb_journal journal;
     sre_tb_journal late;
@@ -439,8 +441,20 @@ module windlass_sre_tb;
     env.driver.load(journal);
     env.wait_done(count, 2000, "capture window restore");
     env.driver.flush();
+
+    // dropped count past bit 15, with masked-stream beats at one a cycle
+    journal = env.journal();
+    for (int i = 0; i < DROPPED_BEATS; i++) begin
+      if (i % 1024 == 0)
+        journal.page(0, random_page_on(i / 1024 % 4), 600 + i / 1024);
+      journal.page(1, i % PAGES, 1);
+    end
+    journal.finish(0);
+    env.run(journal, 16'hFFFF, 8'h01, "restore with a dropped count past 32,768", 40000);
+    check(env.model.dropped == 16'(DROPPED_BEATS),
+          $sformatf("dropped count: the reference counts %0d (bench)", env.model.dropped));
     env.read_status("after the journal restores");
-    $display("run journal: order errors, gaps before an end record (DR-09), reserved kinds, records after end, masked streams, each stream ending last with a beat right behind (DR-05), empty mask, capture window");
+    $display("run journal: order errors, gaps before an end record (DR-09), reserved kinds, records after end, masked streams, each stream ending last with a beat right behind (DR-05), empty mask, capture window, 33,000 beats dropped in one restore");
   endtask
 
   // DRAIN
@@ -584,6 +598,8 @@ module windlass_sre_tb;
   task automatic update_at_reset_exit(int offset, int outcome, output bit taken);
     sre_tb_journal journal;
     bit [7:0] enable;
+    bit [15:0] target;
+    int streams[$];
     int unsigned count;
     int unsigned sample_edge;
     int unsigned seen_edge;
@@ -595,9 +611,22 @@ module windlass_sre_tb;
 
     when = $sformatf("R2-3 toggle first sampled at reset exit %s%0d", offset < 0 ? "-" : "+",
                      offset < 0 ? -offset : offset);
+    // Each port gets one record above the default target of 0 and at or
+    // below the update's, and one beyond the update's. A slice that kept the
+    // default target filters the first, and a front end that kept the default
+    // mask takes no beat at all.
     enable = env.board.ring_settings[23:16];
+    target = env.board.ring_settings[15:0];
+    check(enable != 0 && target != 0 && target != 16'hFFFF,
+          $sformatf("%s: settings %h and %h leave no record to tell them from the defaults (bench)", when, target, enable));
+    for (int stream = 0; stream < STREAMS; stream++)
+      if (enable[stream])
+        streams.push_back(stream);
     journal = env.journal();
-    journal.traffic(8, enable, 0, PAGES, 0, env.board.ring_settings[15:0]);
+    for (int n = 0; n < PORTS; n++) begin
+      journal.page(streams[n % streams.size()], random_page_on(n), 1 + env.random.below(target));
+      journal.page(streams[(n + 1) % streams.size()], random_page_on(n), target + 1 + env.random.below(16'hFFFF - target));
+    end
     journal.finish_all(enable);
     env.driver.load(journal);
     count = env.board.done_count + 1;
@@ -644,8 +673,7 @@ module windlass_sre_tb;
       env.board.ring_update(env.board.ring_settings, bus.cycle);
     end
 
-    // The page gives no latency from an update to frz_req, so the bench
-    // allows 32 cycles, as after an abort.
+    // The bench allows 32 cycles from the update to frz_req, as after an abort.
     env.edges(32);
     taken = env.board.phase != PHASE_IDLE || env.board.done_count >= count;
     if (outcome == UPDATE_DISCARDED)
@@ -655,6 +683,10 @@ module windlass_sre_tb;
     if (taken) begin
       $display("%s: taken", when);
       env.wait_done(count, 4000, when);
+      for (int n = 0; n < PORTS; n++)
+        check(env.board.restore_writes[n] == 1,
+              $sformatf("%s: port %0d wrote %0d records, expected 1 under the update's target", when, n,
+                        env.board.restore_writes[n]));
     end
     else begin
       $display("%s: discarded", when);
@@ -663,6 +695,38 @@ module windlass_sre_tb;
       env.expect_quiet(200, when);
     end
     env.driver.flush();
+  endtask
+
+  // Status captures around a core reset. A capture held high through the
+  // reset is taken again when the reset ends, so it shows the status after
+  // the reset. A capture at a ring edge inside the reset shows 0 in every
+  // status bit.
+  task automatic captures_around_reset();
+    logic [255:0] image;
+    logic [255:0] captured;
+    sre_tb_expected_status expected;
+    int unsigned first_edge;
+
+    image = settings_image(env.board.ring_settings[15:0], env.board.ring_settings[23:16], 0, 0);
+    env.ring.tick();
+    for (int k = 0; k < 5; k++)
+      env.ring.push(1, 1, 0, 0, 0, 0);
+    fork
+      env.ring.transfer(image, captured, 0, 0);
+      begin
+        env.edges(8);
+        env.core_reset(6, first_edge);
+      end
+    join
+    expected = env.board.expected_status();
+    env.board.check_status(captured, expected, "capture held high through a core reset");
+
+    env.ring.tick();
+    fork
+      env.ring.transfer(image, captured, 1, 0);
+      env.core_reset(40, first_edge);
+    join
+    env.board.check_reset_capture(captured, "capture at a ring edge inside a core reset");
   endtask
 
   task automatic test_core_reset();
@@ -729,9 +793,9 @@ module windlass_sre_tb;
     env.run(journal, 16'h7FFF, 8'h0F, "restore after an update during the core reset");
 
     // R2-3 updates at the end of a core reset
-    // The page leaves the outcome open from 1 to 6 edges after the reset
-    // ends, so there the bench only asks that an update is never discarded
-    // when an earlier one was taken.
+    // From 1 to 6 edges after the reset ends the bench takes either outcome,
+    // but an update must never be discarded when an earlier one was taken,
+    // and a taken one must hold in the front end and every slice.
     any_taken = 1'b0;
     foreach (exit_offsets[i]) begin
       update_at_reset_exit(exit_offsets[i], exit_outcomes[i], taken);
@@ -747,8 +811,9 @@ module windlass_sre_tb;
         env.board.check_status(captured, expected, "R2-3 after the updates discarded at the reset exit");
       end
     end
-    env.read_status("after the core reset run");
-    $display("run core_reset: core reset in mid-traffic with credits owed (DR-03), after odd and even updates and with an update during reset (DR-02), credit and beat at the first edges after reset, updates sampled 2 edges before to 7 edges after the reset ends (R2-3)");
+    env.read_status("after the updates at the reset exit");
+    captures_around_reset();
+    $display("run core_reset: core reset in mid-traffic with credits owed (DR-03), after odd and even updates and with an update during reset (DR-02), credit and beat at the first edges after reset, updates sampled 2 edges before to 7 edges after the reset ends (R2-3), captures held through and taken inside a core reset");
   endtask
 
   // RING RESET
@@ -812,11 +877,13 @@ module windlass_sre_tb;
   // ABORT
   task automatic test_abort();
     sre_tb_journal journal;
+    sre_tb_expected_status expected;
     logic [255:0] image;
     logic [255:0] next_image;
     logic [255:0] captured;
     bit [31:0] settings;
     int unsigned count;
+    int unsigned abort_first;
     int pages[$];
 
     env.credit_delay(1, 24);
@@ -844,6 +911,42 @@ module windlass_sre_tb;
     env.freeze.rise_delay = 3;
     env.driver.flush();
 
+    // Records in flight at an abort. Beats are taken one an edge with none at
+    // abort_first - 2, the one edge where a late synchronizer moves the
+    // boundary, so each slice's applied count is exact. The records taken at
+    // abort_first - 1 and abort_first reach slices 2 and 3 during the abort.
+    journal = env.journal();
+    for (int i = 0; i < 40; i++)
+      journal.page(0, random_page_on((i + 2) % 4), 2000 + i);
+    count = env.board.done_count + 1;
+    expected = env.board.expected_status();
+    env.board.start_expected = 1'b1;
+    env.ring.transfer(start_then_abort_image(16'hFFFF, 8'h01), captured, 1, 1);
+    env.board.check_status(captured, expected, "status after an abort before frz_ack");
+    // The abort's update is the ninth ring action from this edge, so it loads
+    // 9 ring periods of 20 ns later.
+    env.ring.tick();
+    abort_first = clk_edge_after($realtime + 9 * 20.0);
+    env.driver.start_edge = abort_first - 30;
+    env.driver.pause_edge = abort_first - 2;
+    env.driver.load(journal);
+    env.board.abort_exact = 1'b1;
+    for (int k = 0; k < 8; k++)
+      env.ring.push(1, 0, 1, 0, 0, 0);
+    env.ring.push(1, 0, 0, 1, 0, 0);
+    env.ring.finish();
+    env.wait_done(count, 4000, "abort with records in flight");
+    check(env.board.update_first_edge == abort_first,
+          $sformatf("abort in flight: update first sampled at edge %0d, aimed at %0d (bench)",
+                    env.board.update_first_edge, abort_first));
+    check(env.driver.accept_edges.size() >= 30 && env.driver.accept_edges[0] == abort_first - 30
+          && env.driver.accept_edges[27] == abort_first - 3 && env.driver.accept_edges[28] == abort_first - 1
+          && env.driver.accept_edges[29] == abort_first,
+          "abort in flight: beats not taken one an edge around the abort (bench)");
+    env.driver.flush();
+    env.driver.start_edge = 0;
+    env.driver.pause_edge = 0;
+
     // abort command mid-restore, with a start refused on the way
     journal = env.journal();
     journal.traffic(4500, 8'hFF, 0, PAGES, 0, 16'hFFFF);
@@ -851,7 +954,7 @@ module windlass_sre_tb;
     env.driver.gap_percent = 70;
     env.driver.load(journal);
     count = env.board.done_count + 1;
-    env.start(16'hFFFF, 8'hFF, 1, "status after an abort before frz_ack");
+    env.start(16'hFFFF, 8'hFF, 1, "status after an abort with records in flight");
     env.wait_accepted(150, 20000, "abort command traffic");
     settings = env.board.ring_settings;
     env.ring.transfer(settings_image(16'h0100, 8'h0F, 1, 0), captured, 1, 1);
@@ -905,7 +1008,7 @@ module windlass_sre_tb;
     env.wait_done(count, 20000, "restore started at once after an abort with full queues");
     env.driver.flush();
     env.read_status("after the restore that followed the abort with full queues");
-    $display("run abort: abort before frz_ack, abort command with a start refused while running, frz_ack dropped (DR-13), abort with full queues and a start at once");
+    $display("run abort: abort before frz_ack, records in flight at an abort, abort command with a start refused while running, frz_ack dropped (DR-13), abort with full queues and a start at once");
   endtask
 
   // CREDIT HOLD
@@ -1024,6 +1127,7 @@ module windlass_sre_tb;
     void'($value$plusargs("seed=%d", seed));
     case (test)
       "workload":  watchdog_us = 80.0;
+      "journal":   watchdog_us = 150.0;
       "abort":     watchdog_us = 120.0;
       default:     watchdog_us = 100.0;
     endcase
