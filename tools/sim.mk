@@ -13,7 +13,8 @@ BENCH_RUNS := test=workload test=latency test=merge test=journal test=drain test
 
 sim_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/windlass_sre.json"))["files"]))')
 SIM_FILES = $(call sim_rtl_files) macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv \
-            tb/models/ICGx1_ASAP7_75t_R.sv $(sort $(wildcard tb/sre_tb_*.sv)) tb/windlass_sre_tb.sv
+            tb/models/ICGx1_ASAP7_75t_R.sv $(sort $(wildcard tb/sre_tb_*.sv)) tb/windlass_sre_tb.sv \
+            tb/sre_internal_checks.sv
 
 # A run passes when it exits cleanly, prints no BENCH FAIL or error and ends
 # with BENCH PASS. $(1) is the log and $(2) the exit status.
