@@ -4,7 +4,7 @@ LEVELS := sre_slice sre_front windlass_sre
 # unchanged get back the dates of the last build.
 $(shell mkdir -p build && python3 scripts/restore_mtimes.py)
 
-.PHONY: all ci model bench synth place layout signoff signoff-levels signoff-early signoff-quick check-floorplan clean
+.PHONY: all ci model bench synth place layout signoff signoff-levels signoff-early signoff-quick check-floorplan handoff clean
 
 all: place
 
@@ -12,10 +12,12 @@ all: place
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk
+include tools/handoff.mk
 include tools/sim.mk
 include model/model.mk
 include tools/checks.mk
 include checks/checks.mk
+include eco/eco.mk
 
 synth: $(addprefix synth-,$(LEVELS))
 

@@ -24,28 +24,31 @@ run that covers it, with its result on the RTL as committed.
      - serious
      - The restore ends only when the front end's input register and FIFO are
        empty, every slot credit is home and every model credit is home.
-     - bench ``test=drain``, passes
+     - bench ``test=drain``, passes. Fault ``dr01_end_early`` fails it.
    * - DR-02
      - Core reset after one ring update. The core's copy of the toggle clears
        and the old update is seen again, starting a restore nobody asked for.
      - serious
      - The core's copy of the toggle follows the synchronized toggle during
        reset and 3 cycles after it.
-     - bench ``test=core_reset``, passes
+     - bench ``test=core_reset``, passes. Fault ``dr02_toggle_replay``
+       fails it.
    * - DR-03
      - Core reset with writes in flight, after which the model memory returns
        the old credits and the count overflows.
      - serious
      - The model memory is reset with ``rst_n`` and owes nothing after it. A
        credit that was not owed is ignored and flagged.
-     - bench ``test=core_reset``, passes
+     - bench ``test=core_reset``, passes. Fault ``dr03_surplus_credit``
+       fails it.
    * - DR-04
      - A model credit line held low blocks a slice, and an abort waits for it
        forever.
      - serious
      - Abort discards queued records and waits at most 256 cycles for model
        credits, then ends with ``frz_error`` and ``credits_owed``.
-     - bench ``test=credit_hold``, passes
+     - bench ``test=credit_hold``, passes. Fault ``dr04_abort_waits`` fails
+       it.
    * - DR-05
      - A masked stream's record is applied, and a beat taken after the last
        end record is written after ``frz_req`` falls.
@@ -53,27 +56,33 @@ run that covers it, with its result on the RTL as committed.
      - Records of masked streams and after their stream's end are dropped,
        counted and flagged. ``jin_ready`` falls with the last enabled end
        record.
-     - bench ``test=journal``, passes
+     - bench ``test=journal``, passes. Fault ``dr05_masked_stream`` fails
+       it.
    * - DR-06
      - Partition power pins on M6 and top straps on M8 are both horizontal,
        so some slice instances would not be joined.
      - serious
      - Vertical M7 straps at the top over every partition and the top's rows.
      - top ``signoff`` grid and ir (each slice instance joined; drop 1.62% VDD,
-       2.47% VSS), passes
+       2.47% VSS), passes. Fault ``dr06_no_m7_straps`` (no M7 straps in the
+       top's final DEF) fails grid.
    * - DR-07
      - Macro current over the front end drops the top's grid past its share.
      - serious (estimate)
      - 2.5% at the top and 0.5% in each partition, bumps fed as points across
        the pad.
      - ``signoff`` ir at each level (top 2.47%, slice 0.375%, front end
-       0.417%) and ``check-ir-sum`` (at most 2.89%), passes
+       0.417%) and ``check-ir-sum`` (at most 2.89%), passes. Fault
+       ``dr07_cut_m8_straps`` (no M8 straps over the front end's height)
+       fails ir at the top, and ``ir_sum_over`` fails ``check-ir-sum``.
    * - DR-08
      - The front end's cells and five macros do not fit 45 x 120 um.
      - serious
      - Front end about 45 x 145 um, macros in one column, outline from the
        measured area.
-     - floorplan check at placement: 25.65 x 140.4 um at 52.1%, passes
+     - floorplan check at placement: 25.65 x 140.4 um at 52.1%, passes.
+       Fault ``dr08_front_outline`` (120 um high) fails the utilization of
+       ``check-targets``.
    * - DR-09
      - An end record after a gap in its stream is dropped as out of order and
        the restore never ends.
@@ -111,14 +120,16 @@ run that covers it, with its result on the RTL as committed.
      - An abort stops new picks but lets a picked write leave. A start is
        refused while a model credit is owed.
      - bench ``test=credit_hold`` (refused start until a core reset) and
-       ``test=abort``, pass
+       ``test=abort``, pass. Fault ``r21_abort_drops_write`` fails
+       ``test=abort``.
    * - R2-2
      - An abort ends on model credits alone while a slice is still discarding
        its queue, and a quick restart mixes old and new records.
      - serious
      - An abort ends only when the front end is empty and every slot and bank
        credit is home, then waits for model credits.
-     - bench ``test=abort`` (slice 2 full, restart at ``frz_done``), passes
+     - bench ``test=abort`` (slice 2 full, restart at ``frz_done``), passes.
+       Fault ``r22_abort_early_end`` fails it.
    * - R2-3
      - A start written one cycle before core reset ends is still taken, and a
        synchronizer in each partition could let partitions disagree.
@@ -128,10 +139,81 @@ run that covers it, with its result on the RTL as committed.
      - bench ``test=core_reset``: an update during reset, and updates that
        the core first samples at the edge at which it leaves reset and at
        the 2 edges before it (discarded), 1 to 4 and 7 edges after it
-       (taken), passes
+       (taken), passes. Fault ``r23_no_reset_window`` fails it.
    * - R2-4
      - An abort before ``frz_ack`` drops ``frz_req`` in mid-handshake and the
        clock controller stays frozen.
      - serious
      - Four-phase handshake: ``frz_req`` falls only while ``frz_ack`` is high.
-     - bench ``test=abort`` (abort before ``frz_ack``), passes
+     - bench ``test=abort`` (abort before ``frz_ack``), passes. Fault
+       ``r24_req_drop_early`` fails it.
+
+The serial-arithmetic ECO
+-------------------------
+
+The plan's section on the ECO was reviewed in the same way, against the
+requirements, the plan and the design as it stood at RTL freeze. The findings
+were fixed in the plan before the ECO was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 10 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - The 100 ps kept for the ECO is measured only on paths that start at
+       ``applied_last``. The compares are side inputs of those paths, so that
+       figure stays at 231 ps while the paths that the ECO lengthens (table
+       read data through the stored compare to the write enable, and the
+       filter and forward compares) have no slack on record beyond the
+       slice's +30 ps.
+     - serious
+     - The ECO's timing room is the slack through the three compare
+       instances, measured on the closed slice first and kept positive with
+       the slice's margin after the ECO.
+     - compare-path slack script, closed slice and ECO slice
+   * - ECO-2
+     - Three compare instances change and the spare pool holds about one.
+       The final database is filled and the ECO round locks every instance,
+       fillers included, so new cells cannot be legalized, and deleting
+       fillers fails the frozen placement item.
+     - serious
+     - Fillers are removed only around the shard, only new cells are
+       legalized, only touched nets are routed and repaired, and the block is
+       filled again. Fillers and replaced cells are listed under
+       ``frozen.except`` with the reason.
+     - ``frozen`` at ``sre_slice-eco`` (cells added, removed and moved)
+   * - ECO-3
+     - A goal on the loop slack names a figure that sign-off never measures,
+       so ``goals`` fails and ``sre_slice-eco`` can never pass.
+     - serious
+     - Goals only on figures that the run gives (the frozen check's). The
+       slack stays in a project script.
+     - ``goals`` at ``sre_slice-eco``
+   * - ECO-4
+     - Target 100, page holding 90, record 32,868 (32,768 from the target).
+       A filter that keeps the old operand order passes it, newest wins drops
+       it anyway (32,778 from 90), and the wrap run passes with the fault in.
+     - serious
+     - Records 32,768 from the target go to pages with no valid version. The
+       stored compare's limit is tested with a stored T - 32,767 and a record
+       at T.
+     - bench ``test=wrap``, and the fault with the old filter instance in
+       both ECO configurations
+   * - ECO-5
+     - ``frozen.start`` names the router's final database, which sign-off
+       cannot read, so ``frozen`` fails at both ECO levels.
+     - serious
+     - The start is each level's closed final DEF.
+     - ``frozen`` at ``sre_slice-eco`` and ``windlass_sre-eco``
+   * - ECO-6
+     - Synthesis names only registers and clock gates, so the ECO script
+       cannot find the replaced compare cells by name.
+     - minor
+     - Each cone is found by tracing back from the named registers and macro
+       pins.
+     - ECO stage report of the cells replaced

@@ -260,7 +260,9 @@ in the order in which they were accepted:
 * A record whose version equals the stored one is a duplicate and is dropped,
   as is one whose version is older.
 
-"Beyond" and "newer" compare the versions as unsigned 16-bit numbers.
+In the closed design (before the serial-arithmetic ECO), "beyond" and "newer"
+compare the versions as plain unsigned 16-bit numbers. Release 1.0 is the ECO
+design, which orders them as given under `Version order`_.
 
 Every applied record causes exactly one model write of its data, on port
 page[1:0], with ``mwN_bank`` = page[4:2] and ``mwN_row`` = page[12:5]. A page
@@ -273,6 +275,64 @@ The final model-memory image of a restore is therefore, for each page that
 has at least one record with a version not beyond the target, the data of the
 record with the highest such version; of several records with that version,
 the first accepted. Other pages are not written.
+
+Version order
+-------------
+
+The ECO design (release 1.0) compares versions in modulo-65,536 serial
+arithmetic, so that a journal whose versions run through 65,535 to 0 still
+restores correctly. Version a is newer than version b when (a - b) mod 65,536
+lies from 1 to 32,767. Two versions exactly 32,768 apart are unordered, and
+neither is newer than the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - a
+     - b
+     - (a - b) mod 65,536
+     - Order
+   * - 1
+     - 65,535
+     - 2
+     - a is newer
+   * - 32,767
+     - 0
+     - 32,767
+     - a is newer
+   * - 32,768
+     - 0
+     - 32,768
+     - unordered
+   * - 0
+     - 32,769
+     - 32,767
+     - a is newer
+
+The two rules of the page merge then read as follows:
+
+* Checkpoint filter. A record passes when its version equals the target
+  version or the target is newer than it. Every other record is beyond the
+  target and is dropped, a record 32,768 from the target included.
+* Newest wins. A record that passes is applied when its page has no valid
+  version in this restore, or when its version is newer than the stored one.
+  An equal, older or unordered version is dropped. The valid bits are cleared
+  at each start, so a version from an earlier restore is never compared.
+
+The result is the newest version at or before the target whenever every page
+record of one restore, the base image included, lies within 32,767 versions
+of the target, before or after it. Records that pass then lie within 32,767
+of each other, so their serial order is their true order, and the final image
+is as stated under `Page merge`_ with "highest" read as "newest".
+
+The engine does not check this window and flags nothing outside it. It applies
+the same two rules to every record, so a record more than 32,768 versions
+after the target counts as before it and can be applied, a record more than
+32,768 versions before the target counts as after it and is dropped, and a
+record exactly 32,768 from the target is dropped. The final image of such a
+restore is no longer the newest version at or before the target, but it still
+follows from the rules above, record by record in acceptance order.
 
 Model write ports
 -----------------
@@ -301,6 +361,44 @@ With pages spread uniformly and credits returned within 24 cycles, the engine
 accepts one beat in every cycle: ``jin_ready`` stays high for the whole of a
 restore, apart from the first cycles after the clear.
 
+Power intent
+------------
+
+Each register-file macro is read and each clock gate opens only where the
+work needs it, in function mode. The table gives the one condition under
+which each may be asserted. In scan shift every clock gate is open. These
+are internal signals, which the project's own simulator runs check at every
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Read enable or clock gate
+     - Asserted or open only
+   * - Table macro read (slice, 4, ``u_shard.g_table[P]``)
+     - in the cycle in which a record with page[5:4] = P is in the slice's
+       input register, which is one read for each record as it arrives
+   * - Staging macro read (slice, 4, ``u_staging.g_buffer[K]``)
+     - in a cycle in which the scheduler picks a write, which is then valid at
+       the model port two edges later, and never during an abort
+   * - FIFO macro read (front end, 5, ``u_fifo``)
+     - to load an entry that holds a record into the head, and never during an
+       abort
+   * - Input register (front end, ``u_ingress.u_input_gate``)
+     - at an edge at which a beat is accepted
+   * - Bus register (front end, ``u_distributor.u_output_gate``)
+     - at an edge before which the FIFO head holds a record
+   * - Input register (slice, ``u_input_gate``)
+     - at an edge at which ``dist_valid`` of the slice is high
+   * - Decision register (slice, ``u_shard.u_decision_gate``)
+     - at an edge before which a record is in the slice's input register
+   * - Bank queue entry (slice, 8 x 32, ``u_queues``)
+     - at an edge before which a record of the entry's bank is in the
+       decision stage and the entry is the tail of its queue
+   * - Model port register (slice, ``u_scheduler.u_output_gate``)
+     - at an edge after which ``mwN_valid`` is high
+
 Abort
 -----
 
@@ -312,6 +410,15 @@ falling while ``frz_req`` is high.
   Beats accepted in those cycles and every beat not yet written are
   discarded, and no new model write is picked. A write that was already picked (at most one a
   port) still leaves, and its credit comes back as usual.
+* No record is applied from the cycle before edge A+2 until the restore
+  ends, where A is the edge at which the abort is seen. A record that its
+  slice judges in that time is discarded and counts in ``filtered`` alone.
+  A page record accepted at edge t is judged in the cycle before edge t+6
+  if neither it nor a record ahead of it waited in the front end for a
+  credit, and later otherwise. A record accepted at edge A-4 or later is
+  therefore never applied, and one accepted by edge A-5 that did not wait
+  is judged as usual. Each slice judges its records in the order of
+  acceptance.
 * The engine waits until every discarded record has been released, then up
   to 256 cycles for the model-memory credits.
 * ``frz_req`` then falls, and ``frz_done`` and ``frz_error`` rise. The status
@@ -380,6 +487,21 @@ is taken. In silicon, the synchronizer's first flop may resolve a toggle one
 edge late, so an update whose first ``clk`` edge is the edge at which the
 core leaves reset may also be taken.
 
+An update at the end of a core reset is taken or discarded as a whole. The
+front end and the four slices work only with the settings that the
+controller holds, so no restore runs with the update's settings in one
+partition and the defaults in another.
+
+A core reset also clears the core's status snapshots. A capture at a
+``ring_clk`` edge that falls inside a core reset, two or more ``clk`` edges
+after the reset began, therefore reads 0 in every status bit, the slices'
+``credits`` included, and only the settings bits show their update
+registers. Within the first two edges a segment may still show its last
+snapshot. If ``ring_capture`` is still high when the core leaves reset, the
+core takes that as a new rise and loads its status at the edge at which it
+leaves reset, so a capture held high through a core reset shows the state
+after the reset.
+
 A ring reset (``ring_rst_n`` low) alone:
 
 * returns every ring register (shift and update) to its default;
@@ -405,6 +527,11 @@ IEEE 1149.1 data register (Boundary-Scan Architecture, data register cells):
 * at an edge with ``ring_shift`` high, it shifts by one bit toward ``ring_so``;
 * at an edge with ``ring_update`` high, the update register loads the shift
   register's settings bits. Settings therefore change only at update.
+
+The core takes an update at the second ``clk`` edge after the first one that
+follows the ``ring_clk`` edge at which the update register loads, or at the
+third where its synchronizer's first flop resolves late. The update's start,
+abort and settings act from that edge on.
 
 If more than one control is high, capture wins over shift and shift over
 update. Each shift register shifts in at its most significant bit and out at

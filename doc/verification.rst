@@ -27,6 +27,10 @@ Bench structure
    * - ``tb/sre_tb_pkg.sv``
      - model-memory responder, clock-controller responder, journal driver,
        scoreboard, ring driver and the environment that steps them
+   * - ``tb/sre_internal_checks.sv``
+     - checks on internal nets, bound into the slices and the front end, for
+       the simulator runs of ``make bench`` and ``make bench-verilator`` only
+       (see Internal checks)
 
 All core-side work happens at the falling edge of ``clk``. There the bench
 reads the outputs that the next rising edge will sample and sets the inputs
@@ -82,7 +86,9 @@ drop and forward counts) and, for a forwarded page record, the checkpoint
 filter and newest-wins rule on its own copy of the 8,192 versions and valid
 bits. An applied record is appended to its page's queue of expected writes
 with the edge at which it was accepted, and becomes the page's expected image.
-The model also counts applied and filtered records per slice.
+The model also counts applied and filtered records per slice, and keeps the
+acceptance edge of every applied record, from which it gives the most records
+that each slice can have applied when an abort stops the judging.
 
 The expected image persists across restores, so a page that a restore does
 not touch must keep its contents. After an aborted restore or a core reset the
@@ -113,12 +119,16 @@ These checks run in every run, whatever the test:
   enabled stream has ended, no write is missing, the whole image matches, and
   every port owes no credit.
 * At the end of an abort: ``frz_error`` is high and no port sends more than one
-  write later than 32 cycles after the abort update (the crossing latency is
-  not specified, so we allow this margin). The writes that did leave must
+  write later than 32 cycles after the abort update (a wide margin over the
+  crossing and the write already picked). The writes that did leave must
   still form a prefix of each page's queue. At the next status read every
   record forwarded by the front end must be either written or counted as
-  filtered by its slice, and each slice's ``applied`` must be at least its
-  writes.
+  filtered by its slice. Each slice's ``applied`` must be at least its
+  writes and at most the model's applied records accepted before edge A-4,
+  where A is the latest edge at which the core can see the abort (3 edges
+  after an update's first ``clk`` edge, or the edge at which ``frz_ack`` is
+  sampled low). Where a test keeps every earlier record from waiting in the
+  front end, ``applied`` must equal that count.
 * In every cycle after an edge at which the core is in reset, ``jin_ready``,
   ``frz_req``, ``frz_done``, ``frz_error`` and every ``mwN_valid`` are low. Once
   the first reset has acted these outputs are never unknown.
@@ -133,6 +143,9 @@ These checks run in every run, whatever the test:
 * A capture in mid-restore must show none of the changes made by a page record
   and a dropped beat taken 2 and 3 edges after ``ring_capture`` is driven, in
   any segment.
+* A capture at a ring edge inside a core reset must read 0 in every status
+  bit, and one held high through a core reset must show the status after the
+  reset.
 * Every ring reset leaves all 256 shift-register bits at 0. The bench holds
   capture, shift and update high at the first edge with ``ring_rst_n`` high,
   which is still inside the reset, so a segment that leaves reset one edge
@@ -144,6 +157,59 @@ Each failed check prints one line starting with ``BENCH FAIL``. The run then
 prints a short summary (restores, beats, writes and status reads checked, and
 the range of accept-to-write latencies) and ends with ``BENCH PASS`` only when
 no check failed.
+
+Internal checks
+---------------
+
+``tb/sre_internal_checks.sv`` binds one checker into every slice and one into
+the front end. They read internal nets, so they stand in the simulator's file
+list and not in the bench of the design files, and sign-off does not run
+them. Its bench must stay at the top's ports because it also runs on the
+netlists, and its mutant runs simulate a flattened copy of the design in
+which these nets do not exist. Each checker is armed one edge after its
+level's first reset and stays on through later resets.
+
+* Power intent. At every edge, each register-file macro's read enable and
+  each clock gate are held to the condition that the interface page gives
+  (Power intent). A gate counts as open when its gated clock rises. A staging
+  read must be followed by a write at the model port two edges later, unless
+  a core reset comes in between.
+* Distributor credits. In every cycle and for every slice, the records out
+  by the slot credit count (128 less the count) equal the sum of those out by
+  the eight bank credit counts, and no count is above its reset value. All
+  slot credits home therefore means all bank credits home.
+
+Each check was seen to fail on a copy of the RTL with one fault, in the drain
+run of the four-state simulator, and the distributor's gate fault in
+Verilator as well:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Fault in the copy
+     - First failure
+   * - Table read enable without its quarter select (``record_index[3:2] ==
+       part`` taken as 1)
+     - table read, slice 0
+   * - Table read enable tied high
+     - table read, slice 0
+   * - Bus register gate of the distributor forced open (scan enable tied high)
+     - bus register gate
+   * - Input gate of the front end, input gate of a slice, decision gate and
+       model port register gate, each with its enable tied high
+     - that gate
+   * - Bank queue entry gate open at every position of its bank
+     - entry gate
+   * - Staging read enable tied high
+     - staging read with no write two edges later
+   * - FIFO header macro read enable tied high
+     - FIFO header read
+   * - Bank credit not given back for a dropped record
+     - credit counts of slice 2 apart (0 slot and 1 bank credit out)
+
+With ``credits_full`` built without the bank credits, which is the front end's
+surviving mutant, the credit hold run passes and the credit checks hold.
 
 Runs
 ----
@@ -186,7 +252,8 @@ Each run is one plusargs entry, and sign-off adds ``+period_ns=1.25``.
        Eight short restores in which each stream in turn is the last one
        live, sends page records alone and then its end record with a beat
        offered right behind it, which must not be taken. A capture in the
-       window of a running restore.
+       window of a running restore. A restore with 33,000 beats of masked
+       stream 1 offered one a cycle, so that ``dropped`` passes 32,768.
      - DR-05, DR-09
    * - ``+test=drain``
      - A page record and its end record back to back on ports 0 and 3,
@@ -219,7 +286,9 @@ Each run is one plusargs entry, and sign-off adds ``+period_ns=1.25``.
        the edge at which it leaves reset to 7 edges after it (see the
        readings below). A discarded update must leave 200 quiet cycles with a
        journal offered, and a taken one must run a short restore to its
-       normal end. A status read follows the discarded ones.
+       normal end with one record written on every port. A status read
+       follows the discarded ones. Last, a capture held high through a core
+       reset and one at a ring edge inside a core reset.
      - DR-02, DR-03, R2-3
    * - ``+test=ring_reset``
      - Ring reset in mid-traffic, after which the restore must finish as set
@@ -232,7 +301,10 @@ Each run is one plusargs entry, and sign-off adds ``+period_ns=1.25``.
      - DR-10
    * - ``+test=abort``
      - An abort before ``frz_ack`` rises (counters must still show the last
-       restore), an abort command in mid-restore after a start that must be
+       restore). An abort with records in flight, beats taken one an edge up
+       to it but none at the one edge where a late synchronizer would move
+       the boundary, after which each slice's ``applied`` must be exact. An
+       abort command in mid-restore after a start that must be
        refused while running, ``frz_ack`` dropped in mid-restore, and an abort
        with the queues of slice 2 full followed by a start as soon as
        ``frz_done`` rises, which must write every new page and no old one.
@@ -250,6 +322,155 @@ Each run is one plusargs entry, and sign-off adds ``+period_ns=1.25``.
        8,192 pages), credit and handshake delays, idle cycles, journal faults
        and credit lines held low for up to 500 cycles.
      -
+
+ECO testbench
+-------------
+
+The ECO design (release 1.0) orders versions in serial arithmetic, as the
+interface page gives under *Version order*. Its testbench is this one with
+``eco/wrap_test.patch`` applied to a copy (``make eco-sources`` writes it to
+``build/eco/src/tb`` with the patched RTL). The patch makes three changes:
+
+* The reference model judges the checkpoint filter and newest wins in serial
+  order. It computes (a - b) mod 65,536, where the RTL compares 15 bits and
+  selects on bit 15, so the two are written independently.
+* A new file, ``sre_tb_wrap_pkg.sv``, holds the run ``+test=wrap``, which the
+  top module reaches through one import and one case item.
+* Under serial order no target admits every version, only the 32,768 at or
+  before it. The latency, drain, storm, abort and credit hold runs took a
+  target of 65,535 to mean "no filter", and without a change they fail their
+  own counts (no write in the latency run, bank queues that never fill in the
+  storm run, 321 beats before the stall instead of 198). Where those runs
+  need every record applied they use a target of 32,767, and the storm and
+  credit hold runs draw their versions below 32,768.
+
+Sign-off takes twelve runs at most, so the two ECO configurations run
+``+test=wrap`` in place of ``+test=random +seed=2``. The ECO's coverage and
+mutant figures are from that set.
+
+The wrap run has four restores on streams 0 to 3. In the first three each
+case below goes to one page on every port, so all four slices see it.
+Records listed together go back to back and meet the forwarded compare.
+Records listed after "then" follow 48 records of other pages and meet the
+stored compare. Apart from the scoreboard's checks, the run reads the version
+and journal tag that each case page's data carries, so it checks the expected
+result itself and not only agreement with the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Target
+     - Records of one page
+     - Page ends with
+   * - 100
+     - 65,534, 65,535, 0, 1
+     - 1
+   * - 100
+     - 1, 0, 65,535
+     - 1
+   * - 100
+     - 65,500, then 50, then 65,535
+     - 50
+   * - 100
+     - 90, then 101, 65,535, 100
+     - 100
+   * - 100
+     - 32,868 (32,768 from the target), no valid version
+     - not written
+   * - 100
+     - 101, 32,867, no valid version
+     - not written
+   * - 100
+     - 32,869 (T - 32,767), then 100
+     - 100
+   * - 100
+     - 32,869, 100
+     - 100
+   * - 100
+     - 100, then 32,869
+     - 100
+   * - 65,530
+     - 65,529, 65,530, 65,531, 0
+     - 65,530
+   * - 65,530
+     - 5, no valid version
+     - not written
+   * - 65,530
+     - 32,762 (32,768 from the target), no valid version
+     - not written
+   * - 65,530
+     - 32,763, then 65,530
+     - 65,530
+   * - 65,530
+     - 65,000, then 65,535, 3, 65,100
+     - 65,100
+   * - 65,530
+     - 32,763, 65,530
+     - 65,530
+   * - 40,000
+     - 7,232 (32,768 from the target), no valid version
+     - not written
+   * - 40,000
+     - 7,233
+     - 7,233
+   * - 40,000
+     - 7,233, then 40,000
+     - 40,000
+   * - 40,000
+     - 14,464 (40,000 after the target, outside the window)
+     - 14,464
+   * - 40,000
+     - 0 (40,000 before the target, outside the window)
+     - not written
+   * - 40,000
+     - 39,999, 7,232, 40,000
+     - 40,000
+
+Records 32,768 from the target go to pages with no valid version, because on
+a page with a stored version newest wins would drop them anyway and hide a
+filter that keeps the closed design's operand order (ECO-4). The fourth
+restore sends 800 random records within 3,000 versions of a target that the
+seed places within 1,000 of the wrap, over six pages of each port. Each page
+must end with its newest record at or before the target, counted in true
+order.
+
+The run passes on the ECO RTL in both simulators and fails on the closed RTL
+(run record *Wrap run on the closed design*). It also fails on copies of the
+ECO RTL in which the filter keeps the closed instance's operand order with the
+serial body (a sign-off fault in both ECO configurations), or in which the
+forward or the stored compare alone is left unsigned. ``make bench-eco`` runs
+the ECO configurations' twelve runs on the patched copy in the simulator, and
+``make bench-eco-closed`` runs ``+test=wrap`` on the closed RTL, where it must
+fail.
+
+Sign-off's function checks on the two ECO configurations give these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 21 21
+
+   * - Configuration
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``windlass_sre-eco``
+     - 98.5%
+     - 99.3%
+     - 28 of 30
+     - 20 of 20
+   * - ``sre_slice-eco``
+     - 100%
+     - 100%
+     - 30 of 30
+     - 18 of 20
+
+The survivors are of kinds already listed below for the closed design: a
+table macro's read enable stuck high (both configurations), and a record
+applied when it reaches the decision stage during an abort (top). The four
+mutants drawn in ``sre_version_compare`` over the two configurations were all
+caught, two of them by ``+test=wrap``.
 
 Design review findings
 ----------------------
@@ -301,6 +522,10 @@ Design review findings
    * - DR-13
      - ``+test=abort``
      - ``frz_ack`` dropped in mid-restore
+   * - ECO-4
+     - ``+test=wrap`` (ECO testbench)
+     - records 32,768 from the target on pages with no valid version, a
+       stored T - 32,767 with a record at T
 
 Readings of the specification
 -----------------------------
@@ -314,21 +539,27 @@ Readings of the specification
 * ``credits_owed`` is defined at the end of an abort. We check it after
   aborts and after a core reset (all zero), not after a restore that ended
   normally.
-* After an abort the front-end and slice counters depend on where the abort
-  caught each record, so they are not compared with the model. A record that
-  was applied and then discarded from its queue counts in both ``applied`` and
-  ``filtered``, but the page does not say which of the records in flight when
-  the abort is seen are applied first. We therefore check only that
-  ``filtered`` plus the writes seen adds up to ``forwarded`` over the four
-  slices, and that ``applied`` is at least the writes seen.
+* After an abort the front-end counters and ``filtered`` depend on where the
+  abort caught each record, so they are not compared with the model. We
+  check that ``filtered`` plus the writes seen adds up to ``forwarded`` over
+  the four slices. The interface page (Abort) fixes which records are
+  judged: none from the cycle before edge A+2, and a record accepted at
+  edge t is judged before edge t+6 at the earliest. Since the core takes an
+  update 2 or 3 edges after its first ``clk`` edge U, a record accepted at
+  U-1 or later is never applied, and one accepted at U-3 or earlier that did
+  not wait is always judged, so the directed abort case offers no beat at
+  U-2. In simulation the core takes it at U+2.
 * The capture window of the control ring is read as the 4 ``clk`` cycles after
   the ``ring_clk`` edge that launches ``ring_capture``. The bench drives it
   2 ns after that edge. The page record and the dropped beat, taken 2 and 3
   edges after the drive, change ``forwarded``, ``applied`` and ``dropped`` no
   earlier than the fourth ``clk`` edge after it, which is past the window.
-* The page does not say what a capture shows while the core is in reset, or
-  after a core reset with ``ring_capture`` held high through it. The bench
-  does neither.
+* For a capture inside a core reset the bench pulls ``rst_n`` low for 40
+  edges as it drives ``ring_capture``, so the ring edge that captures comes
+  about 15 edges into the reset. For a capture held through a reset it keeps
+  ``ring_capture`` high for 5 ring cycles and starts a reset of 6 edges
+  about 8 edges after the drive, so the core has loaded its status before
+  the reset and the last 4 captures come after it.
 * The stall count in the credit hold run follows from the design plan (Front
   end, Slice). With the credits of one port held, its slice sends 8 writes and
   then fills its 128 staging slots. The records are spread evenly over the
@@ -350,6 +581,13 @@ Readings of the specification
   taken; this is looser than the interface page, which takes them all. The
   bench aims at the exit edge and the 2 edges before it, at 1 to 4 edges
   after it and at 7 edges after it.
+* Whether taken or not, the update holds for the whole engine (interface
+  page, Resets). Each of these restores sends every port one record above
+  the default target of 0 and at or below the update's, and one beyond it.
+  A taken update must write exactly that one record on every port, so a
+  slice left at the default target, or a front end left at the default mask,
+  fails the case. With the target of slice 2 tied to 0 in a copy of the RTL,
+  every taken case fails on port 2.
 * The RTL discards up to the exit edge and takes every update from 1 edge
   after it: its 3-cycle window covers the synchronizer's delay. With the
   window cut to 0, 1 or 2 cycles in a copy of the RTL, the run fails at the
@@ -365,17 +603,20 @@ Running the bench
 -----------------
 
 ``make bench`` runs every entry in the simulator with four-state values and
-``make bench-verilator`` runs them in Verilator. Logs go to ``build/bench/``,
-and either target fails if any run fails. The commands themselves are in
-``tools/``.
+``make bench-verilator`` runs them in Verilator, both with the internal
+checks bound in. Logs go to ``build/bench/``, and either target fails if any
+run fails. The commands themselves are in ``tools/``.
 
 Most of the simulated time is spent on the ring, because a full pass takes
 258 cycles of 20 ns, about 4,100 core cycles. Where consecutive restores share
 their settings, the later ones start by an update alone, and a status read is
-left out where the capture of the next start checks the same state. The twelve
-runs simulate 464 us in all. The times below are wall-clock seconds for each
-run on a shared, lightly loaded machine, including the build in the
-four-state simulator but not the Verilator build.
+left out where the capture of the next start checks the same state. The
+dropped count needs 33,000 beats of journal, 41 us at one beat a cycle, and
+sign-off allows twelve runs at most, so that restore is part of the journal
+run rather than a run of its own. The twelve runs simulate 526 us in all. The
+times below are wall-clock seconds for each run on a shared machine at a load
+of 2 to 5, including the build in the four-state simulator but not the
+Verilator build, and with the internal checks.
 
 .. list-table::
    :header-rows: 1
@@ -387,67 +628,67 @@ four-state simulator but not the Verilator build.
      - Four-state
    * - ``+test=workload``
      - 37 us
+     - 1.9 s
      - 1.6 s
-     - 1.3 s
    * - ``+test=latency``
      - 14 us
-     - 0.5 s
-     - 0.8 s
+     - 0.7 s
+     - 1.2 s
    * - ``+test=merge``
      - 46 us
-     - 2.0 s
-     - 1.1 s
+     - 2.3 s
+     - 1.5 s
    * - ``+test=journal``
-     - 44 us
-     - 1.8 s
-     - 1.0 s
+     - 90 us
+     - 4.4 s
+     - 1.7 s
    * - ``+test=drain``
      - 16 us
-     - 0.6 s
-     - 0.8 s
+     - 0.9 s
+     - 1.0 s
    * - ``+test=storm``
      - 48 us
-     - 2.0 s
-     - 1.0 s
-   * - ``+test=core_reset``
-     - 54 us
      - 2.3 s
-     - 1.0 s
+     - 1.9 s
+   * - ``+test=core_reset``
+     - 64 us
+     - 3.2 s
+     - 1.6 s
    * - ``+test=ring_reset``
      - 50 us
-     - 1.8 s
-     - 1.1 s
+     - 2.4 s
+     - 1.6 s
    * - ``+test=abort``
-     - 55 us
-     - 2.5 s
-     - 1.2 s
+     - 61 us
+     - 3.0 s
+     - 1.4 s
    * - ``+test=credit_hold``
      - 40 us
+     - 1.9 s
      - 1.5 s
-     - 0.8 s
    * - ``+test=random +seed=1``
      - 30 us
-     - 1.3 s
-     - 0.8 s
+     - 1.4 s
+     - 1.4 s
    * - ``+test=random +seed=2``
      - 30 us
-     - 1.1 s
-     - 0.7 s
+     - 1.4 s
+     - 1.5 s
    * - total
-     - 464 us
-     - 19.0 s
-     - 11.6 s
+     - 526 us
+     - 25.9 s
+     - 17.9 s
 
-Sign-off's own bench check measured 18.4 s of simulation for the twelve runs
-(27 s with its build) at a load of about 3, under its 40 s bar. An earlier set
-of 488 us took 37.0 s there at a load of about 6, which is why the set was cut
-back to 457 us before the reset exit cases added 7 us. Every run passes
-on the current RTL, with ``FIGURE records_per_kcycle 1000`` and
-``FIGURE latency_cycles 9``, and the workload and storm runs also pass with
-``BANK_QUEUE_DEPTH`` at 8.
+Sign-off's own bench check, which runs without the internal checks, measured
+17.5 s of simulation for the twelve runs at the slice, 26.2 s at the front end
+and 16.6 s at the top, under its 40 s bar. The machine was shared, at a load
+of 3 to 7, which explains the spread. Every run passes on the current RTL,
+with ``FIGURE records_per_kcycle 1000`` and ``FIGURE latency_cycles 9``, and
+the workload and storm runs also pass with ``BANK_QUEUE_DEPTH`` at 8.
 
-Sign-off's coverage and mutant checks give these results on the current
-bench:
+Sign-off's coverage and mutant checks (``--only
+lock,design,bench,coverage,mutants``) give these results on the bench of
+commit COMMIT:
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +702,7 @@ bench:
    * - ``windlass_sre``
      - 98.5%
      - 99.3%
-     - 27 of 30
+     - 29 of 30
      - 20 of 20
    * - ``sre_slice``
      - 100%
@@ -471,30 +712,41 @@ bench:
    * - ``sre_front``
      - 100%
      - 100%
-     - 28 of 30
+     - 29 of 30
      - 19 of 20
 
 The branch left uncovered at the top is the abort seen by the controller at
-the same edge as the first high ``frz_ack``. The edge at which the core takes
-an update is not given, so a test could aim at it only by accepting two
-outcomes, and we leave it.
+the same edge as the first high ``frz_ack``. The interface page now gives the
+edge at which the core takes an update, but only to within one edge, so a
+test aimed at it would still have to accept two outcomes, and we leave it.
 
-The surviving mutants and why the bench does not catch them:
+The mutants that survived the earlier bench, and where they stand now:
 
-* Read enable of a table macro stuck high (top, and twice in the slice).
-  The extra reads land in cycles whose data no decision uses, since every
-  decision takes the read made for its own record one edge before.
-* Output gate of the distributor forced on (front end). The output register
-  then loads in every cycle, but a slice takes it only with ``dist_valid``,
-  which always follows a valid head.
-* Bank credits left out of the front end's idle (front end). Every send and
-  every return moves a slot credit and a bank credit together, so all slot
-  credits home implies all bank credits home.
-* Bit 15 of the ``dropped`` count held at 0 (front end). It needs 32,768
-  dropped beats in one restore, about 26 us of journal.
-* A record applied when it reaches the decision stage during an abort
-  (top). It shows only in ``applied``, and which of the records in flight
-  count as applied is left open (see the readings above).
-* Reset of a slice's status snapshot lost (top). It shows only in a capture
-  taken while the core is in reset, or with ``ring_capture`` held high
-  through a core reset, neither of which the page defines.
+* Bit 15 of the ``dropped`` count held at 0 (front end, mutant 12). Caught by
+  the journal run, whose restore with 33,000 dropped beats reads ``dropped``
+  as 0x80E8. The wrap at 65,536 itself is not reached.
+* A record applied when it reaches the decision stage during an abort (top,
+  mutant 7). Caught by the abort run: the interface page now fixes which
+  records an abort leaves unjudged, and slice 2 then reads one ``applied``
+  too many after the abort with records in flight.
+* Reset of a slice's status snapshot lost (top, mutant 15). Caught by the
+  core reset run: the capture held high through a core reset shows the
+  counts from before the reset, and the capture inside the reset shows a
+  credit count of 8 where the interface page gives 0.
+* Read enable of a table macro stuck high (top mutant 18, slice mutants 92
+  and 94). Still survivors in sign-off. The extra reads land in cycles whose
+  data no decision uses, so no port shows them. Sign-off sets such mutants
+  aside only for macros with a kit RAM's pin names, which these register
+  files do not have. The power intent check catches the same faults on a
+  copy of the RTL (Internal checks), but sign-off cannot run it.
+* Bus register gate of the distributor forced open (front end, mutant 8).
+  Still a survivor in sign-off. A blocked head is re-read with the same
+  contents, so the register reloads what it holds and no port shows the
+  extra clock edges. The power intent check catches it on a copy of the RTL.
+* Bank credits left out of the front end's idle (front end, mutant 101).
+  Equivalent in every reachable state, and still a survivor because
+  sign-off's proof does not find the invariant in its time. Every send and
+  every return moves one slot credit and one bank credit of the same slice,
+  so the records out by slot credits equal the sum of those out by bank
+  credits, and all slot credits home means all bank credits home. The credit
+  check asserts this in every simulator run.

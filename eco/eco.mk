@@ -1,0 +1,46 @@
+# SERIAL-ARITHMETIC ECO SOURCES
+# The closed design's sources stay as they are. The ECO's RTL and testbench
+# are a copy under build/eco/src with the patches below applied.
+ECO_SRC     := build/eco/src
+ECO_STAGE   := build/eco/stage
+ECO_PATCHES := eco/serial_compare.patch eco/wrap_test.patch
+
+.PHONY: eco-sources eco-refresh
+
+# Every patch must apply with no fuzz. The copy is assembled aside and then
+# synced by content, so files that did not change keep their dates and the
+# ECO's synthesis is not redone for nothing.
+eco-sources:
+	rm -rf $(ECO_STAGE)
+	mkdir -p $(ECO_STAGE) $(ECO_SRC)
+	cp -r rtl tb macros $(ECO_STAGE)/
+	find rtl tb macros -type f | LC_ALL=C sort | xargs sha256sum > build/eco/sources.sha256
+	for patch_file in $(ECO_PATCHES); do \
+	  echo "applying $$patch_file"; \
+	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -r - -d $(ECO_STAGE) < $$patch_file || exit 1; \
+	done
+	rsync -rc --delete $(ECO_STAGE)/ $(ECO_SRC)/
+	rm -rf $(ECO_STAGE)
+
+# Rewrites one patch from an edited copy under build/eco/src, for example
+# make eco-refresh PATCH=eco/wrap_test.patch FILES=tb/sre_tb_wrap_pkg.sv
+# (FILES adds files that the patch does not touch yet).
+eco-refresh:
+	bash eco/refresh_patch.sh $(PATCH) $(ECO_SRC) $(FILES)
+
+# ECO TESTBENCH
+# The simulator's bench target run on other sources: the ECO's RTL and
+# testbench, or the ECO's testbench on the closed RTL, where test=wrap must
+# fail. The file list is the closed one with the wrap run's package added.
+eco_bench_runs = $(shell python3 -c 'import json; print(" ".join(a.replace("+", "").replace(" ", ",") for a in json.load(open("designs/windlass_sre-eco.json"))["bench"]["plusargs"]))')
+eco_sim_files = $(patsubst tb/windlass_sre_tb.sv,tb/sre_tb_wrap_pkg.sv tb/windlass_sre_tb.sv,$(SIM_FILES))
+
+.PHONY: bench-eco bench-eco-closed
+
+bench-eco: eco-sources
+	$(MAKE) bench SIM_DIR=build/bench-eco BENCH_RUNS="$(call eco_bench_runs)" \
+	  SIM_FILES="$(addprefix $(ECO_SRC)/,$(eco_sim_files))"
+
+bench-eco-closed: eco-sources
+	$(MAKE) bench SIM_DIR=build/bench-eco-closed BENCH_RUNS=test=wrap \
+	  SIM_FILES="$(foreach file,$(eco_sim_files),$(if $(filter rtl/%,$(file)),$(file),$(ECO_SRC)/$(file)))"
