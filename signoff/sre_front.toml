@@ -123,3 +123,28 @@ reason = "scan flip-flops are swapped in and the chains stitched after placement
 what = "unread_input"
 names = ["jin_hdr[50]", "jin_hdr[51]", "jin_hdr[52]", "jin_hdr[53]", "jin_hdr[54]", "jin_hdr[55]", "jin_hdr[56]", "jin_hdr[57]", "jin_hdr[58]", "jin_hdr[59]", "jin_hdr[60]", "jin_hdr[61]", "jin_hdr[62]", "jin_hdr[63]"]
 reason = "header bits 63:50 are reserved and ignored by the specification"
+
+# FAULTS
+# The project's own checks on their bad inputs, planted in the built front end.
+[[fault]]
+name = "scan_se_low"
+build = "sed -i -f tests/cases/scan_se_low.sed build/sre_front/place/placed.v"
+command = "make check-scan-sre_front"
+says = "SCAN FAIL chain 0"
+needs = ["build/sre_front/place/placed.v"]
+
+[[fault]]
+name = "targets_all_slvt"
+build = "sed -i -f tests/cases/targets_all_slvt.sed build/sre_front/place/placed.def"
+command = "make check-targets"
+says = "FAIL slvt sre_front"
+needs = ["build/sre_slice/place/placed.def", "build/sre_front/place/placed.def", "build/windlass_sre/place/placed.def"]
+
+# The flow's final netlist and extraction, because a whole run empties its own
+# sign-off folder before this check runs.
+[[fault]]
+name = "port_clock_root"
+build = "sed -i -f tests/cases/port_clock_root.sed build/sre_front/final/final.v"
+command = "make check-port-clocks FLAT_INPUTS=flow PORT_LEVELS=sre_front"
+says = "FAIL port clocks sre_front ss inputs"
+needs = ["build/sre_front/final/final.v", "build/sre_front/final/final.spef"]

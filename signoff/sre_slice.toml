@@ -118,3 +118,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after placement"
+
+# FAULTS
+# The project's own checks on their bad inputs, planted in the built slice.
+[[fault]]
+name = "scan_se_low"
+build = "sed -i -f tests/cases/scan_se_low.sed build/sre_slice/place/placed.v"
+command = "make check-scan-sre_slice"
+says = "SCAN FAIL chain 0"
+needs = ["build/sre_slice/place/placed.v"]
+
+[[fault]]
+name = "targets_all_slvt"
+build = "sed -i -f tests/cases/targets_all_slvt.sed build/sre_slice/place/placed.def"
+command = "make check-targets"
+says = "FAIL slvt sre_slice"
+needs = ["build/sre_slice/place/placed.def", "build/sre_front/place/placed.def", "build/windlass_sre/place/placed.def"]
