@@ -7,7 +7,8 @@ whether a control output can stay unknown after reset, the SLVT share and
 utilization targets, timing across the levels with the partitions flattened
 in, and the static drop of top and partition added on one rail. We also
 measure the clock insertion delay at each level's port registers and hold
-their skew to the bound of the trees. We check these with short scripts of our
+their skew to the bound of the trees, and the setup slack of the slice's
+compare paths before and after the serial-arithmetic ECO. We check these with short scripts of our
 own. Each runs from make, prints one line for each thing it judges and exits 1
 on any failure. A script that cannot run (a
 missing or unreadable input, a crash, a line it cannot parse, a time-out)
@@ -39,6 +40,10 @@ fails as well.
    * - ``check-ir-sum``
      - ``checks/ir_sum.py``
      - ``report.json`` of each level under ``SIGNOFF_DIR``
+   * - ``check-compare-slack``, ``check-compare-slack-LEVEL``
+     - ``checks/compare_slack.tcl``
+     - ``build/LEVEL/final/final.v`` and ``final.spef`` of ``sre_slice`` and
+       ``sre_slice-eco``, with ``COMPARE_SDC`` if given
    * - ``checks``
      - all of the above
      -
@@ -46,7 +51,8 @@ fails as well.
 Results go to ``build/checks/``. The two simulations take under a minute
 together, the targets a few seconds and the flat timing about seven minutes
 for each mode on four threads. The port register clocks take under half a
-minute for all six sessions.
+minute for all six sessions, and the compare-path slack about 20 seconds for
+each slice.
 
 Scan shift
 ----------
@@ -141,12 +147,12 @@ buffers, pass as well (``SCAN_STAGE=final/final``). There chain 0 of the slice
 has 166 inverters.
 
 Bad inputs. ``tests/cases/scan_se_low.sed`` ties the SE pin of the first scan
-flop in a netlist to 0. On the front end, chain 0 then failed with 390
-outputs known too early and 97 of 200 bits wrong, while chain 1 passed::
+flop in a netlist to 0. The fault ``scan_se_low`` of each partition applies
+it to the placed netlist (see `Faults`_). On the front end chain 0 then
+fails with 395 outputs known too early and 103 of 200 bits wrong, while
+chain 1 passes, and on the slice chain 0 fails with 1,089 known too early::
 
-    mkdir -p build/checks/bad
-    sed -f tests/cases/scan_se_low.sed build/sre_front/place/placed.v > build/checks/bad/se_low.v
-    make check-scan-sre_front SCAN_NETLIST=build/checks/bad/se_low.v
+    SCAN FAIL chain 0: 1108 flops, 395 outputs known too early, 103 of 200 bits wrong, first at edge 1108
 
 A netlist with one SI tied to 0 fails the trace (``chain 0: broken after
 u_ingress.beat_seq[5]$_DFF_P_``), and a missing netlist fails before the
@@ -185,9 +191,8 @@ an unknown start for that cycle. In silicon both copies of the toggle are
 equal then, and no start is taken.
 
 Bad input. ``tests/cases/reset_x_frz_error.patch`` removes the reset of
-``frz_error`` in the restore controller. With
-``make check-reset-x RESET_X_PATCH=tests/cases/reset_x_frz_error.patch``
-the patch is applied to a copy of the RTL, and the run failed::
+``frz_error`` in the restore controller. The top's fault
+``reset_x_frz_error`` applies it to the RTL, and the run fails::
 
     RESET X FAIL frz_error unknown in 464 samples, first at 1.250 ns
 
@@ -237,8 +242,12 @@ bounds (9 cycles against at most 13, and 1,000 against at least 1,000, at the
 last run of bench and goals).
 
 Bad inputs. ``tests/cases/targets_all_slvt.sed`` turns every RVT and LVT cell
-of a DEF into SLVT. Given as ``TARGETS_DEF_sre_front``, it made the front end
-fail at 100% SLVT. A DEF cut off before its components fails as unreadable.
+of a DEF into SLVT. The fault ``targets_all_slvt`` of each partition applies
+it to the placed DEF, and the partition then fails at 100% SLVT (the whole
+design at 92.22% when it is the slice). The top's fault
+``dr08_front_outline`` cuts the front end's placed outline to 120 um high,
+and the front end then fails its utilization at 60.98%. A DEF cut off before
+its components fails as unreadable.
 
 Flat timing
 -----------
@@ -430,20 +439,91 @@ stage of the ``ring_capture`` synchronizer. The three output registers drive
 
 Bad input. ``tests/cases/port_clock_root.sed`` moves the clock pin of the
 front end's ``jin_ready`` register, which is both an input and an output
-register, from its leaf onto the ``clk`` port ahead of the tree. Both groups
-then failed at both corners, with the register 159.1 ps ahead of the mean at
-SS and 84.3 ps at FF::
+register, from its leaf onto the ``clk`` port ahead of the tree. The front
+end's fault ``port_clock_root`` applies it to the final netlist of the
+layout flow and runs the check with ``FLAT_INPUTS=flow PORT_LEVELS=sre_front``.
+Both groups then fail at both corners, with the register 171.2 ps ahead of
+the mean at SS and 90.3 ps at FF::
 
-    mkdir -p build/checks/bad
-    sed -f tests/cases/port_clock_root.sed build/sre_front/final/final.v > build/checks/bad/port_clock_root.v
-    make check-port-clocks FLAT_INPUTS=flow PORT_LEVELS=sre_front PORT_NETLIST_sre_front=build/checks/bad/port_clock_root.v
-
-    FAIL port clocks sre_front ss inputs: 353 registers at 6.5 min, 165.9 mean, 175.4 max ps, farthest 159.1 ps from the mean (limit 60)
-      u_ingress.jin_ready$_SDFF_PP0_ at 6.5 ps, -159.1 ps from the mean
-      u_ingress.beat_data[147]$_DFF_P_ at 153.4 ps, -12.2 ps from the mean
+    FAIL port clocks sre_front ss inputs: 353 registers at 7.3 min, 184.1 mean, 194.7 max ps, farthest 171.2 ps from the mean (limit 60)
+    FAIL port clocks sre_front ss outputs: 291 registers at 7.3 min, 176.2 mean, 179.9 max ps, farthest 171.2 ps from the mean (limit 60)
 
 A netlist that the reader cannot parse fails with its syntax error, and a
 session stopped by the time limit fails as ``no result`` with exit status 124.
+
+Compare-path slack
+------------------
+
+The serial-arithmetic ECO lengthens the paths through the slice's three
+version compares, and the newest-wins loop figure (paths from
+``applied_last``) does not see them. ``compare_slack.tcl`` runs in ``sta``
+at SS alone. It reads the kit's slow Liberty, the register files' typical
+view, a slice's final netlist, its constraints in function mode with
+propagated clocks, and the extraction of the layout flow. It reports the
+worst setup slack of three path sets, which are bounded by registers and
+macro pins because synthesis keeps no other names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - From
+     - To
+   * - stored
+     - the table read data (``rdata_out`` of the four
+       ``u_shard.g_table[*]`` macros), through the stored compare
+     - every end point in the fanout of the read data: the four table write
+       enables (``wen_in``) and the 178 registers that ``applied`` feeds
+   * - filter
+     - ``u_shard.decision_version[*]`` and ``target_version[*]``
+     - the same end points
+   * - forward
+     - ``record_version[*]`` and ``u_shard.decision_version[*]``
+     - ``u_shard.newer_than_last``
+
+The read data feeds nothing but the stored compare, so its end points are
+exactly the consumers of ``applied``. The filter set also holds the paths
+from the decision version through the stored compare, which cannot be told
+apart by name. A set fails when its worst slack is below 10 ps, the setup
+margin that the slice's repair keeps after global routing
+(``route_setup_margin``), so that no compare path rests on less than the
+flow aims for. A set without a constrained path fails too. The worst path
+of each set is left in ``build/checks/compare_slack/LEVEL.rpt``.
+
+On the closed slice and on the ECO slice (layout of the hold margin of
+8 ps) every set passes. All figures are in ps and rest on the register
+files' typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - ``sre_slice``
+     - ``sre_slice-eco``
+   * - stored
+     - +172.5
+     - +97.0
+   * - filter
+     - +108.1
+     - +186.1
+   * - forward
+     - +228.2
+     - +329.7
+
+Bad input. ``tests/cases/compare_slack_period.sed`` cuts the function
+mode's ``clk`` period from 1,250 to 1,050 ps in a copy of the constraints.
+The closed slice then fails two sets::
+
+    mkdir -p build/checks/bad
+    sed -f tests/cases/compare_slack_period.sed constraints/sre_slice.sdc > build/checks/bad/compare_period.sdc
+    make check-compare-slack-sre_slice COMPARE_SDC=build/checks/bad/compare_period.sdc
+
+    FAIL compare slack sre_slice stored: -27.5 ps (at least +10.0), u_shard.g_table[3].u_table.u_macro to u_queues.g_queue[3].write_pointer[3]$_SDFFE_PP0P_/D
+    FAIL compare slack sre_slice filter: -91.9 ps (at least +10.0), u_shard.decision_version[0]$_DFF_P_ to u_shard.g_table[1].u_table.u_macro/wen_in
+    PASS compare slack sre_slice forward: +28.2 ps (at least +10.0), u_shard.decision_version[2]$_DFF_P_ to u_shard.newer_than_last$_DFF_P_/D
+
+A missing netlist, extraction or constraints file fails before the timer
+runs. This bad input is run by hand and is not yet planted as a fault.
 
 Summed static drop
 ------------------
@@ -466,6 +546,110 @@ passes::
 
 Bad input. ``tests/cases/ir_sum_within`` and ``tests/cases/ir_sum_over`` hold
 reports with made-up drops. The first passes, and the second fails on VSS,
-with the top at 2.4% and the slice at 0.71%::
+with the top at 2.4% and the slice at 0.71%. The top's fault
+``ir_sum_over`` runs the check on ``ir_sum_within`` with the reports of
+``ir_sum_over`` put in its place::
 
     FAIL VSS top + sre_slice: 2.400% + 0.710% = 3.110% (21.8 mV, at most 3%)
+
+Faults
+------
+
+Every bad input above but that of the flat timing is also planted as a fault
+in the sign-off configuration of the level that the check judges, so the
+faults check of every whole run shows the check failing on it. Sign-off runs
+each command on a copy of the project and its build, where it must pass, and
+again on a copy with the fault planted, where it must fail and print the text
+given. A whole run empties its own sign-off folder before the faults check, so
+these faults read the placed and final results of the layout flow and the
+made-up drop reports, never a sign-off report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Level
+     - Planted in
+     - Command
+     - Must print
+   * - ``scan_se_low``
+     - ``sre_slice``, ``sre_front``
+     - ``place/placed.v``
+     - ``make check-scan-LEVEL``
+     - ``SCAN FAIL chain 0``
+   * - ``targets_all_slvt``
+     - ``sre_slice``, ``sre_front``
+     - ``place/placed.def``
+     - ``make check-targets``
+     - ``FAIL slvt LEVEL``
+   * - ``port_clock_root``
+     - ``sre_front``
+     - ``final/final.v``
+     - ``make check-port-clocks FLAT_INPUTS=flow PORT_LEVELS=sre_front``
+     - ``FAIL port clocks sre_front ss inputs``
+   * - ``reset_x_frz_error``
+     - ``windlass_sre``
+     - the RTL
+     - ``make check-reset-x``
+     - ``RESET X FAIL frz_error``
+   * - ``ir_sum_over``
+     - ``windlass_sre``
+     - ``tests/cases/ir_sum_within``
+     - ``make check-ir-sum SIGNOFF_DIR=tests/cases/ir_sum_within``
+     - ``FAIL VSS top + sre_slice``
+
+The flat timing has no such fault. Its bad input mixes routed partitions with
+an unrouted top and takes about seven minutes for each mode, so it stays the
+run by hand described in its section.
+
+The top's configuration also holds a fault for every serious finding of
+:doc:`design_review`. The RTL findings (DR-01 to DR-05, R2-1 to R2-4) are
+patches in ``tests/faults/`` that put the fault back into a copy of the RTL,
+and each names the bench run that must fail on it. The three layout findings
+are planted in copies of the built layout, because a new layout of the top
+for each would take longer than the whole run:
+
+* ``dr06_no_m7_straps`` removes every M7 strap of the top's final DEF with
+  its vias (``tests/faults/cut_straps.py``). The grid check then fails
+  ``connected/VDD`` and ``connected/VSS`` with 2,000 pins and shapes of each
+  net cut off.
+* ``dr07_cut_m8_straps`` removes the top's M8 straps over the front end's
+  height (121 um to 261 um) with their vias. The ir check then fails at
+  18.3% on VDD and 7.68% on VSS, worst in the front end, against 1.62% and
+  2.47% on the same layout without the fault. Note that the top's power
+  counts each partition with the figure of its own sign-off run on the same
+  GDS. Without such runs the partitions count for nothing, and the fault
+  still fails on VDD at 5.29%, from the top's own cells beside the front end.
+* ``dr08_front_outline`` cuts the front end's placed outline to the first
+  estimate's 120 um and fails the utilization of ``check-targets``.
+
+Each level's faults ran with ``signoff run signoff/LEVEL.toml --only faults
+-j 4`` on the current build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Faults
+     - Result
+     - Time
+   * - ``sre_slice``
+     - 2
+     - all caught
+     - 10 s
+   * - ``sre_front``
+     - 3
+     - all caught
+     - 27 s
+   * - ``windlass_sre``
+     - 14
+     - all caught
+     - 852 s
+
+At the top the DR-07 fault sets the time. It runs the ir check with its
+power analysis once on the planted copy and once on a clean copy, 7 minutes
+each, so it is listed first to start first. The other thirteen faults ended
+within the first 8 minutes, the nine RTL faults at about 80 s each, since
+each builds the bench in its own copy. The last whole run of the top took 12
+minutes without faults, so we expect about 26 minutes with them. No whole
+run has been made with the faults yet.

@@ -1,66 +1,239 @@
 Integration notes
 =================
 
-These notes are for the chip team that places Windlass-SRE. The engine is
-delivered as one hard block (``windlass_sre``) that contains its two
-partitions. The port list and the behaviour at the ports are in
-:doc:`interface`, the budgets in :doc:`budgets` and the outlines in
-:doc:`floorplan`.
+Windlass-SRE is delivered to the chip as one hard block, ``windlass_sre``, of
+184.032 x 420.12 um in ASAP7. It contains the front end (``u_front``), four
+slices (``u_slice0`` to ``u_slice3``) and the top's own logic, and 37 register
+files inside the partitions. Journal records enter on the west edge, the four
+model write ports leave on the east edge, the freeze handshake is on the north
+edge, and the control ring and scan ports are on the south edge. These notes
+give what the chip team needs to place, power, time and test the block. The
+behaviour at the ports is specified in the Interface page.
+
+Release 1.0 is the design with the serial-arithmetic ECO on the slice (see
+The ECO). The figures here are from the closed design. Drop and power come
+from the whole sign-off of commit 68d121d (``runs/signoff.csv``). Pins,
+clock arrivals and chains come from the hand-off views that
+``make handoff HANDOFF_SLICE=build/sre_slice`` built on the layout of commit
+d6b23bc.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of every level into
+``build/handoff/LEVEL/``, with a ``manifest.txt`` that names the commit, the
+source folder of each level and a checksum of every file. The slice is taken
+from the ECO (``build/sre_slice-eco``) and the target fails when that is
+missing. ``HANDOFF_SLICE=build/sre_slice`` hands off the closed slice. The
+front end and the top's own layout are the closed ones in both cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Layout. The top's GDS is streamed from its final DEF with the chosen
+       slice's and the front end's GDS merged in.
+   * - ``LEVEL.lef``
+     - Abstract with the outline, the pins and an obstruction on every
+       layer in use
+   * - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing model of the level, one session a corner, from the function
+       mode's constraints without ``set_driving_cell``
+   * - ``LEVEL.v``
+     - Final netlist. The top's netlist holds the partitions as instances.
+   * - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - Parasitics of the level's own nets
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode, written out resolved
+   * - ``clock_arrival_CORNER.txt``
+     - Mean clock arrival at the level's registers in ps, and at the top
+       also that of each partition instance's registers
+
+Notes on the views:
+
+* The top's LEF and Liberty are of the whole block. The Liberty is written
+  at the top with the partitions' own timing views linked, so every arc
+  through a partition is included. The partitions' views are those that
+  the top was built with.
+* The kit has one extraction model, so one extraction of each level serves
+  all three corners, as in sign-off. We deliver the router's extraction of
+  the final database, because the Liberty views were characterized on it.
+  On the front end of commit 68d121d, sign-off's own extraction read 8.1%
+  less wire capacitance in total than the router's and 1.6% more
+  resistance.
+* The constraints select their mode from the ``SIGNOFF_MODE`` environment
+  variable (``func`` by default) and place each port delay against a
+  register chosen by a sign-off helper. The delivered SDC is written from a
+  session on the final layout with its parasitics, so it names those
+  registers directly (``-reference_pin``) and needs no helper. Setup counts
+  from the register nearest the slow corner's mean arrival and hold from the
+  one nearest the fast corner's. Timed on the final netlists and
+  extractions, the written SDC of every level and mode gives the same worst
+  setup and hold slack at SS and FF as the constraints it came from.
+* The top's LEF blocks every layer over the whole die except around its
+  signal pins and inside the monitor keep-out, so the chip routes nothing
+  across the block.
 
 Placement
 ---------
 
-* The die is 184.032 x 420.12 um. The journal port is on the west edge, the
-  four model write ports on the east edge (port N beside slice N, port 0 at
-  the south), the freeze ports on the north edge, and the ring and scan ports
-  on the south edge.
-* The 40 x 40 um corner at the north-east is kept free through M7 for the
-  chip's process and thermal monitor. Only M8 and M9 straps of the block
-  cross it.
-* Signal routing inside the block uses M1 to M7. M8 and M9 carry power.
+The block is placed in R0 as laid out. Its pins are on M6 on the west and
+east edges and on M5 on the north and south edges. Signal routing inside
+uses M1 to M7, and M8 and M9 carry the supply.
 
-Clocks and resets
------------------
+The 40 x 40 um corner at the north-east (144.032 to 184.032 um by 380.12 to
+420.12 um) is kept free through M7 for the chip's process and thermal
+monitor. The block has no cell, rail or wire there on M1 to M7, and its LEF
+leaves the corner open on those layers and on the device layers. Only the
+block's M8 and M9 supply straps cross it.
 
-* ``clk`` is the 800 MHz clock of the block's HBM3 pseudo-channel, and
-  ``ring_clk`` the 50 MHz ring clock, asynchronous to it. In scan shift both
-  run at 100 MHz.
-* ``rst_n`` and ``ring_rst_n`` are active low and must be synchronous to
-  their own clock, as the chip's reset controller delivers them. They may be
-  asserted apart. Each must last at least 4 cycles of its clock.
-* The model memory behind each write port must be reset with ``rst_n`` and
-  owe no credit afterwards.
+Ports
+-----
 
-Port timing
------------
-
-Every budget counts from the mean clock arrival at the block's port
-registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load:
+Positions are the span of pin centres along the edge, from the south end
+for the west and east edges and from the west end for the north and south
+edges. Budgets are in function mode and count from the mean clock arrival
+at the top's registers (see Clocks), with a ``BUFx4_ASAP7_75t_R`` driver on
+each input and a 10 fF load on each output. The hold budget is 0 at every
+port. In shift mode every port has 4 ns.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 8 8 18 18 18
 
    * - Ports
-     - Input
-     - Output
-   * - ``jin_*``, ``rst_n``
+     - Edge
+     - Layer
+     - Position (um)
+     - Input budget
+     - Output budget
+   * - ``clk``
+     - west
+     - M6
+     - 108.24
+     - clock
+     -
+   * - ``rst_n``
+     - west
+     - M6
+     - 110.74
+     - 500 ps
+     -
+   * - ``jin_data[255:0]``, ``jin_hdr[63:0]``, ``jin_valid``, ``jin_ready``
+     - west
+     - M6
+     - 123.28 to 260.24
      - 500 ps
      - 500 ps
-   * - ``mwN_*``
+   * - ``mw0_*``
+     - east
+     - M6
+     - 12.75 to 89.55
      - 625 ps
      - 625 ps
-   * - ``frz_*``
+   * - ``mw1_*``
+     - east
+     - M6
+     - 107.79 to 184.59
+     - 625 ps
+     - 625 ps
+   * - ``mw2_*``
+     - east
+     - M6
+     - 202.83 to 279.63
+     - 625 ps
+     - 625 ps
+   * - ``mw3_*``
+     - east
+     - M6
+     - 297.87 to 374.67
+     - 625 ps
+     - 625 ps
+   * - ``frz_ack``, ``frz_done``, ``frz_error``, ``frz_req``
+     - north
+     - M5
+     - 32.84 to 111.18
      - 450 ps
      - 450 ps
-   * - ``ring_*``
+   * - ``ring_capture``, ``ring_clk``, ``ring_rst_n``, ``ring_shift``,
+       ``ring_si``, ``ring_so``, ``ring_update``
+     - south
+     - M5
+     - 11.63 to 32.41
      - 8 ns
      - 8 ns
-   * - scan, shift mode
-     - 4 ns
-     - 4 ns
+   * - ``scan_en``
+     - south
+     - M5
+     - 36.35
+     - static
+     -
+   * - ``scan_in[11:0]``
+     - south
+     - M5
+     - 50.41 to 108.16
+     - 500 ps
+     -
+   * - ``scan_out[11:0]``
+     - south
+     - M5
+     - 113.82 to 171.56
+     -
+     - 500 ps
 
-``jin_ready`` and every output are driven by flip-flops. No output depends
-on an input in the same cycle.
+Model write port N lies level with ``u_sliceN``, port 0 at the south. Within
+each port the data bits 127 to 0 lie south of the control pins and bits 255
+to 128 north of them. ``jin_ready`` and every output are driven by
+flip-flops, and no output depends on an input in the same cycle.
+
+Clocks
+------
+
+The mean arrival is the mean clock latency from the port to the top's own
+registers, which every port budget counts from. The figures are from the
+top's ``clock_arrival`` files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 18 18 18
+
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Mean arrival, SS
+     - Mean arrival, TT
+     - Mean arrival, FF
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - 437.5 ps
+     - 303.3 ps
+     - 227.5 ps
+   * - ``ring_clk``
+     - 20 ns
+     - 10 ns
+     - 318.9 ps
+     - 230.0 ps
+     - 178.4 ps
+
+The top's tree is balanced on the partitions' registers. Seen from the
+``clk`` port, the mean arrival of each partition instance lies from 410.6
+to 429.0 ps at SS and from 223.7 to 238.3 ps at FF, within 27 ps of the
+top's own mean.
+
+SS is 0.63 V and 100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C. ``clk`` is
+the clock of the block's HBM3 pseudo-channel, and ``ring_clk`` is
+asynchronous to it. The constraints time setup with a 30 ps uncertainty and
+hold with 8 ps, with a 5% derate on every delay.
+
+``rst_n`` and ``ring_rst_n`` are active low and synchronous to their own
+clock, as the chip's reset controller delivers them. They may be asserted
+apart, and each must last at least 4 cycles of its clock. The model memory
+behind each write port must be reset with ``rst_n`` and owe no credit
+afterwards.
 
 Protocol partners
 -----------------
@@ -74,17 +247,228 @@ Protocol partners
   ``ring_shift`` and ``ring_update`` at a time and shift the whole 256-bit
   ring between a capture and an update.
 
+Partition pins
+--------------
+
+The partitions' pins lie inside the block and matter to the chip only for
+flat timing with the partitions' netlists and parasitics. Every partition
+pin is on a track of the top, on M6 on the west and east edges and on M5 on
+the north and south edges. The links between the partitions are
+registered at both ends and split each cycle as 275 ps in the source, 700 ps
+on the top's wires and 275 ps in the destination, with a hold budget of
+20 ps at each end (Partition budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 64
+
+   * - Level
+     - Edge
+     - Layer
+     - Ports
+   * - ``sre_slice``
+     - west
+     - M6
+     - ``cr_*``, ``dist_data``, ``dist_valid``, ``dist_hdr``, ``clk``,
+       ``rst_n``, ``ctl_*``, ``st_*``
+   * -
+     - east
+     - M6
+     - ``mw_data``, ``mw_valid``, ``mw_row``, ``mw_bank``, ``mw_credit``
+   * -
+     - south
+     - M5
+     - ``scan_in``, ring inputs, ``scan_en``, ``scan_out``
+   * -
+     - north
+     - M5
+     - ``ring_so``
+   * - ``sre_front``
+     - west
+     - M6
+     - ``jin_*``, ``clk``, ``rst_n``
+   * -
+     - east
+     - M6
+     - ``dist_data``, ``dist_valid``, ``dist_hdr``, ``cr_*``
+   * -
+     - north
+     - M5
+     - ``ctl_*``, ``st_*``, ``ring_si``
+   * -
+     - south
+     - M5
+     - ring inputs, ``ring_so``, scan
+
+Each partition's clock arrives at its ``clk`` pin through the top's tree.
+Its own mean arrival behind that pin, from its views, is 269.0, 189.4 and
+144.6 ps in the slice and 162.9, 114.4 and 87.1 ps in the front end (SS, TT,
+FF).
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS`` at 0.7 V, and the register
+files are on it too. Each net's pin in the LEF is 17 vertical M9 straps of
+2 um over the whole height, 10.8 um apart, with ``VDD`` centred at
+x = 7.4 + 10.8k um and ``VSS`` at x = 2.0 + 10.8k um (k = 0 to 16). Horizontal M8 straps of 2 um at the same pitch lie under
+them, and vertical M7 straps reach every partition's M6 supply pins.
+
+The static drop was analyzed with the supply fed at bump pads on these M9
+straps, and holds only for a chip whose bumps feed the block at the same
+points or more densely. Each net has a column of bumps on every third of
+its straps (the last ``VSS`` column on the last ``VSS`` strap) and a row
+every 42 um up the die, 60 bumps for each net, with the other net's bumps
+half a pitch away in x and in y. Each bump is taken as nine points on the
+strap under its 16 um pad. The points are in
+``signoff/windlass_sre.bumps.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Net
+     - Bump columns, x (um)
+     - Bump rows, y (um)
+   * - ``VDD``
+     - 7.4, 39.8, 72.2, 104.6, 137.0, 169.4
+     - 8 to 386, every 42
+   * - ``VSS``
+     - 23.6, 56.0, 88.4, 120.8, 153.2, 174.8
+     - 29 to 407, every 42
+
+The drop limit of 3% per rail is shared as 2.5% at the top and 0.5% in each
+partition, since the drops of the two levels add for every cell in a
+partition. Power is from the workload run at TT, and the top's figure
+counts each partition with its own run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Level
+     - Share
+     - Drop, VDD
+     - Drop, VSS
+     - Power
+   * - ``windlass_sre``
+     - 2.5%
+     - 1.622%
+     - 2.469%
+     - 297.7 mW
+   * - ``sre_slice``
+     - 0.5%
+     - 0.341%
+     - 0.375%
+     - 64.1 mW
+   * - ``sre_front``
+     - 0.5%
+     - 0.411%
+     - 0.417%
+     - 39.7 mW
+
+The worst sum of top and partition is 2.886% (``VSS``, top and front end).
+All these figures are from the whole sign-off of commit 68d121d.
+
 Test
 ----
 
-In scan shift ``scan_en`` is 1. The block has 12 chains, two for each
-partition and two for the top's own flip-flops, each within one clock
-domain; chain 1 of each pair is on ``ring_clk``. The scan flip-flops of
-ASAP7 have only an inverted output, so each chain inverts.
+In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. The block has
+12 chains, two for each partition instance and two for the top's own
+flip-flops. Even chains are on ``clk`` and odd chains on ``ring_clk``, and
+no chain crosses a clock domain. ASAP7's scan flip-flop has only an
+inverted output, so a chain returns its input inverted when its flops and
+the inverters between them add up to an odd number. The lengths below are
+traced on the hand-off netlists.
 
-Hand-off views
---------------
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 18 18 26
 
-The layout is not routed yet, so no GDS, LEF, Liberty or SPEF is delivered
-at this stage. The partition views used inside the block are written from
-the placed partitions and are estimates.
+   * - Chain
+     - Registers of
+     - Clock
+     - Flops
+     - Output
+   * - 0
+     - ``u_front``
+     - ``clk``
+     - 1,108
+     - not inverted
+   * - 1
+     - ``u_front``
+     - ``ring_clk``
+     - 49
+     - inverted
+   * - 2, 4, 6, 8
+     - ``u_slice0`` to ``u_slice3``
+     - ``clk``
+     - 6,835
+     - inverted
+   * - 3, 5, 7, 9
+     - ``u_slice0`` to ``u_slice3``
+     - ``ring_clk``
+     - 41
+     - inverted
+   * - 10
+     - top
+     - ``clk``
+     - 73
+     - inverted
+   * - 11
+     - top
+     - ``ring_clk``
+     - 76
+     - not inverted
+
+The slices' chains set the shift time. One pattern takes 6,835 shift
+cycles, 68.35 us at 100 MHz, plus its capture, since each pattern's unload
+overlaps the next one's load.
+
+The ECO
+-------
+
+Release 1.0 changes both version compares of the slice to modulo-65,536
+serial arithmetic, as an ECO on the closed slice that keeps its outline,
+pins and clock tree. The top's own layout is the closed one, and its GDS is
+merged with the ECO slice's. The cells changed, the slack through the three
+compares and the sign-off of ``sre_slice-eco`` and ``windlass_sre-eco`` are
+given here once that sign-off has run.
+
+Known limits and open items
+---------------------------
+
+* The 37 register files are stand-in macros (``fakeregfile_128x64`` and
+  ``fakeregfile_64x64``) with no layout. They are empty cells in the GDS, and
+  sign-off's DRC and connectivity checks took them as their LEF pins. The
+  chip must put in real macros of the same outline and pins.
+* Their timing views are typical only and carry a 10% derate, and each is
+  taken at 3 mW. Timing through them, the power and the drop are
+  estimates.
+* Power is from a run without cell delays, so glitch power is left out.
+* Sign-off's DRC ran on a sample of windows (164 of 817 at the top), and
+  markers in the rules that stock ASAP7 blocks break too were not judged.
+  The kit has no LVS deck and no antenna rules, so the GDS was traced from
+  wires to cell pins and no device was extracted.
+* The router's timing model leaves out path exceptions given with
+  ``-through`` or ``-to``. The top's Liberty therefore times ``ring_capture``
+  against ``clk`` in one core cycle, setup and hold, while the constraints
+  give that crossing nine cycles for setup and no hold check. The chip's
+  timing must treat ``ring_capture`` into ``clk`` as asynchronous, as the
+  delivered SDC does.
+* Equivalence was proved with ``scan_en`` at 0 only. The chains are covered
+  by the project's own shift simulation of every chain.
+* Clock-domain crossings were checked by structure, and the status snapshot
+  crossing is listed with its reason and not verified. Simulation resolves a
+  synchronizer's first flop at once, so an update taken one edge late is
+  never simulated.
+* The four-state reset check runs on the RTL only, not on the netlist.
+* The testbench runs the frozen ``BANK_QUEUE_DEPTH`` of 32 only.
+* Mutants that survived sign-off (two in the slice's control logic, three in
+  the front end, three at the top) are listed in each level's sign-off
+  report.
+* The utilization targets are met at placement (53.76% slice, 52.12% front
+  end). After the clock trees and hold repair the final layouts are at
+  57.47% and 58.23% (commit 68d121d).
+* The whole sign-off of the ECO design, which release 1.0 is, has not run
+  yet, and neither has its hand-off.
