@@ -10,8 +10,9 @@ PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 BUILD           ?= build
 PNR_PARTITIONS  := sre_slice sre_front
 PNR_LEVELS      := $(PNR_PARTITIONS) windlass_sre
-# The views and the pictures are steps of their own, which no stage reads.
-PNR_LIBRARY     := $(filter-out flow/lib/abstract.tcl flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl))
+# The views, the pictures and the hand-off are steps of their own, which no
+# stage reads.
+PNR_LIBRARY     := $(filter-out flow/lib/abstract.tcl flow/lib/picture.tcl flow/lib/handoff.tcl,$(wildcard flow/lib/*.tcl))
 
 netlist_of = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth/synth.v)
 sdc_of     = $(or $(SDC_$(1)),constraints/$(1).sdc)
@@ -158,3 +159,54 @@ $(addprefix check-floorplan-,$(PNR_LEVELS)): check-floorplan-%: $(BUILD)/%/place
 	  > $(BUILD)/$*/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|chain|Error)|ERROR|passed, .* failed' $(BUILD)/$*/check_floorplan.log; \
 	  exit $$status
+
+# SERIAL-ARITHMETIC ECO
+# The change of the slice's version compares, taken on the closed slice's
+# final database by flow/sre_slice/eco_serial.tcl into a level of its own.
+# The stage writes the same files as the slice's final stage, then the GDS,
+# the views and the picture follow as for the slice. The closed cells that
+# the change removed go to the sign-off configuration's frozen exceptions,
+# which follow whatever closed layout the stage started from.
+ECO_SLICE   := sre_slice-eco
+ECO_RESULTS := $(BUILD)/$(ECO_SLICE)
+ECO_NETLIST ?= build/sre_slice-eco/synth/synth.v
+
+eco_env = DESIGN_NAME=sre_slice PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow NUM_CORES=$(PNR_THREADS) \
+  RESULTS_DIR=$(ECO_RESULTS) SDC_FILE=constraints/sre_slice.sdc BLOCK_VIEWS=
+
+eco_run = $(eco_env) $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(1) \
+  > $(ECO_RESULTS)/$(2).log 2>&1 || { tail -20 $(ECO_RESULTS)/$(2).log; exit 1; }
+
+.PHONY: final-$(ECO_SLICE) gds-$(ECO_SLICE) abstract-$(ECO_SLICE)
+final-$(ECO_SLICE): $(ECO_RESULTS)/final/final.odb
+gds-$(ECO_SLICE): $(ECO_RESULTS)/final/sre_slice.gds
+abstract-$(ECO_SLICE): $(ECO_RESULTS)/abstract/timing_ff.lib
+
+$(ECO_RESULTS)/final/final.odb: $(BUILD)/sre_slice/final/final.odb $(ECO_NETLIST) flow/sre_slice/eco_serial.tcl \
+    flow/lib/eco_trace.py flow/sre_slice/setup.tcl $(PNR_LIBRARY)
+	mkdir -p $(ECO_RESULTS)
+	ECO_FROM=$(BUILD)/sre_slice/final/final.odb ECO_NETLIST=$(ECO_NETLIST) \
+	  $(call eco_run,flow/sre_slice/eco_serial.tcl,eco)
+	grep -E '^eco( trace)?:' $(ECO_RESULTS)/eco.log
+	cmp -s $(ECO_RESULTS)/trace/frozen.toml signoff/sre_slice-eco.frozen.toml \
+	  || cp $(ECO_RESULTS)/trace/frozen.toml signoff/sre_slice-eco.frozen.toml
+
+$(addprefix $(ECO_RESULTS)/final/final.,def v spef): $(ECO_RESULTS)/final/final.odb ;
+
+$(ECO_RESULTS)/final/sre_slice.gds: $(ECO_RESULTS)/final/final.odb flow/lib/stream.py
+	$(KLAYOUT) -zz -r flow/lib/stream.py -rd design=sre_slice -rd def_file=$(ECO_RESULTS)/final/final.def \
+	  -rd output=$@ -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(call stream_lefs,sre_slice)" -rd gds="$(call stream_gds,sre_slice)" \
+	  -rd allow_empty='fakeregfile_.*' > $(ECO_RESULTS)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_RESULTS)/gds.log; exit 1; }
+	tail -1 $(ECO_RESULTS)/gds.log
+
+$(ECO_RESULTS)/abstract/timing_ff.lib: $(ECO_RESULTS)/final/final.odb flow/lib/abstract.tcl flow/lib/open_pins.py
+	mkdir -p $(ECO_RESULTS)/abstract
+	$(call eco_run,flow/lib/abstract.tcl,abstract_lef)
+	CORNER=ss $(call eco_run,flow/lib/abstract.tcl,abstract_ss)
+	CORNER=tt $(call eco_run,flow/lib/abstract.tcl,abstract_tt)
+	CORNER=ff $(call eco_run,flow/lib/abstract.tcl,abstract_ff)
+
+.PRECIOUS: $(ECO_RESULTS)/abstract/timing_ff.lib $(ECO_RESULTS)/final/sre_slice.gds
+.SECONDARY: $(ECO_RESULTS)/final/final.odb
