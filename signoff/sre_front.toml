@@ -148,3 +148,12 @@ build = "sed -i -f tests/cases/port_clock_root.sed build/sre_front/final/final.v
 command = "make check-port-clocks FLAT_INPUTS=flow PORT_LEVELS=sre_front"
 says = "FAIL port clocks sre_front ss inputs"
 needs = ["build/sre_front/final/final.v", "build/sre_front/final/final.spef"]
+
+# The power intent is held by the testbench's internal checks, which sign-off's
+# bench leaves out, so the mutant that breaks it survives there. This shows the
+# checks catching it in every run.
+[[fault]]
+name = "power_output_gate"
+patch = "tests/faults/power_output_gate.patch"
+command = "make bench SIM_DIR=build/fault-bench BENCH_RUNS=test=merge"
+says = "opened without its load condition"

@@ -134,3 +134,12 @@ build = "sed -i -f tests/cases/targets_all_slvt.sed build/sre_slice/place/placed
 command = "make check-targets"
 says = "FAIL slvt sre_slice"
 needs = ["build/sre_slice/place/placed.def", "build/sre_front/place/placed.def", "build/windlass_sre/place/placed.def"]
+
+# The power intent is held by the testbench's internal checks, which sign-off's
+# bench leaves out, so the mutant that breaks it survives there. This shows the
+# checks catching it in every run.
+[[fault]]
+name = "power_table_read"
+patch = "tests/faults/power_table_read.patch"
+command = "make bench SIM_DIR=build/fault-bench BENCH_RUNS=test=merge"
+says = "read enable 1 without its read condition"

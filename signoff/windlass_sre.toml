@@ -156,3 +156,12 @@ name = "ir_sum_over"
 build = "rm -r tests/cases/ir_sum_within && cp -r tests/cases/ir_sum_over tests/cases/ir_sum_within"
 command = "make check-ir-sum SIGNOFF_DIR=tests/cases/ir_sum_within"
 says = "FAIL VSS top + sre_slice"
+
+# The power intent is held by the testbench's internal checks, which sign-off's
+# bench leaves out, so the mutant that breaks it survives there. This shows the
+# checks catching it in every run.
+[[fault]]
+name = "power_table_read"
+patch = "tests/faults/power_table_read.patch"
+command = "make bench SIM_DIR=build/fault-bench BENCH_RUNS=test=merge"
+says = "read enable 1 without its read condition"
