@@ -10,9 +10,10 @@ FLAT_MODES      := func shift
 # TARGETS_DEF_LEVEL names another DEF, such as a final one.
 targets_def = $(or $(TARGETS_DEF_$(1)),build/$(1)/place/placed.def)
 
-.PHONY: checks check-targets check-flat-timing $(addprefix check-flat-timing-,$(FLAT_MODES)) check-port-clocks check-ir-sum
+.PHONY: checks check-targets check-flat-timing $(addprefix check-flat-timing-,$(FLAT_MODES)) check-port-clocks check-ir-sum \
+  check-compare-slack $(addprefix check-compare-slack-,sre_slice sre_slice-eco)
 
-checks: check-scan check-reset-x check-targets check-flat-timing check-port-clocks check-ir-sum
+checks: check-scan check-reset-x check-targets check-flat-timing check-port-clocks check-ir-sum check-compare-slack
 
 # SLVT SHARE AND UTILIZATION
 check-targets:
@@ -72,3 +73,24 @@ check-port-clocks:
 # SUMMED STATIC DROP
 check-ir-sum:
 	python3 checks/ir_sum.py --reports $(SIGNOFF_DIR)
+
+# COMPARE-PATH SLACK
+# The slice's paths through its three version compares, from the final
+# netlist and extraction of the layout flow at SS, for the closed slice and
+# the ECO slice. The bound is the 10 ps of setup margin that the slice's
+# repair keeps after global routing (route_setup_margin), so that no compare
+# path leans on the repair's target. COMPARE_SDC names other constraints.
+COMPARE_LEVELS    ?= sre_slice sre_slice-eco
+COMPARE_SDC       ?= constraints/sre_slice.sdc
+COMPARE_MARGIN_PS ?= 10
+
+check-compare-slack: $(addprefix check-compare-slack-,$(COMPARE_LEVELS))
+
+$(addprefix check-compare-slack-,sre_slice sre_slice-eco): check-compare-slack-%:
+	mkdir -p $(CHECKS_DIR)/compare_slack
+	COMPARE_NETLIST=build/$*/final/final.v COMPARE_SPEF=build/$*/final/final.spef COMPARE_SDC=$(COMPARE_SDC) \
+	  COMPARE_MARGIN_PS=$(COMPARE_MARGIN_PS) COMPARE_REPORT_DIR=$(CHECKS_DIR)/compare_slack PLATFORM_DIR=$(CHECK_PLATFORM) \
+	  $(STA) -no_splash -threads $(CHECK_THREADS) -exit checks/compare_slack.tcl \
+	  > $(CHECKS_DIR)/compare_slack/$*.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|compare slack)' $(CHECKS_DIR)/compare_slack/$*.log; \
+	  [ $$status -eq 0 ] && grep -q -E '^compare slack .*: 3 passed, 0 failed$$' $(CHECKS_DIR)/compare_slack/$*.log

@@ -1,4 +1,4 @@
-include = "signoff/sre_slice.limits.toml"
+include = ["signoff/sre_slice.limits.toml", "signoff/sre_slice-eco.frozen.toml"]
 name = "sre_slice-eco"
 design = "designs/sre_slice-eco.json"
 
@@ -13,11 +13,13 @@ synth = "build/sre_slice-eco/synth/synth.v"
 def = "$def"
 gds = "build/sre_slice-eco/final/sre_slice.gds"
 
+# FROZEN LAYOUT
+# The closed slice's final DEF is the start. Its removed cells, which the ECO
+# stage writes to the included file, are the only placement changes.
 [frozen]
 start = "build/sre_slice/final/final.def"
 keep = ["pins", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fillers around the new cells were taken out and laid again"
+reason = "the gates of the old compare logic drive nothing once the new compare cones are in, so the ECO stage removes them"
 
 [[mode]]
 name = "func"
@@ -137,3 +139,26 @@ reason = "scan flip-flops are swapped in and the chains stitched after placement
 name = "eco_filter_operands_unswapped"
 build = "patch -p1 --fuzz=0 -d build/eco/src < tests/cases/eco_old_filter.patch"
 fails = "bench:run/test=wrap"
+
+# ECO GOALS
+# Bounds on the frozen check's figures, a little above the ECO stage's run
+# (164 cells added, 68 removed, none moved or resized, 440 nets rerouted).
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_removed"
+max = 85
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 550
