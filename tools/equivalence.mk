@@ -9,6 +9,11 @@ eqcheck_libraries = $(foreach vt,$(EQCHECK_VT),$(foreach group,SEQ INVBUF SIMPLE
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(foreach macro,$(SYNTH_MACROS_$(1)),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
+# A level may take its top, sources and synthesis hints from another name.
+eqcheck_top    = $(or $(EQCHECK_TOP_$(1)),$(1))
+eqcheck_files  = $(or $(EQCHECK_FILES_$(1)),$(call design_files,$(1)))
+eqcheck_stages = $(or $(EQCHECK_STAGES_$(1)),build/$(1)/synth/stages)
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -21,17 +26,18 @@ yaml_list = [$(subst $(space),$(comma) ,$(strip $(foreach item,$(1),'$(item)')))
 define eqcheck_job
 	rm -rf $(3)
 	mkdir -p $(3)/in
-	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(call eqcheck_libraries,$(1))) \
+	$(GATESYN) ref --top $(call eqcheck_top,$(1)) $(addprefix --lib ,$(call eqcheck_libraries,$(1))) \
 	  $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) --remove-port scan_out \
-	  --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(call design_files,$(1)) > $(3)/ref.log 2>&1 \
+	  --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(call eqcheck_files,$(1)) > $(3)/ref.log 2>&1 \
 	  || { tail -20 $(3)/ref.log; exit 1; }
-	python3 tools/drop_ports.py $(2) $(3)/in/net.v $(1) scan_out
-	cp -r build/$(1)/synth/stages $(3)/in/stages
+	python3 tools/drop_ports.py $(2) $(3)/in/net.v $(call eqcheck_top,$(1)) scan_out
+	$(if $(EQCHECK_MERGE_$(1)),python3 tools/merge_gate_copies.py $(3)/in/net.v $(3)/in/net.v '$(EQCHECK_MERGE_$(1))')
+	cp -r $(call eqcheck_stages,$(1)) $(3)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(1)'"; \
-	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "verilog_design1_top: '$(call eqcheck_top,$(1))'"; \
+	  echo "verilog_design2_top: '$(call eqcheck_top,$(1))'"; \
 	  echo "liberty_files: $(call yaml_list,$(call eqcheck_libraries,$(1)))"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(3)/in/ref.findings && echo dont_care || echo free)"; \
@@ -58,3 +64,22 @@ $(addprefix equiv-,$(EQCHECK_LEVELS)): equiv-%: $$(or $$(NETLIST),build/%/synth/
 
 $(addsuffix -placed,$(addprefix equiv-,$(EQCHECK_LEVELS))): equiv-%-placed: build/%/place/placed.v build/%/synth/synth.v
 	$(call eqcheck_job,$*,build/$*/place/placed.v,$(realpath build)/eqcheck/$*-placed)
+
+# SERIAL-ARITHMETIC ECO
+# The ECO slice's final netlist against the patched RTL, with the hints of
+# the patched synthesis. NETLIST= proves another netlist, such as the
+# patched synthesis itself. The clock tree stage splits the input
+# register's clock gate into copies, which eqcheck pairs with no register
+# of the reference ("no relation between the registers"), so the job's copy
+# of the netlist takes them back into the original once their clock and
+# enables are shown to come from the same nets.
+EQCHECK_TOP_sre_slice-eco     := sre_slice
+EQCHECK_MERGE_sre_slice-eco   := ICGx.*
+EQCHECK_FILES_sre_slice-eco    = $(eco_design_files)
+EQCHECK_STAGES_sre_slice-eco  := build/sre_slice-eco/synth/stages
+SYNTH_MACROS_sre_slice-eco    := $(SYNTH_MACROS_sre_slice)
+SYNTH_BLACKBOXES_sre_slice-eco :=
+
+.PHONY: equiv-sre_slice-eco
+equiv-sre_slice-eco: $$(or $$(NETLIST),build/sre_slice-eco/final/final.v) build/sre_slice-eco/synth/synth.v
+	$(call eqcheck_job,sre_slice-eco,$(or $(NETLIST),build/sre_slice-eco/final/final.v),$(realpath build)/sre_slice-eco/equivalence)

@@ -182,7 +182,7 @@ final-$(ECO_SLICE): $(ECO_RESULTS)/final/final.odb
 gds-$(ECO_SLICE): $(ECO_RESULTS)/final/sre_slice.gds
 abstract-$(ECO_SLICE): $(ECO_RESULTS)/abstract/timing_ff.lib
 
-$(ECO_RESULTS)/final/final.odb: $(BUILD)/sre_slice/final/final.odb $(ECO_NETLIST) flow/sre_slice/eco_serial.tcl \
+$(ECO_RESULTS)/final/final.odb: $(BUILD)/sre_slice/final/final.odb $(ECO_NETLIST) constraints/sre_slice.sdc flow/sre_slice/eco_serial.tcl \
     flow/lib/eco_trace.py flow/sre_slice/setup.tcl $(PNR_LIBRARY)
 	mkdir -p $(ECO_RESULTS)
 	ECO_FROM=$(BUILD)/sre_slice/final/final.odb ECO_NETLIST=$(ECO_NETLIST) \

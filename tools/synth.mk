@@ -33,3 +33,25 @@ build/%/synth/synth.v: designs/%.json $$(call design_files,$$*) constraints/%.sd
 
 synth-report:
 	@for level in $(SYNTH_LEVELS); do echo "== $$level"; cat build/$$level/synth/summary.txt; done
+
+# SERIAL-ARITHMETIC ECO
+# The patched slice, from its own design file, with the slice's script,
+# constraints and options. Its top is still sre_slice.
+ECO_DESIGN ?= designs/sre_slice-eco.json
+eco_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+
+.PHONY: synth-sre_slice-eco
+synth-sre_slice-eco: build/sre_slice-eco/synth/synth.v
+
+build/sre_slice-eco/synth/synth.v: $(ECO_DESIGN) $$(eco_design_files) constraints/sre_slice.sdc tools/synth.tcl
+	rm -rf build/sre_slice-eco/synth
+	mkdir -p build/sre_slice-eco/synth
+	SYNTH_TOP=sre_slice SYNTH_OUT=build/sre_slice-eco/synth SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT="$(SYNTH_VT)" \
+	SYNTH_MACROS="$(SYNTH_MACROS_sre_slice)" SYNTH_BLACKBOXES= \
+	SYNTH_SDC=constraints/sre_slice.sdc SYNTH_FILES="$(eco_design_files)" \
+	  $(GATESYN) tools/synth.tcl > build/sre_slice-eco/synth/synth.log 2>&1 \
+	  || { tail -20 build/sre_slice-eco/synth/synth.log; exit 1; }
+	sed -n -e 's/.*FLOW-040.* met with \([0-9.]*\) ps to spare.*/setup_slack_ps \1/p' \
+	  -e 's/.*FLOW-040.* missed by \([0-9.]*\) ps.*/setup_slack_ps -\1/p' build/sre_slice-eco/synth/synth.log \
+	  >> build/sre_slice-eco/synth/summary.txt
+	cat build/sre_slice-eco/synth/summary.txt
