@@ -11,10 +11,14 @@ SCAN_STAGE      ?= place/placed
 # netlists are linked under it and bits 0 to 9 are shifted through them.
 SCAN_BLOCKS_windlass_sre := sre_front sre_slice
 
-# SCAN_STAGE=final/final takes the final netlists, and SCAN_NETLIST another
-# netlist of the level alone.
+# SCAN_STAGE=final/final takes the final netlists, SCAN_NETLIST another
+# netlist of the level alone and SCAN_BLOCK_NAME another netlist of a block.
 scan_netlist = $(or $(SCAN_NETLIST),build/$(1)/$(SCAN_STAGE).v)
-checks_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/windlass_sre.json"))["files"]))')
+scan_block   = $(or $(SCAN_BLOCK_$(1)),build/$(1)/$(SCAN_STAGE).v)
+
+# CHECKS_DESIGN names the design whose RTL the reset check simulates.
+CHECKS_DESIGN   ?= windlass_sre
+checks_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(CHECKS_DESIGN).json"))["files"]))')
 
 # $(1) is the log, $(2) the exit status and $(3) the word that starts the
 # bench's lines. Only a clean exit whose last such line is a PASS passes.
@@ -34,7 +38,7 @@ check-scan: $(addprefix check-scan-,$(SCAN_LEVELS))
 $(addprefix check-scan-,$(SCAN_LEVELS)): check-scan-%:
 	rm -rf $(CHECKS_DIR)/scan/$*
 	python3 checks/scan_chains.py $(call scan_netlist,$*) $* --lef '$(CHECK_PLATFORM)/lef/*.lef' \
-	  $(foreach block,$(SCAN_BLOCKS_$*),--block $(block)=build/$(block)/$(SCAN_STAGE).v) --out $(CHECKS_DIR)/scan/$*
+	  $(foreach block,$(SCAN_BLOCKS_$*),--block $(block)=$(call scan_block,$(block))) --out $(CHECKS_DIR)/scan/$*
 	{ printf '%s\n' $(CHECKS_DIR)/scan/$*/scan_chain_pkg.sv $(CHECKS_DIR)/scan/$*/netlist.v \
 	    $(foreach block,$(SCAN_BLOCKS_$*),$(CHECKS_DIR)/scan/$*/$(block).v) $(CHECKS_DIR)/scan/$*/scan_harness.sv \
 	    tb/models/ICGx1_ASAP7_75t_R.sv macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv tests/scan_shift_tb.sv; \

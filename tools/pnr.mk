@@ -210,3 +210,24 @@ $(ECO_RESULTS)/abstract/timing_ff.lib: $(ECO_RESULTS)/final/final.odb flow/lib/a
 
 .PRECIOUS: $(ECO_RESULTS)/abstract/timing_ff.lib $(ECO_RESULTS)/final/sre_slice.gds
 .SECONDARY: $(ECO_RESULTS)/final/final.odb
+
+# TOP WITH THE ECO SLICE
+# The top's own database is the closed one. Its GDS is streamed again from
+# the closed final DEF, with the ECO slice's GDS in every slice instance and
+# the front end's as laid out.
+ECO_TOP := $(BUILD)/windlass_sre-eco
+
+.PHONY: gds-windlass_sre-eco
+gds-windlass_sre-eco: $(ECO_TOP)/final/windlass_sre.gds
+
+$(ECO_TOP)/final/windlass_sre.gds: $(BUILD)/windlass_sre/final/final.odb $(ECO_RESULTS)/final/sre_slice.gds \
+    $(ECO_RESULTS)/abstract/timing_ff.lib flow/lib/stream.py
+	test -f $(call gds_of,sre_front)
+	mkdir -p $(ECO_TOP)/final
+	$(KLAYOUT) -zz -r flow/lib/stream.py -rd design=windlass_sre -rd def_file=$(BUILD)/windlass_sre/final/final.def \
+	  -rd output=$@ -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(subst $(BUILD)/sre_slice/abstract/,$(ECO_RESULTS)/abstract/,$(call stream_lefs,windlass_sre))" \
+	  -rd gds="$(subst $(call gds_of,sre_slice),$(ECO_RESULTS)/final/sre_slice.gds,$(call stream_gds,windlass_sre))" \
+	  -rd allow_empty='fakeregfile_.*' > $(ECO_TOP)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/gds.log; exit 1; }
+	tail -1 $(ECO_TOP)/gds.log
