@@ -4,7 +4,7 @@ LEVELS := sre_slice sre_front windlass_sre
 # unchanged get back the dates of the last build.
 $(shell mkdir -p build && python3 scripts/restore_mtimes.py)
 
-.PHONY: all ci model bench synth place layout signoff signoff-levels signoff-early signoff-quick check-floorplan handoff clean
+.PHONY: all ci model bench synth place layout signoff release signoff-early signoff-quick check-floorplan handoff clean
 
 all: place
 
@@ -24,23 +24,42 @@ synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 
 # LAYOUT
-# Every level to GDS, with the partitions' views and the pictures.
-layout: gds-windlass_sre pictures
+# Every level to GDS, with the partitions' views and the pictures, then the
+# ECO slice on the closed slice's final database and the top's GDS with it.
+layout:
+	$(MAKE) gds-windlass_sre pictures
+	$(MAKE) eco-sources
+	$(MAKE) gds-windlass_sre-eco runs/sre_slice-eco_routed.png
 
 # SIGN-OFF
-# The whole sign-off of each level, one after another, with its figures
-# written to runs/signoff.csv, then the project's own checks on the final
-# layouts and the sign-off's reports. The utilization targets size the
-# outlines at placement, so check-targets reads the placed DEFs. Every level
-# and check runs; the target fails if any of them failed.
-SIGNOFF_JOBS ?= 8
+# The whole sign-off of each configuration, one after another, with its
+# figures written to runs/signoff.csv, then the project's own checks on the
+# final layouts and the sign-off's reports, for the closed design and for the
+# ECO design. The utilization targets size the outlines at placement, so
+# check-targets reads the placed DEFs. Every run and check goes ahead; the
+# target fails if any of them failed.
+SIGNOFF_JOBS   ?= 8
+CONFIGURATIONS := $(LEVELS) sre_slice-eco windlass_sre-eco
 
 signoff: layout
 	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	for configuration in $(CONFIGURATIONS); do \
+	  signoff run signoff/$$configuration.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/$$configuration || status=1; \
 	done; \
 	$(MAKE) -k checks SCAN_STAGE=final/final || status=1; \
+	$(MAKE) checks-eco || status=1; \
+	exit $$status
+
+# RELEASE
+# Release 1.0 is the ECO design. Sign-off's release bars at each of its
+# levels, with nothing open, and their figures recorded.
+RELEASE_CONFIGURATIONS := sre_slice-eco sre_front windlass_sre-eco
+
+release: layout
+	@status=0; \
+	for configuration in $(RELEASE_CONFIGURATIONS); do \
+	  signoff run signoff/$$configuration.toml --release --record -j $(SIGNOFF_JOBS) --out build/signoff/$$configuration || status=1; \
+	done; \
 	exit $$status
 
 # SIGN-OFF, EARLY AND QUICK

@@ -94,3 +94,28 @@ $(addprefix check-compare-slack-,sre_slice sre_slice-eco): check-compare-slack-%
 	  > $(CHECKS_DIR)/compare_slack/$*.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|compare slack)' $(CHECKS_DIR)/compare_slack/$*.log; \
 	  [ $$status -eq 0 ] && grep -q -E '^compare slack .*: 3 passed, 0 failed$$' $(CHECKS_DIR)/compare_slack/$*.log
+
+# ECO DESIGN
+# The own checks on the released design. The ECO slice's final netlist and
+# sign-off run stand in for the closed slice's, and the ECO's RTL for the
+# reset check; the front end and the top's own layout are the closed ones.
+# The utilization and SLVT targets are read at placement, which the ECO does
+# not touch, so check-targets is the closed design's.
+ECO_CHECKS_DIR := build/checks-eco
+
+.PHONY: checks-eco
+checks-eco:
+	rm -rf $(ECO_CHECKS_DIR)/signoff
+	mkdir -p $(ECO_CHECKS_DIR)/signoff
+	ln -s ../../signoff/sre_slice-eco $(ECO_CHECKS_DIR)/signoff/sre_slice
+	ln -s ../../signoff/sre_front $(ECO_CHECKS_DIR)/signoff/sre_front
+	ln -s ../../signoff/windlass_sre-eco $(ECO_CHECKS_DIR)/signoff/windlass_sre
+	status=0; \
+	$(MAKE) check-scan-sre_slice CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_STAGE=final/final \
+	  SCAN_NETLIST=build/sre_slice-eco/final/final.v || status=1; \
+	$(MAKE) check-scan-windlass_sre CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_STAGE=final/final \
+	  SCAN_BLOCK_sre_slice=build/sre_slice-eco/final/final.v || status=1; \
+	$(MAKE) check-reset-x CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_DESIGN=windlass_sre-eco || status=1; \
+	$(MAKE) -k check-flat-timing check-port-clocks check-ir-sum check-compare-slack-sre_slice-eco \
+	  CHECKS_DIR=$(ECO_CHECKS_DIR) SIGNOFF_DIR=$(ECO_CHECKS_DIR)/signoff || status=1; \
+	exit $$status

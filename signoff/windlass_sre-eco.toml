@@ -4,14 +4,21 @@ design = "designs/windlass_sre-eco.json"
 
 [vars]
 def = "build/windlass_sre/final/final.def"
-slice_views = "build/sre_slice/abstract"
+slice_views = "build/sre_slice-eco/abstract"
 front_views = "build/sre_front/abstract"
 
 # LAYOUT
+# The top's own database is the closed one. Only its GDS is streamed again,
+# with the ECO slice's GDS in each slice instance.
 [files]
 synth = "build/windlass_sre/synth/synth.v"
 def = "$def"
-gds = "build/windlass_sre/final/windlass_sre.gds"
+gds = "build/windlass_sre-eco/final/windlass_sre.gds"
+
+[frozen]
+start = "build/windlass_sre/final/final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the ECO changes only the slice, so the top's own cells, wires and pins stay as closed"
 
 [[mode]]
 name = "func"
@@ -25,8 +32,9 @@ sdc = ["constraints/windlass_sre.sdc"]
 [[macro]]
 name = "sre_slice"
 lef = "$slice_views/sre_slice.lef"
-gds = "build/sre_slice/final/sre_slice.gds"
+gds = "build/sre_slice-eco/final/sre_slice.gds"
 lib = { slow = "$slice_views/timing_ss.lib", typical = "$slice_views/timing_tt.lib", fast = "$slice_views/timing_ff.lib" }
+report = "build/signoff/sre_slice-eco/report.json"
 
 [[macro]]
 name = "sre_front"
