@@ -3,13 +3,13 @@ name = "windlass_sre-eco"
 design = "designs/windlass_sre-eco.json"
 
 [vars]
-def = "build/windlass_sre/final/final.def"
+def = "build/windlass_sre-eco/final/final.def"
 slice_views = "build/sre_slice-eco/abstract"
 front_views = "build/sre_front/abstract"
 
 # LAYOUT
-# The top's own database is the closed one. Only its GDS is streamed again,
-# with the ECO slice's GDS in each slice instance.
+# The top's own layout is the closed one, copied, and its GDS is streamed
+# again with the ECO slice's GDS in each slice instance.
 [files]
 synth = "build/windlass_sre/synth/synth.v"
 def = "$def"
@@ -95,3 +95,12 @@ reason = "scan flip-flops are swapped in and the chains stitched after placement
 name = "eco_filter_operands_unswapped"
 build = "patch -p1 --fuzz=0 -d build/eco/src < tests/cases/eco_old_filter.patch"
 fails = "bench:run/test=wrap"
+
+# The own check that stands in for frozen, on an ECO top's DEF with one row
+# renamed.
+[[fault]]
+name = "eco_top_changed"
+build = "sed -i 's/^ROW ROW_7 /ROW ROW_7X /' build/windlass_sre-eco/final/final.def"
+command = "make check-eco-top"
+says = "FAIL eco top"
+needs = ["build/windlass_sre-eco/final/final.def", "build/windlass_sre/final/final.def"]
