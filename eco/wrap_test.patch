@@ -105,6 +105,15 @@
      journal.finish_all(8'hFF);
      env.credit_delay(1, 24);
      env.memory[0].hold = 1'b1;
+@@ -921,7 +922,7 @@
+     count = env.board.done_count + 1;
+     expected = env.board.expected_status();
+     env.board.start_expected = 1'b1;
+-    env.ring.transfer(start_then_abort_image(16'hFFFF, 8'h01), captured, 1, 1);
++    env.ring.transfer(start_then_abort_image(16'h7FFF, 8'h01), captured, 1, 1);
+     env.board.check_status(captured, expected, "status after an abort before frz_ack");
+     // The abort's update is the ninth ring action from this edge, so it loads
+     // 9 ring periods of 20 ns later.
 @@ -986,11 +987,11 @@
      journal.finish(0);
      env.driver.load(journal);
