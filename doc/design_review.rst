@@ -175,7 +175,8 @@ were fixed in the plan before the ECO was made.
      - The ECO's timing room is the slack through the three compare
        instances, measured on the closed slice first and kept positive with
        the slice's margin after the ECO.
-     - compare-path slack script, closed slice and ECO slice
+     - ``make check-compare-slack``: stored compare +172.5 ps closed,
+       +97.0 ps after the ECO (filter +186.1, forward +329.7), passes
    * - ECO-2
      - Three compare instances change and the spare pool holds about one.
        The final database is filled and the ECO round locks every instance,
@@ -186,14 +187,15 @@ were fixed in the plan before the ECO was made.
        legalized, only touched nets are routed and repaired, and the block is
        filled again. Fillers and replaced cells are listed under
        ``frozen.except`` with the reason.
-     - ``frozen`` at ``sre_slice-eco`` (cells added, removed and moved)
+     - ``frozen`` at ``sre_slice-eco``: 164 cells added, 68 removed, none
+       moved, 432 nets rerouted, passes
    * - ECO-3
      - A goal on the loop slack names a figure that sign-off never measures,
        so ``goals`` fails and ``sre_slice-eco`` can never pass.
      - serious
      - Goals only on figures that the run gives (the frozen check's). The
        slack stays in a project script.
-     - ``goals`` at ``sre_slice-eco``
+     - ``goals`` at ``sre_slice-eco``, on the frozen check's figures, passes
    * - ECO-4
      - Target 100, page holding 90, record 32,868 (32,768 from the target).
        A filter that keeps the old operand order passes it, newest wins drops
@@ -209,11 +211,13 @@ were fixed in the plan before the ECO was made.
        cannot read, so ``frozen`` fails at both ECO levels.
      - serious
      - The start is each level's closed final DEF.
-     - ``frozen`` at ``sre_slice-eco`` and ``windlass_sre-eco``
+     - ``frozen`` at ``sre_slice-eco`` and ``windlass_sre-eco``, both from
+       the closed final DEF, passes
    * - ECO-6
      - Synthesis names only registers and clock gates, so the ECO script
        cannot find the replaced compare cells by name.
      - minor
      - Each cone is found by tracing back from the named registers and macro
        pins.
-     - ECO stage report of the cells replaced
+     - ECO stage report: 183 end points traced to 4 cut points, 96 gates
+       added and 68 removed

@@ -328,8 +328,8 @@ The static drop of 3 % per rail is shared as 0.5 % in each partition and
      - vertical straps over every partition and every top row
    * - 
      - M8, M9
-     - 1.6
-     - 21.6
+     - 2.0
+     - 10.8
      - straps from the bumps
 
 A register file is 8.36 um wide, so every file lies under at least one pair of
@@ -339,8 +339,9 @@ happen to overlap, which differs from one slice instance to the next. The
 vertical M7 straps cross every M6 strap of every instance wherever it stands.
 The V6 cuts from M7 to the partitions' M6 straps use a pitch of 0.078 um, and
 those from M8 to M9 a pitch of 0.114 um, because the default cut arrays break
-the kit's via spacing rules there. The bump pitch is set by the first drop analysis,
-which has not been run yet.
+the kit's via spacing rules there. The first drop analysis of the top set the bump plan:
+bumps on every third M9 strap of each net, 42 um apart along it, each taken
+as nine points across its pad (``flow/lib/bumps.py``, 60 bumps a net).
 
 Scan
 ----
@@ -508,11 +509,11 @@ from the routed database with propagated clocks and the extracted SPEF.
      - 0
      - 57.6 %
 
-Not yet done
-------------
+Later changes
+-------------
 
-The top is placed and clocked on the routed partitions' views, but its
-global route overflows after hold repair on the model write outputs (see
-the run record *Routing of the partitions*), so it has no routed database
-or GDS yet. The drop analysis, the bump pitch and a whole sign-off run are
-still to come, and ``eco.tcl`` has not been run on a change yet.
+Every level is routed to GDS and signed off. The serial-arithmetic ECO is
+taken on the slice's final database by ``flow/sre_slice/eco_serial.tcl``,
+with the outline, pins and clock tree kept (see the run record *The
+serial-arithmetic ECO on the routed slice*). The placement-level round in
+``eco.tcl`` has not been used on a change.

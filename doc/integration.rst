@@ -11,8 +11,9 @@ give what the chip team needs to place, power, time and test the block. The
 behaviour at the ports is specified in the Interface page.
 
 Release 1.0 is the design with the serial-arithmetic ECO on the slice (see
-The ECO). The figures here are from the closed design. Drop and power come
-from the whole sign-off of commit 68d121d (``runs/signoff.csv``). Pins,
+The ECO). The figures here are from the closed design unless marked. Drop and
+power come from the whole sign-off of the layouts of commit d6b23bc
+(``runs/signoff.csv``), which the ECO leaves unchanged to the third digit. Pins,
 clock arrivals and chains come from the hand-off views that
 ``make handoff HANDOFF_SLICE=build/sre_slice`` built on the layout of commit
 d6b23bc.
@@ -354,12 +355,12 @@ counts each partition with its own run.
    * - ``windlass_sre``
      - 2.5%
      - 1.622%
-     - 2.469%
-     - 297.7 mW
+     - 2.468%
+     - 297.6 mW
    * - ``sre_slice``
      - 0.5%
-     - 0.341%
-     - 0.375%
+     - 0.340%
+     - 0.374%
      - 64.1 mW
    * - ``sre_front``
      - 0.5%
@@ -368,7 +369,7 @@ counts each partition with its own run.
      - 39.7 mW
 
 The worst sum of top and partition is 2.886% (``VSS``, top and front end).
-All these figures are from the whole sign-off of commit 68d121d.
+All these figures are from the whole sign-off of the layouts of commit d6b23bc.
 
 Test
 ----
@@ -430,10 +431,38 @@ The ECO
 
 Release 1.0 changes both version compares of the slice to modulo-65,536
 serial arithmetic, as an ECO on the closed slice that keeps its outline,
-pins and clock tree. The top's own layout is the closed one, and its GDS is
-merged with the ECO slice's. The cells changed, the slack through the three
-compares and the sign-off of ``sre_slice-eco`` and ``windlass_sre-eco`` are
-given here once that sign-off has run.
+pins and clock tree. The ECO slice's abstract is byte for byte the closed
+one, and its clock arrivals moved by 0.3 ps at most, so the top keeps its
+closed layout and only its GDS takes the ECO slice's. Nothing at the
+block's boundary changes for the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closed slice
+     - ECO slice
+   * - cells added / removed / moved
+     - 
+     - 164 / 68 / 0 (96 gates, 10 of them spares, and 68 repair buffers)
+   * - nets routed again
+     - 
+     - 432
+   * - slack through the stored / filter / forward compare at SS (ps)
+     - +172.5 / +108.1 / +228.2
+     - +97.0 / +186.1 / +329.7
+   * - setup / hold slack at sign-off (ps)
+     - +30.4 / +7.1
+     - +26.4 / +6.0
+   * - newest-wins loop slack at SS (ps)
+     - 229
+     - 201
+
+``sre_slice-eco`` passes sign-off's release run. ``windlass_sre-eco`` passes
+every check but ``frozen``, which sign-off does not run on a top that is
+unchanged byte for byte; a project check compares the two DEFs instead (see
+the README). Versions outside the window of the version order are handled
+as the Interface page states.
 
 Known limits and open items
 ---------------------------
@@ -464,11 +493,13 @@ Known limits and open items
   never simulated.
 * The four-state reset check runs on the RTL only, not on the netlist.
 * The testbench runs the frozen ``BANK_QUEUE_DEPTH`` of 32 only.
-* Mutants that survived sign-off (two in the slice's control logic, three in
-  the front end, three at the top) are listed in each level's sign-off
-  report.
+* Four mutants survive sign-off's count: a table read enable stuck high
+  (slice and top) and the distributor's output gate forced on (front end),
+  which no port shows and the testbench's power-intent checks catch, and
+  the front end's idle without its bank credits, which is equivalent.
 * The utilization targets are met at placement (53.76% slice, 52.12% front
   end). After the clock trees and hold repair the final layouts are at
-  57.47% and 58.23% (commit 68d121d).
-* The whole sign-off of the ECO design, which release 1.0 is, has not run
-  yet, and neither has its hand-off.
+  57.32% and 58.00% (commit d6b23bc), 57.40% for the ECO slice.
+* ``windlass_sre-eco`` is OPEN on ``frozen`` alone (a 'tool:' row in the
+  pending list): the check refuses a start equal to the final layout, and
+  the ECO top's layout equals the closed one by design.

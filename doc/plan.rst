@@ -396,43 +396,73 @@ Sizes
 
 The first synthesis corrected the plan's estimates. We set
 ``BANK_QUEUE_DEPTH`` to 32, which brings the slice nearest its estimate, and
-froze it with the outline (see the run record of the first synthesis).
+froze it with the outline (see the run record of the first synthesis). The
+table counts standard cells without fillers and macros, from the layout of
+the run *final, port references per corner, whole sign-off* in the run
+table. Tap cells are
+counted apart because they follow the outline's rows, not the logic.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Estimate (cells)
-     - Synthesized
+     - Estimate
+     - Synthesis (depth 32)
      - Placed, without taps
+     - Placed, with taps
+     - Final, without taps
+     - Final, with taps
      - Macros
    * - ``sre_slice`` (x4)
      - 20,000
-     - 17,440
-     - 19,466
+     - 17,497
+     - 19,548
+     - 22,147
+     - 23,528
+     - 26,127
      - 8 ``fakeregfile_128x64``
    * - ``sre_front``
      - 18,000
-     - 3,593
-     - 4,126
+     - 3,592
+     - 4,151
+     - 5,191
+     - 6,536
+     - 7,576
      - 5 ``fakeregfile_64x64``
    * - ``windlass_sre`` own
      - 12,000
      - 501
-     - 3,198
+     - 2,489
+     - 10,457
+     - 4,377
+     - 12,345
      - none
-   * - total
+   * - whole design
      - about 110,000
-     - 73,854
-     - 85,188
+     - 74,081
+     - 84,832
+     - 104,236
+     - 105,025
+     - 124,429
      - 37
 
-The front end and the top are far below their estimates because their
-function is small: the front end holds an input register, eight stream
-states, the FIFO pointers and the credit counts, and the top holds the
-controller and one ring segment, with no register in the spine. Each slice
-is dominated by its bank queues (8 x 32 entries of slot and row, 3,840
-flip-flops) and its valid array (2,048 flip-flops).
+Each slice is dominated by its bank queues (8 x 32 entries of slot and row,
+3,840 flip-flops) and its valid array (2,048 flip-flops), and comes out near
+its estimate. The front end and the top need far less logic than estimated,
+and nothing was cut from their function:
+
+* The front end's FIFO keeps its records in the five register files, so its
+  logic is the input register, the order check with eight stream states, the
+  FIFO pointers and the distributor's credit counts (1,157 flip-flops).
+* The top has no register stage in its spine, since the link budgets close
+  across the channel without one. Its own logic is the restore controller,
+  the settings and one ring segment (149 flip-flops). Its placed cells are
+  mostly port and repair buffers on the long wires between partitions, and
+  its tap cells cover the whole die outside the partitions.
+
+The whole design has about 105,000 cells without taps at the final stage,
+near the estimate of 110,000, because the buffers, the clock trees and the
+hold repair make up what the front end and the top lack in logic.
 
 Floorplan
 ---------
@@ -498,17 +528,17 @@ review or a failing test, named in its commit.
    * - ``sre_slice``
      - 134.028 x 84.24, core equal to die
      - 53.76% (54%)
-     - 57.47%
+     - 57.32% (57.40% after the ECO)
    * - ``sre_front``
      - 25.65 x 140.4, core equal to die
      - 52.12% (52%)
-     - 58.23%
+     - 58.00%
    * - ``windlass_sre``
      - 184.032 x 420.12, core equal to die
      - 63.70% (partitions as blocks)
-     - 63.90%
+     - 63.91%
 
 Utilization counts cells, taps and macros over the core. The figures come
-from the run *final, ring_capture hold untimed, whole sign-off* in the run
-table;
+from the run *final, port references per corner, whole sign-off* in the
+run table;
 the clock trees and hold repair add the difference between the two columns.

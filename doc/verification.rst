@@ -458,7 +458,7 @@ Sign-off's function checks on the two ECO configurations give these results:
    * - ``windlass_sre-eco``
      - 98.5%
      - 99.3%
-     - 28 of 30
+     - 29 of 30
      - 20 of 20
    * - ``sre_slice-eco``
      - 100%
@@ -466,11 +466,14 @@ Sign-off's function checks on the two ECO configurations give these results:
      - 30 of 30
      - 18 of 20
 
-The survivors are of kinds already listed below for the closed design: a
-table macro's read enable stuck high (both configurations), and a record
-applied when it reaches the decision stage during an abort (top). The four
-mutants drawn in ``sre_version_compare`` over the two configurations were all
-caught, two of them by ``+test=wrap``.
+The survivors are of a kind already listed below for the closed design: a
+table macro's read enable stuck high (both configurations). A record applied
+when it reaches the decision stage during an abort survived at the ECO top
+until the abort-in-flight case took a target of 32,767 in the ECO testbench
+(its target of 65,535 filtered every record under serial order); it now fails
+``+test=abort``. The four mutants drawn in ``sre_version_compare`` over the
+two configurations were all caught, two of them by ``+test=wrap``. The
+figures are from the whole runs of commit 682c00c.
 
 Design review findings
 ----------------------
@@ -688,7 +691,7 @@ the workload and storm runs also pass with ``BANK_QUEUE_DEPTH`` at 8.
 
 Sign-off's coverage and mutant checks (``--only
 lock,design,bench,coverage,mutants``) give these results on the bench of
-commit COMMIT:
+commit 1cb9b3f:
 
 .. list-table::
    :header-rows: 1
@@ -750,3 +753,9 @@ The mutants that survived the earlier bench, and where they stand now:
   so the records out by slot credits equal the sum of those out by bank
   credits, and all slot credits home means all bank credits home. The credit
   check asserts this in every simulator run.
+
+The power intent survivors are also planted as faults in every whole
+sign-off run (``power_table_read`` at the slice and the top,
+``power_output_gate`` at the front end). Each runs the bench with the
+internal checks on a copy of the RTL with the mutant's change and must print
+the check's failure, so every run shows them caught.

@@ -1,20 +1,20 @@
 name,figure,value
 sre_front,bench_latency_cycles,9
 sre_front,bench_records_per_kcycle,1000
-sre_front,cell_area_um2,896.262
+sre_front,cell_area_um2,887.937
 sre_front,core_area_um2,2145.59
 sre_front,die_area_um2,3601.26
 sre_front,excepted_endpoints,195
 sre_front,exceptions,6
-sre_front,hold_slack_ns,0.009659
+sre_front,hold_slack_ns,0.0083
 sre_front,max_delays_ns,1.25
 sre_front,multicycles,9
 sre_front,period_ns,1.25
-sre_front,power_mw,39.6758
-sre_front,setup_slack_ns,0.051286
+sre_front,power_mw,39.6678
+sre_front,setup_slack_ns,0.062354
 sre_front,synth_cells,3592
 sre_front,timed_endpoints,5954
-sre_front,wire_length_um,44679.9
+sre_front,wire_length_um,44783.7
 sre_slice,bench_latency_cycles,9
 sre_slice,bench_records_per_kcycle,1000
 sre_slice,cell_area_um2,4166.06
@@ -31,6 +31,22 @@ sre_slice,setup_slack_ns,0.030172
 sre_slice,synth_cells,17497
 sre_slice,timed_endpoints,30396
 sre_slice,wire_length_um,176961
+sre_slice-eco,bench_latency_cycles,9
+sre_slice-eco,bench_records_per_kcycle,1000
+sre_slice-eco,cell_area_um2,4157.6
+sre_slice-eco,core_area_um2,11290.5
+sre_slice-eco,die_area_um2,11290.5
+sre_slice-eco,excepted_endpoints,151
+sre_slice-eco,exceptions,6
+sre_slice-eco,hold_slack_ns,0.006021
+sre_slice-eco,max_delays_ns,1.25
+sre_slice-eco,multicycles,9
+sre_slice-eco,period_ns,1.25
+sre_slice-eco,power_mw,64.1125
+sre_slice-eco,setup_slack_ns,0.026375
+sre_slice-eco,synth_cells,17500
+sre_slice-eco,timed_endpoints,30396
+sre_slice-eco,wire_length_um,179163
 windlass_sre,bench_latency_cycles,9
 windlass_sre,bench_records_per_kcycle,1000
 windlass_sre,cell_area_um2,406.374
@@ -47,3 +63,19 @@ windlass_sre,setup_slack_ns,0.15264
 windlass_sre,synth_cells,501
 windlass_sre,timed_endpoints,5968
 windlass_sre,wire_length_um,126221
+windlass_sre-eco,bench_latency_cycles,9
+windlass_sre-eco,bench_records_per_kcycle,1000
+windlass_sre-eco,cell_area_um2,412.847
+windlass_sre-eco,core_area_um2,77315.5
+windlass_sre-eco,die_area_um2,77315.5
+windlass_sre-eco,excepted_endpoints,250
+windlass_sre-eco,exceptions,8
+windlass_sre-eco,hold_slack_ns,0.012758
+windlass_sre-eco,max_delays_ns,1.25
+windlass_sre-eco,multicycles,9
+windlass_sre-eco,period_ns,1.25
+windlass_sre-eco,power_mw,297.595
+windlass_sre-eco,setup_slack_ns,0.161404
+windlass_sre-eco,synth_cells,501
+windlass_sre-eco,timed_endpoints,5968
+windlass_sre-eco,wire_length_um,125769

@@ -168,6 +168,46 @@ Area is the standard-cell area without macros.
      - 0
      - 406
      - 68d121d
+   * - final, port references per corner, whole sign-off
+     - ``sre_slice``
+     - GDS, SIGNOFF PASS
+     - +0.030
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 4,148
+     - d6b23bc
+   * - final, port references per corner, whole sign-off
+     - ``sre_front``
+     - GDS, SIGNOFF PASS
+     - +0.062
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 888
+     - d6b23bc
+   * - final, port references per corner, whole sign-off
+     - ``windlass_sre``
+     - GDS, SIGNOFF PASS
+     - +0.161
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 413
+     - d6b23bc
+   * - ECO, serial compares, whole sign-off
+     - ``sre_slice-eco``
+     - GDS, SIGNOFF PASS
+     - +0.026
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 4,158
+     - 6e718ef
 
 Records:
 * :doc:`first_synthesis`
@@ -180,3 +220,5 @@ Records:
 * :doc:`top_routing`
 * :doc:`signoff_final`
 * :doc:`hold_correlation`
+* :doc:`eco_slice`
+* :doc:`release`

@@ -1,0 +1,96 @@
+Whole sign-off of the closed and the ECO design, and the release run
+=====================================================================
+
+Every level was laid out again after the port references changed (commit
+d6b23bc, :doc:`hold_correlation`), and the ECO slice was laid out on the
+closed slice's final database (commit 6e718ef, :doc:`eco_slice`). Each
+configuration then had one whole run, and the released levels a release run
+(``signoff run --release``) after the run that wrote their records, since
+sign-off compares a release run with the record and will not write it in the
+same run.
+
+Closed design
+-------------
+
+::
+
+    SIGNOFF PASS sre_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS sre_front: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS windlass_sre: 31 passed; not applicable: frozen, antenna, rebuilt
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sre_slice``
+     - ``sre_front``
+     - ``windlass_sre``
+   * - setup slack, worst corner (ps)
+     - +30.4
+     - +62.4
+     - +161.4
+   * - hold slack, worst corner (ps)
+     - +7.1
+     - +8.3
+     - +12.9
+   * - static drop, worst rail
+     - 0.374%
+     - 0.417%
+     - 2.47% (VSS)
+   * - power (mW)
+     - 64.1
+     - 39.7
+     - 297.6
+   * - mutants caught, all / control
+     - 100% / 90%
+     - 96.7% / 95%
+     - 96.7% / 100%
+   * - faults caught
+     - 2 of 2
+     - 4 of 4
+     - 14 of 14
+
+The slice's and the top's runs were made before the power-intent fault was
+added at each; at the slice it passed in a run of its own (``--only faults``,
+3 of 3), at the top it was not run on its own.
+
+ECO design
+----------
+
+``sre_slice-eco`` passed its whole run and then the release run::
+
+    PASS  frozen       5 of 5 items passed, 88 s
+            note: placement: frozen.except allows 68 changes
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sre_slice-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The frozen check gives 164 cells added (96 gates and 68 repair buffers), 68
+removed, none moved or resized, and 432 nets rerouted. Setup is +26.4 ps at
+SS and hold +6.0 ps at SS (+7.1 ps at FF), against +30.4 and +7.1 ps on the
+closed slice. Drop and power are unchanged to the third digit.
+
+``sre_front`` passed its release run unchanged from the closed design.
+
+``windlass_sre-eco`` passed every check except ``frozen`` in its first whole
+run::
+
+    ERROR frozen       0 of 1 items passed, 15 s
+            error run: frozen.start is the final layout itself
+
+The top is unchanged by design: the ECO slice's abstract equals the closed
+slice's, so the ECO top's final DEF is the closed top's database written out
+again, equal byte for byte. Sign-off's frozen check does not run when its
+start equals the final layout, so it can't show the top unchanged. The row
+``windlass_sre-eco:frozen`` in ``signoff/pending`` starts with 'tool:', and
+``make check-eco-top`` compares the two DEFs in its place (planted as a fault
+on a DEF with one row renamed). A release run allows nothing open, so
+``windlass_sre-eco`` cannot pass it while that row stands.
+
+The same first run showed one mutant of the ECO top surviving that the closed
+top's bench catches: a record applied during an abort. Under serial order the
+abort-in-flight case's target of 65,535 filtered its records (versions 2000
+and up). The ECO testbench now gives that case a target of 32,767, and the
+mutant fails ``test=abort`` (commit 682c00c).
+
+TOPECO_RESULT
