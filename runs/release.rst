@@ -46,13 +46,13 @@ Closed design
      - 96.7% / 95%
      - 96.7% / 100%
    * - faults caught
-     - 2 of 2
+     - 3 of 3
      - 4 of 4
-     - 14 of 14
+     - 15 of 15
 
-The slice's and the top's runs were made before the power-intent fault was
-added at each; at the slice it passed in a run of its own (``--only faults``,
-3 of 3), at the top it was not run on its own.
+The slice's and the top's figures are from their runs with ``--record`` at
+commit f6ef2e6, which wrote their rows of ``runs/signoff.csv``; the runs
+before them, on the same layouts, gave the same figures and verdicts.
 
 ECO design
 ----------
@@ -93,4 +93,26 @@ abort-in-flight case's target of 65,535 filtered its records (versions 2000
 and up). The ECO testbench now gives that case a target of 32,767, and the
 mutant fails ``test=abort`` (commit 682c00c).
 
-TOPECO_RESULT
+Second whole run of ``windlass_sre-eco`` (commit 682c00c), with the pending
+row, and its release run::
+
+    SIGNOFF OPEN windlass_sre-eco (not signed off): 30 passed; open: frozen; not applicable: antenna, rebuilt, record
+    SIGNOFF FAIL windlass_sre-eco (not signed off): 31 passed; failed: frozen; not applicable: antenna, rebuilt
+
+Every other check passes under the release bars, ``levels`` included, on the
+ECO slice's run. Setup +161.4 ps and hold +12.8 ps, drop 1.62% (VDD) and
+2.47% (VSS), power 297.6 mW, coverage 98.5% of lines and 99.3% of branches,
+mutants 29 of 30 and 20 of 20 (the survivor is a table read enable stuck
+high), faults 2 of 2. The release runs of ``sre_slice-eco`` (on the same ECO
+testbench) and ``sre_front`` pass::
+
+    SIGNOFF PASS sre_slice-eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS sre_front: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Own checks on the ECO design (``make checks-eco``): scan shift through every
+chain with the ECO slice's final netlist, reset from X on the ECO RTL, flat
+timing in both modes (setup +74 ps at SS, hold +7 ps at FF), port registers
+at most 16.7 ps from the mean, summed drop at most 2.886%, compare-path slack
+(stored +97.0, filter +186.1, forward +329.7 ps) and the unchanged top, all
+pass. On the closed design (``make checks``) the same checks pass, with flat
+setup +112 ps and hold +7 ps.

@@ -17,20 +17,20 @@ sre_front,timed_endpoints,5954
 sre_front,wire_length_um,44783.7
 sre_slice,bench_latency_cycles,9
 sre_slice,bench_records_per_kcycle,1000
-sre_slice,cell_area_um2,4166.06
+sre_slice,cell_area_um2,4148.43
 sre_slice,core_area_um2,11290.5
 sre_slice,die_area_um2,11290.5
 sre_slice,excepted_endpoints,151
 sre_slice,exceptions,6
-sre_slice,hold_slack_ns,0.001957
+sre_slice,hold_slack_ns,0.007081
 sre_slice,max_delays_ns,1.25
 sre_slice,multicycles,9
 sre_slice,period_ns,1.25
-sre_slice,power_mw,64.1183
-sre_slice,setup_slack_ns,0.030172
+sre_slice,power_mw,64.1168
+sre_slice,setup_slack_ns,0.03039
 sre_slice,synth_cells,17497
 sre_slice,timed_endpoints,30396
-sre_slice,wire_length_um,176961
+sre_slice,wire_length_um,177140
 sre_slice-eco,bench_latency_cycles,9
 sre_slice-eco,bench_records_per_kcycle,1000
 sre_slice-eco,cell_area_um2,4157.6
@@ -49,20 +49,20 @@ sre_slice-eco,timed_endpoints,30396
 sre_slice-eco,wire_length_um,179163
 windlass_sre,bench_latency_cycles,9
 windlass_sre,bench_records_per_kcycle,1000
-windlass_sre,cell_area_um2,406.374
+windlass_sre,cell_area_um2,412.847
 windlass_sre,core_area_um2,77315.5
 windlass_sre,die_area_um2,77315.5
 windlass_sre,excepted_endpoints,250
 windlass_sre,exceptions,8
-windlass_sre,hold_slack_ns,0.015239
+windlass_sre,hold_slack_ns,0.012858
 windlass_sre,max_delays_ns,1.25
 windlass_sre,multicycles,9
 windlass_sre,period_ns,1.25
-windlass_sre,power_mw,297.652
-windlass_sre,setup_slack_ns,0.15264
+windlass_sre,power_mw,297.637
+windlass_sre,setup_slack_ns,0.161404
 windlass_sre,synth_cells,501
 windlass_sre,timed_endpoints,5968
-windlass_sre,wire_length_um,126221
+windlass_sre,wire_length_um,125769
 windlass_sre-eco,bench_latency_cycles,9
 windlass_sre-eco,bench_records_per_kcycle,1000
 windlass_sre-eco,cell_area_um2,412.847

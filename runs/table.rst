@@ -208,6 +208,16 @@ Area is the standard-cell area without macros.
      - 0
      - 4,158
      - 6e718ef
+   * - ECO, serial compares, whole sign-off
+     - ``windlass_sre-eco``
+     - GDS, SIGNOFF OPEN (``frozen``, tool row)
+     - +0.161
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 413
+     - 682c00c
 
 Records:
 * :doc:`first_synthesis`

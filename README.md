@@ -20,7 +20,9 @@ run on a top that is unchanged byte for byte (a `tool:` row in
 The closed design before the ECO stays buildable and signed off: SIGNOFF PASS
 at `sre_slice`, `sre_front` and `windlass_sre`.** Figures are from the
 layouts of commit d6b23bc (closed design) and 6e718ef (ECO slice), and the
-records in `runs/signoff.csv` from the whole runs of commit 77e2550. The RTL,
+records in `runs/signoff.csv` from the whole runs of commits f6ef2e6
+(closed slice and top), 682c00c (`windlass_sre-eco`) and 87c982e
+(`sre_slice-eco`, `sre_front`). The RTL,
 `BANK_QUEUE_DEPTH` (32) and the partition outlines are frozen (see *RTL
 freeze* in `doc/plan.rst`), and every outline is a goal of the locked limits.
 
