@@ -212,29 +212,22 @@ $(ECO_RESULTS)/abstract/timing_ff.lib: $(ECO_RESULTS)/final/final.odb flow/lib/a
 .SECONDARY: $(ECO_RESULTS)/final/final.odb
 
 # TOP WITH THE ECO SLICE
-# The top keeps its closed database while the ECO slice's abstract equals the
-# closed slice's. A session reads it with the partitions' views and writes it
-# as the ECO top's final database, which sign-off compares with the closed
-# final DEF. The GDS is streamed from it with the ECO slice's GDS in every
-# slice instance and the front end's as laid out.
+# The ECO does not edit the top, so the top's own database is the closed one,
+# read as it is; this holds only while the ECO slice's abstract equals the
+# closed slice's. The GDS is streamed from the closed top's final DEF with the
+# ECO slice's GDS in every slice instance and the front end's as laid out.
 ECO_TOP := $(BUILD)/windlass_sre-eco
 
-.PHONY: final-windlass_sre-eco gds-windlass_sre-eco
-final-windlass_sre-eco: $(ECO_TOP)/final/final.def
+.PHONY: gds-windlass_sre-eco
 gds-windlass_sre-eco: $(ECO_TOP)/final/windlass_sre.gds
 
-$(ECO_TOP)/final/final.def: $(BUILD)/windlass_sre/final/final.odb $(ECO_RESULTS)/abstract/timing_ff.lib \
-    flow/windlass_sre/eco_top.tcl
+$(ECO_TOP)/final/windlass_sre.gds: $(BUILD)/windlass_sre/final/final.def $(ECO_RESULTS)/abstract/timing_ff.lib \
+    $(ECO_RESULTS)/final/sre_slice.gds flow/lib/stream.py
 	cmp $(BUILD)/sre_slice/abstract/sre_slice.lef $(ECO_RESULTS)/abstract/sre_slice.lef \
 	  || { echo "the ECO slice's abstract differs from the closed slice's, so the top must be laid out again"; exit 1; }
-	mkdir -p $(ECO_TOP)
-	CLOSED_TOP=$(BUILD)/windlass_sre/final/final.odb $(call pnr_env,windlass_sre) RESULTS_DIR=$(ECO_TOP) \
-	  $(PNR) -exit -no_splash -threads $(PNR_THREADS) flow/windlass_sre/eco_top.tcl > $(ECO_TOP)/final.log 2>&1 \
-	  || { tail -20 $(ECO_TOP)/final.log; exit 1; }
-
-$(ECO_TOP)/final/windlass_sre.gds: $(ECO_TOP)/final/final.def $(ECO_RESULTS)/final/sre_slice.gds flow/lib/stream.py
 	test -f $(call gds_of,sre_front)
-	$(KLAYOUT) -zz -r flow/lib/stream.py -rd design=windlass_sre -rd def_file=$(ECO_TOP)/final/final.def \
+	mkdir -p $(ECO_TOP)/final
+	$(KLAYOUT) -zz -r flow/lib/stream.py -rd design=windlass_sre -rd def_file=$(BUILD)/windlass_sre/final/final.def \
 	  -rd output=$@ -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(subst $(BUILD)/sre_slice/abstract/,$(ECO_RESULTS)/abstract/,$(call stream_lefs,windlass_sre))" \
 	  -rd gds="$(subst $(call gds_of,sre_slice),$(ECO_RESULTS)/final/sre_slice.gds,$(call stream_gds,windlass_sre))" \
