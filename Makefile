@@ -52,13 +52,14 @@ signoff: layout
 
 # RELEASE
 # Release 1.0 is the ECO design. Sign-off's release bars at each of its
-# levels, with nothing open, and their figures recorded.
+# levels, with nothing open. A release run cannot record, so its record check
+# compares the figures with those that make signoff's whole runs recorded.
 RELEASE_CONFIGURATIONS := sre_slice-eco sre_front windlass_sre-eco
 
 release: layout
 	@status=0; \
 	for configuration in $(RELEASE_CONFIGURATIONS); do \
-	  signoff run signoff/$$configuration.toml --release --record -j $(SIGNOFF_JOBS) --out build/signoff/$$configuration || status=1; \
+	  signoff run signoff/$$configuration.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$$configuration || status=1; \
 	done; \
 	exit $$status
 

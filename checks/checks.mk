@@ -116,20 +116,6 @@ checks-eco:
 	$(MAKE) check-scan-windlass_sre CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_STAGE=final/final \
 	  SCAN_BLOCK_sre_slice=build/sre_slice-eco/final/final.v || status=1; \
 	$(MAKE) check-reset-x CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_DESIGN=windlass_sre-eco || status=1; \
-	$(MAKE) -k check-flat-timing check-port-clocks check-ir-sum check-compare-slack-sre_slice-eco check-eco-top \
+	$(MAKE) -k check-flat-timing check-port-clocks check-ir-sum check-compare-slack-sre_slice-eco \
 	  CHECKS_DIR=$(ECO_CHECKS_DIR) SIGNOFF_DIR=$(ECO_CHECKS_DIR)/signoff || status=1; \
 	exit $$status
-
-# ECO TOP UNCHANGED
-# Sign-off's frozen check does not compare a layout with an identical start,
-# so the ECO top's final DEF is compared with the closed top's here.
-ECO_TOP_DEF    ?= build/windlass_sre-eco/final/final.def
-CLOSED_TOP_DEF ?= build/windlass_sre/final/final.def
-
-.PHONY: check-eco-top
-check-eco-top:
-	@if cmp -s $(CLOSED_TOP_DEF) $(ECO_TOP_DEF); then \
-	  echo "PASS eco top: $(ECO_TOP_DEF) equals $(CLOSED_TOP_DEF)"; \
-	else \
-	  echo "FAIL eco top: $(ECO_TOP_DEF) differs from $(CLOSED_TOP_DEF)"; exit 1; \
-	fi

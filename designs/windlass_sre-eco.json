@@ -66,7 +66,7 @@
       "+test=abort",
       "+test=credit_hold",
       "+test=random +seed=1",
-      "+test=wrap"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

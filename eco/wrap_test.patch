@@ -166,7 +166,27 @@
      env.read_status("after the credit hold run");
      $display("run credit_hold: credit line held low then abort (DR-04), start refused with credits owed, core reset, full restore");
    endtask
-@@ -1151,6 +1152,7 @@
+@@ -1127,7 +1128,7 @@
+     void'($value$plusargs("seed=%d", seed));
+     case (test)
+       "workload":  watchdog_us = 80.0;
+-      "journal":   watchdog_us = 150.0;
++      "journal":   watchdog_us = 250.0;
+       "abort":     watchdog_us = 120.0;
+       default:     watchdog_us = 100.0;
+     endcase
+@@ -1143,7 +1144,9 @@
+       "workload":    test_workload();
+       "latency":     test_latency();
+       "merge":       test_merge();
+-      "journal":     test_journal();
++      // The serial-arithmetic ECO's wrap case follows the journal run's own
++      // cases, so that the ECO design keeps every run of the closed design.
++      "journal":     begin test_journal(); test_wrap(env, seed); end
+       "drain":       test_drain();
+       "storm":       test_storm();
+       "core_reset":  test_core_reset();
+@@ -1151,6 +1154,7 @@
        "abort":       test_abort();
        "credit_hold": test_credit_hold();
        "random":      test_random();

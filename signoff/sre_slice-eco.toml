@@ -133,12 +133,12 @@ reason = "scan flip-flops are swapped in and the chains stitched after placement
 
 # FAULTS
 # The closed design's filter instance kept with the serial body. It differs
-# only for a record 32,768 from the target, which test=wrap sends to pages
-# with no valid version.
+# only for a record 32,768 from the target, which the wrap case (part of
+# test=journal on the ECO testbench) sends to pages with no valid version.
 [[fault]]
 name = "eco_filter_operands_unswapped"
 build = "patch -p1 --fuzz=0 -d build/eco/src < tests/cases/eco_old_filter.patch"
-fails = "bench:run/test=wrap"
+fails = "bench:run/test=journal"
 
 # ECO GOALS
 # Bounds on the frozen check's figures, a little above the ECO stage's run

@@ -3,22 +3,19 @@ name = "windlass_sre-eco"
 design = "designs/windlass_sre-eco.json"
 
 [vars]
-def = "build/windlass_sre-eco/final/final.def"
+def = "build/windlass_sre/final/final.def"
 slice_views = "build/sre_slice-eco/abstract"
 front_views = "build/sre_front/abstract"
 
 # LAYOUT
-# The top's own layout is the closed one, copied, and its GDS is streamed
-# again with the ECO slice's GDS in each slice instance.
+# The ECO does not edit the top: its own layout is the closed top's final
+# database, read as it is, so this configuration has no frozen table. Its GDS
+# is the closed top's streamed again with the ECO slice's GDS in each slice
+# instance, and its timing reads the ECO slice's views.
 [files]
 synth = "build/windlass_sre/synth/synth.v"
 def = "$def"
 gds = "build/windlass_sre-eco/final/windlass_sre.gds"
-
-[frozen]
-start = "build/windlass_sre/final/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the ECO changes only the slice, so the top's own cells, wires and pins stay as closed"
 
 [[mode]]
 name = "func"
@@ -89,18 +86,9 @@ reason = "scan flip-flops are swapped in and the chains stitched after placement
 
 # FAULTS
 # The closed design's filter instance kept with the serial body. It differs
-# only for a record 32,768 from the target, which test=wrap sends to pages
-# with no valid version.
+# only for a record 32,768 from the target, which the wrap case (part of
+# test=journal on the ECO testbench) sends to pages with no valid version.
 [[fault]]
 name = "eco_filter_operands_unswapped"
 build = "patch -p1 --fuzz=0 -d build/eco/src < tests/cases/eco_old_filter.patch"
-fails = "bench:run/test=wrap"
-
-# The own check that stands in for frozen, on an ECO top's DEF with one row
-# renamed.
-[[fault]]
-name = "eco_top_changed"
-build = "sed -i 's/^ROW ROW_7 /ROW ROW_7X /' build/windlass_sre-eco/final/final.def"
-command = "make check-eco-top"
-says = "FAIL eco top"
-needs = ["build/windlass_sre-eco/final/final.def", "build/windlass_sre/final/final.def"]
+fails = "bench:run/test=journal"
