@@ -83,3 +83,17 @@ SYNTH_BLACKBOXES_sre_slice-eco :=
 .PHONY: equiv-sre_slice-eco
 equiv-sre_slice-eco: $$(or $$(NETLIST),build/sre_slice-eco/final/final.v) build/sre_slice-eco/synth/synth.v
 	$(call eqcheck_job,sre_slice-eco,$(or $(NETLIST),build/sre_slice-eco/final/final.v),$(realpath build)/sre_slice-eco/equivalence)
+
+# METAL-ONLY ECO
+# The metal-only slice's final netlist against release 1.1's RTL. The
+# registers are release 1.0's, so the hints of 1.0's synthesis serve.
+EQCHECK_TOP_sre_slice-metal      := sre_slice
+EQCHECK_MERGE_sre_slice-metal    := ICGx.*
+EQCHECK_FILES_sre_slice-metal     = $(metal_design_files)
+EQCHECK_STAGES_sre_slice-metal   := build/sre_slice-eco/synth/stages
+SYNTH_MACROS_sre_slice-metal     := $(SYNTH_MACROS_sre_slice)
+SYNTH_BLACKBOXES_sre_slice-metal :=
+
+.PHONY: equiv-sre_slice-metal
+equiv-sre_slice-metal: $$(or $$(NETLIST),build/sre_slice-metal/final/final.v) build/sre_slice-eco/synth/synth.v
+	$(call eqcheck_job,sre_slice-metal,$(or $(NETLIST),build/sre_slice-metal/final/final.v),$(realpath build)/sre_slice-metal/equivalence)

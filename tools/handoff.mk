@@ -1,10 +1,11 @@
 # HAND-OFF VIEWS
 # The released design goes to build/handoff/LEVEL/. Each level is taken from
 # a source folder laid out as the flow leaves one (final/, abstract/). The
-# slice comes from the ECO; HANDOFF_SLICE=build/sre_slice hands off the
-# closed slice instead. The top's own layout is the closed one either way,
-# and its GDS is streamed again with the chosen slice inside.
-HANDOFF_SLICE   ?= $(BUILD)/sre_slice-eco
+# slice is release 1.1's metal-only slice; HANDOFF_SLICE=build/sre_slice-eco
+# hands off release 1.0 and HANDOFF_SLICE=build/sre_slice the closed slice.
+# The top's own layout is the closed one in every case, and its GDS is
+# streamed again with the chosen slice inside.
+HANDOFF_SLICE   ?= $(BUILD)/sre_slice-metal
 HANDOFF_FRONT   ?= $(BUILD)/sre_front
 HANDOFF_TOP     ?= $(BUILD)/windlass_sre
 HANDOFF_DIR     ?= $(BUILD)/handoff
@@ -14,7 +15,7 @@ HANDOFF_CORNERS := ss tt ff
 handoff_source = $(if $(filter sre_slice,$(1)),$(HANDOFF_SLICE),$(if $(filter sre_front,$(1)),$(HANDOFF_FRONT),$(HANDOFF_TOP)))
 
 # INPUTS
-# Inputs are checked, never made: a missing ECO slice must stop the hand-off
+# Inputs are checked, never made: a missing slice must stop the hand-off
 # and not start a layout run.
 handoff_partition_inputs = $(addprefix $(call handoff_source,$(1))/final/,final.odb final.v final.spef $(1).gds) \
   $(addprefix $(call handoff_source,$(1))/abstract/,$(1).lef \

@@ -234,3 +234,66 @@ $(ECO_TOP)/final/windlass_sre.gds: $(BUILD)/windlass_sre/final/final.def $(ECO_R
 	  -rd allow_empty='fakeregfile_.*' > $(ECO_TOP)/gds.log 2>&1 \
 	  || { tail -20 $(ECO_TOP)/gds.log; exit 1; }
 	tail -1 $(ECO_TOP)/gds.log
+
+# METAL-ONLY ECO
+# Release 1.1's change of the credit error bit, taken on release 1.0's final
+# slice database by flow/sre_slice/eco_metal.tcl into a level of its own. It
+# starts only from a rebuilt release 1.0 whose base layers match the
+# committed fingerprint. The GDS, the views and the picture follow as for the
+# ECO slice, and the top's GDS is the closed top's with this slice's GDS.
+METAL_SLICE   := sre_slice-metal
+METAL_RESULTS := $(BUILD)/$(METAL_SLICE)
+METAL_TOP     := $(BUILD)/windlass_sre-metal
+
+metal_run = DESIGN_NAME=sre_slice PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow NUM_CORES=$(PNR_THREADS) \
+  RESULTS_DIR=$(METAL_RESULTS) SDC_FILE=constraints/sre_slice.sdc BLOCK_VIEWS= \
+  $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(1) \
+  > $(METAL_RESULTS)/$(2).log 2>&1 || { tail -20 $(METAL_RESULTS)/$(2).log; exit 1; }
+
+.PHONY: final-$(METAL_SLICE) gds-$(METAL_SLICE) abstract-$(METAL_SLICE) gds-windlass_sre-metal
+final-$(METAL_SLICE): $(METAL_RESULTS)/final/final.odb
+gds-$(METAL_SLICE): $(METAL_RESULTS)/final/sre_slice.gds
+abstract-$(METAL_SLICE): $(METAL_RESULTS)/abstract/timing_ff.lib
+gds-windlass_sre-metal: $(METAL_TOP)/final/windlass_sre.gds
+
+$(METAL_RESULTS)/final/final.odb: $(ECO_RESULTS)/final/final.odb constraints/sre_slice.sdc flow/sre_slice/eco_metal.tcl \
+    flow/lib/metal_trace.py flow/lib/eco_trace.py flow/sre_slice/setup.tcl $(PNR_LIBRARY) \
+    checks/fingerprint.py fingerprints/1.0/sre_slice.txt
+	$(MAKE) --no-print-directory check-fingerprint-sre_slice
+	mkdir -p $(METAL_RESULTS)
+	ECO_FROM=$(ECO_RESULTS)/final/final.odb $(call metal_run,flow/sre_slice/eco_metal.tcl,metal)
+	grep -E '^metal( trace)?:' $(METAL_RESULTS)/metal.log
+
+$(addprefix $(METAL_RESULTS)/final/final.,def v spef): $(METAL_RESULTS)/final/final.odb ;
+
+$(METAL_RESULTS)/final/sre_slice.gds: $(METAL_RESULTS)/final/final.odb flow/lib/stream.py
+	$(KLAYOUT) -zz -r flow/lib/stream.py -rd design=sre_slice -rd def_file=$(METAL_RESULTS)/final/final.def \
+	  -rd output=$@ -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(call stream_lefs,sre_slice)" -rd gds="$(call stream_gds,sre_slice)" \
+	  -rd allow_empty='fakeregfile_.*' > $(METAL_RESULTS)/gds.log 2>&1 \
+	  || { tail -20 $(METAL_RESULTS)/gds.log; exit 1; }
+	tail -1 $(METAL_RESULTS)/gds.log
+
+$(METAL_RESULTS)/abstract/timing_ff.lib: $(METAL_RESULTS)/final/final.odb flow/lib/abstract.tcl flow/lib/open_pins.py
+	mkdir -p $(METAL_RESULTS)/abstract
+	$(call metal_run,flow/lib/abstract.tcl,abstract_lef)
+	CORNER=ss $(call metal_run,flow/lib/abstract.tcl,abstract_ss)
+	CORNER=tt $(call metal_run,flow/lib/abstract.tcl,abstract_tt)
+	CORNER=ff $(call metal_run,flow/lib/abstract.tcl,abstract_ff)
+
+.PRECIOUS: $(METAL_RESULTS)/abstract/timing_ff.lib $(METAL_RESULTS)/final/sre_slice.gds
+.SECONDARY: $(METAL_RESULTS)/final/final.odb
+
+$(METAL_TOP)/final/windlass_sre.gds: $(BUILD)/windlass_sre/final/final.def $(METAL_RESULTS)/abstract/timing_ff.lib \
+    $(METAL_RESULTS)/final/sre_slice.gds flow/lib/stream.py
+	cmp $(BUILD)/sre_slice/abstract/sre_slice.lef $(METAL_RESULTS)/abstract/sre_slice.lef \
+	  || { echo "the metal slice's abstract differs from the closed slice's, so the top must be laid out again"; exit 1; }
+	test -f $(call gds_of,sre_front)
+	mkdir -p $(METAL_TOP)/final
+	$(KLAYOUT) -zz -r flow/lib/stream.py -rd design=windlass_sre -rd def_file=$(BUILD)/windlass_sre/final/final.def \
+	  -rd output=$@ -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(subst $(BUILD)/sre_slice/abstract/,$(METAL_RESULTS)/abstract/,$(call stream_lefs,windlass_sre))" \
+	  -rd gds="$(subst $(call gds_of,sre_slice),$(METAL_RESULTS)/final/sre_slice.gds,$(call stream_gds,windlass_sre))" \
+	  -rd allow_empty='fakeregfile_.*' > $(METAL_TOP)/gds.log 2>&1 \
+	  || { tail -20 $(METAL_TOP)/gds.log; exit 1; }
+	tail -1 $(METAL_TOP)/gds.log

@@ -55,3 +55,23 @@ build/sre_slice-eco/synth/synth.v: $(ECO_DESIGN) $$(eco_design_files) constraint
 	  -e 's/.*FLOW-040.* missed by \([0-9.]*\) ps.*/setup_slack_ps -\1/p' build/sre_slice-eco/synth/synth.log \
 	  >> build/sre_slice-eco/synth/summary.txt
 	cat build/sre_slice-eco/synth/summary.txt
+
+# METAL-ONLY ECO
+# Release 1.1's slice synthesized afresh from its own design file. The
+# layout does not use it: sign-off's equivalence compares the metal-only
+# netlist with it.
+METAL_DESIGN ?= designs/sre_slice-metal.json
+metal_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(METAL_DESIGN))
+
+.PHONY: synth-sre_slice-metal
+synth-sre_slice-metal: build/sre_slice-metal/synth/synth.v
+
+build/sre_slice-metal/synth/synth.v: $(METAL_DESIGN) $$(metal_design_files) constraints/sre_slice.sdc tools/synth.tcl
+	rm -rf build/sre_slice-metal/synth
+	mkdir -p build/sre_slice-metal/synth
+	SYNTH_TOP=sre_slice SYNTH_OUT=build/sre_slice-metal/synth SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT="$(SYNTH_VT)" \
+	SYNTH_MACROS="$(SYNTH_MACROS_sre_slice)" SYNTH_BLACKBOXES= \
+	SYNTH_SDC=constraints/sre_slice.sdc SYNTH_FILES="$(metal_design_files)" \
+	  $(GATESYN) tools/synth.tcl > build/sre_slice-metal/synth/synth.log 2>&1 \
+	  || { tail -20 build/sre_slice-metal/synth/synth.log; exit 1; }
+	cat build/sre_slice-metal/synth/summary.txt
