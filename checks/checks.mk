@@ -11,7 +11,7 @@ FLAT_MODES      := func shift
 targets_def = $(or $(TARGETS_DEF_$(1)),build/$(1)/place/placed.def)
 
 .PHONY: checks check-targets check-flat-timing $(addprefix check-flat-timing-,$(FLAT_MODES)) check-port-clocks check-ir-sum \
-  check-compare-slack $(addprefix check-compare-slack-,sre_slice sre_slice-eco)
+  check-compare-slack $(addprefix check-compare-slack-,sre_slice sre_slice-eco sre_slice-metal)
 
 checks: check-scan check-reset-x check-targets check-flat-timing check-port-clocks check-ir-sum check-compare-slack
 
@@ -86,7 +86,7 @@ COMPARE_MARGIN_PS ?= 10
 
 check-compare-slack: $(addprefix check-compare-slack-,$(COMPARE_LEVELS))
 
-$(addprefix check-compare-slack-,sre_slice sre_slice-eco): check-compare-slack-%:
+$(addprefix check-compare-slack-,sre_slice sre_slice-eco sre_slice-metal): check-compare-slack-%:
 	mkdir -p $(CHECKS_DIR)/compare_slack
 	COMPARE_NETLIST=build/$*/final/final.v COMPARE_SPEF=build/$*/final/final.spef COMPARE_SDC=$(COMPARE_SDC) \
 	  COMPARE_MARGIN_PS=$(COMPARE_MARGIN_PS) COMPARE_REPORT_DIR=$(CHECKS_DIR)/compare_slack PLATFORM_DIR=$(CHECK_PLATFORM) \
@@ -95,27 +95,52 @@ $(addprefix check-compare-slack-,sre_slice sre_slice-eco): check-compare-slack-%
 	  grep -E '^(PASS|FAIL|compare slack)' $(CHECKS_DIR)/compare_slack/$*.log; \
 	  [ $$status -eq 0 ] && grep -q -E '^compare slack .*: 3 passed, 0 failed$$' $(CHECKS_DIR)/compare_slack/$*.log
 
-# ECO DESIGN
-# The own checks on the released design. The ECO slice's final netlist and
-# sign-off run stand in for the closed slice's, and the ECO's RTL for the
-# reset check; the front end and the top's own layout are the closed ones.
-# The utilization and SLVT targets are read at placement, which the ECO does
-# not touch, so check-targets is the closed design's.
-ECO_CHECKS_DIR := build/checks-eco
-
-.PHONY: checks-eco
-checks-eco:
-	rm -rf $(ECO_CHECKS_DIR)/signoff
-	mkdir -p $(ECO_CHECKS_DIR)/signoff
-	ln -s ../../signoff/sre_slice-eco $(ECO_CHECKS_DIR)/signoff/sre_slice
-	ln -s ../../signoff/sre_front $(ECO_CHECKS_DIR)/signoff/sre_front
-	ln -s ../../signoff/windlass_sre-eco $(ECO_CHECKS_DIR)/signoff/windlass_sre
+# RELEASED DESIGNS
+# The own checks on release 1.0 (suffix eco) and release 1.1 (suffix metal).
+# That release's slice, with its final netlist and sign-off run, stands in
+# for the closed slice, and its RTL for the reset check; the front end and
+# the top's own layout are the closed ones. The utilization and SLVT targets
+# are read at placement, which neither release touches, so check-targets is
+# the closed design's.
+.PHONY: checks-eco checks-metal
+checks-eco checks-metal: checks-%:
+	rm -rf build/checks-$*/signoff
+	mkdir -p build/checks-$*/signoff
+	ln -s ../../signoff/sre_slice-$* build/checks-$*/signoff/sre_slice
+	ln -s ../../signoff/sre_front build/checks-$*/signoff/sre_front
+	ln -s ../../signoff/windlass_sre-$* build/checks-$*/signoff/windlass_sre
 	status=0; \
-	$(MAKE) check-scan-sre_slice CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_STAGE=final/final \
-	  SCAN_NETLIST=build/sre_slice-eco/final/final.v || status=1; \
-	$(MAKE) check-scan-windlass_sre CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_STAGE=final/final \
-	  SCAN_BLOCK_sre_slice=build/sre_slice-eco/final/final.v || status=1; \
-	$(MAKE) check-reset-x CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_DESIGN=windlass_sre-eco || status=1; \
-	$(MAKE) -k check-flat-timing check-port-clocks check-ir-sum check-compare-slack-sre_slice-eco \
-	  CHECKS_DIR=$(ECO_CHECKS_DIR) SIGNOFF_DIR=$(ECO_CHECKS_DIR)/signoff || status=1; \
+	$(MAKE) check-scan-sre_slice CHECKS_DIR=build/checks-$* SCAN_STAGE=final/final \
+	  SCAN_NETLIST=build/sre_slice-$*/final/final.v || status=1; \
+	$(MAKE) check-scan-windlass_sre CHECKS_DIR=build/checks-$* SCAN_STAGE=final/final \
+	  SCAN_BLOCK_sre_slice=build/sre_slice-$*/final/final.v || status=1; \
+	$(MAKE) check-reset-x CHECKS_DIR=build/checks-$* CHECKS_DESIGN=windlass_sre-$* || status=1; \
+	$(MAKE) -k check-flat-timing check-port-clocks check-ir-sum check-compare-slack-sre_slice-$* \
+	  CHECKS_DIR=build/checks-$* SIGNOFF_DIR=build/checks-$*/signoff || status=1; \
 	exit $$status
+
+# BASE-LAYER FINGERPRINTS
+# Release 1.0's base layers are taped out. Each level's committed fingerprint
+# was written from the final DEF of a build from a clean checkout, and a
+# rebuilt level must match it before the metal-only ECO starts from it.
+FINGERPRINT_DIR   := fingerprints/1.0
+FINGERPRINT_LEVELS := sre_slice sre_front windlass_sre
+fingerprint_def    = build/$(if $(filter sre_slice,$(1)),sre_slice-eco,$(1))/final/final.def
+
+.PHONY: check-fingerprint $(addprefix check-fingerprint-,$(FINGERPRINT_LEVELS)) write-fingerprints
+check-fingerprint:
+	@status=0; \
+	for level in $(FINGERPRINT_LEVELS); do \
+	  $(MAKE) --no-print-directory check-fingerprint-$$level || status=1; \
+	done; \
+	exit $$status
+
+$(addprefix check-fingerprint-,$(FINGERPRINT_LEVELS)): check-fingerprint-%:
+	@python3 checks/fingerprint.py check --def $(call fingerprint_def,$*) --design $* \
+	  --fingerprint $(FINGERPRINT_DIR)/$*.txt
+
+# Written once, from the clean-checkout build of release 1.0.
+write-fingerprints:
+	mkdir -p $(FINGERPRINT_DIR)
+	$(foreach level,$(FINGERPRINT_LEVELS),python3 checks/fingerprint.py write --def $(call fingerprint_def,$(level)) \
+	  --design $(level) --fingerprint $(FINGERPRINT_DIR)/$(level).txt && ) true
