@@ -221,3 +221,93 @@ were fixed in the plan before the ECO was made.
        pins.
      - ECO stage report: 183 end points traced to 4 cut points, 96 gates
        added and 68 removed
+   * - ECO-7
+     - The ECO does not edit the top, so the top's final DEF is the closed
+       one. With a ``[frozen]`` table at ``windlass_sre-eco`` sign-off refuses
+       the check ('frozen.start is the final layout itself'), the level stays
+       OPEN and its release run fails. This showed in the release run, after
+       ECO-5 had given both levels a frozen table.
+     - serious
+     - A frozen table only on a level that the ECO edits.
+       ``windlass_sre-eco`` reads the closed top's database as it is, with
+       the ECO slice's views and GDS.
+     - release run of ``windlass_sre-eco``, without a frozen table since
+       commit a622535 (no result recorded yet)
+
+The metal-only ECO (release 1.1)
+--------------------------------
+
+Release 1.1 clears each slice's ``credit_error`` when the status is captured
+instead of at core reset alone, as a metal-only change of release 1.0's
+slice. The plan's section on it was reviewed in the same way, against the
+requirements, the plan and release 1.0 as it landed, and the findings were
+fixed in the plan. The bench results are those of ``make bench-metal`` and
+``make bench-metal-base`` (run record *Credit run on release 1.0*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 10 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MO-1
+     - A stage built like the serial-arithmetic one cuts the bit's D net. The
+       old driver then loads nothing and is removed, a new gate is made whose
+       master matches no free spare, and repair and legalization buffer and
+       move cells. ``base_layers`` fails, and the change would need new base
+       masks.
+     - serious
+     - The stage wires spare gates into the bit's existing feedback and runs
+       no legalization, fill or repair. It stops if any instance would be
+       created, removed, resized or moved.
+     - ``frozen`` at ``sre_slice-metal`` with its goals of 0 cells added,
+       removed, moved and resized (no result recorded yet)
+   * - MO-2
+     - The bench expects ``credit_error`` to stay high from the drain run's
+       surplus credit until a core reset. On release 1.1 the capture after
+       the one that reports the error reads it low, so a correct design
+       fails the drain run.
+     - medium
+     - The patch moves the bench's expectation to the new rule, and the
+       status table's row for the bit with it.
+     - bench ``test=drain`` on release 1.1, which reads status twice after the
+       surplus (high, then low), passes. It fails on release 1.0's RTL.
+   * - MO-3
+     - The case first planned put a surplus in the first cycle after the
+       clear. A design in which the clear wins sets the bit there as well, so
+       the one new rule, that a surplus in the load cycle counts, was never
+       tried.
+     - medium
+     - One surplus a capture in successive captures, with the bit set at
+       every edge from the first one that samples ``ring_capture`` high to 4
+       after the load edge. Each must be reported by exactly one capture.
+     - bench ``test=credit_hold`` on release 1.1, passes. Fault
+       ``metal_clear_wins`` fails it: the surplus in the load cycle is read by
+       no capture.
+   * - MO-4
+     - With the bit cleared at the restore's clear: restore A ends clean, the
+       ring pass that starts restore B captures 0, a surplus arrives while
+       ``frz_req`` waits for ``frz_ack``, and B's clear erases it before any
+       capture.
+     - medium
+     - The bit is cleared in the cycle that loads the status snapshot, so
+       every error is reported by exactly one capture. A ring reset between a
+       capture and the end of its shift is the one stated loss.
+     - bench ``test=credit_hold`` on release 1.1, with a surplus 20 cycles
+       after ``frz_req`` rises and ``frz_ack`` held back 200 cycles, passes.
+       Fault ``metal_clear_at_restore`` fails it.
+   * - MO-5
+     - The frozen start is release 1.0 as make rebuilds it. A tool or script
+       change that moves one cell moves the start with it, so
+       ``base_layers`` still passes while the 1.1 GDS needs new base masks.
+     - medium
+     - A fingerprint of each level's 1.0 base layers is committed with its
+       generator. The metal stage and ``make signoff`` fail when a rebuild
+       differs from it.
+     - the base-layer fingerprint check (``make check-fingerprint``) passes
+       on release 1.0's slice (160,198 instances). It fails on a copy of that
+       DEF with one filler moved by one site, the change of the fault
+       ``fingerprint_filler_moved``.

@@ -341,7 +341,8 @@ Each port has a credit count, 8 after reset. A write is sent only while the
 count is above zero, and the count falls by one at each write. It rises by one
 for each cycle in which ``mwN_credit`` is sampled high. A credit that would
 make more credits returned than writes sent since the core left reset is
-ignored and sets the port's sticky credit error bit (ring status).
+ignored and sets the port's credit error bit (ring status, see `Credit error
+bit`_).
 
 The model memory must accept a write in every cycle (there is no ready). It is
 reset with ``rst_n``, owes no credit after a reset, and returns each credit
@@ -693,7 +694,9 @@ All bits are status, for the slice's own port.
        cycle before ``mwN_valid``
    * - 36
      - ``credit_error``
-     - Sticky: a credit arrived at a full count since the last core reset
+     - A credit arrived at a full count since the last status capture or core
+       reset (release 1.1, see `Credit error bit`_). In release 1.0 and the
+       closed design: since the last core reset
    * - 39:37
      - 
      - Captures 0
@@ -702,7 +705,55 @@ The restore counters are cleared at the clear of each restore. The status
 image is taken from the core when the core sees ``ring_capture`` rise, which
 is at most 4 ``clk`` cycles after the ``ring_clk`` edge that drives it, and
 well inside the capture cycle. Status bits that change in those cycles may
-show either value.
+show either value. In release 1.1 a credit error in those cycles is reported
+by this capture or by the next one, never by both.
+
+Credit error bit
+~~~~~~~~~~~~~~~~
+
+Each slice's ``credit_error`` is set by a credit that its port ignores at a
+full count (a surplus credit, see `Model write ports`_). Release 1.1 changes
+only when the bit is cleared. In the closed design and release 1.0 it is
+sticky until the next core reset, so one error shows in every later capture
+and software cannot tell in which restore it happened. In release 1.1 the bit
+holds until the status is next captured, so each error is reported by exactly
+one capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Design
+     - Set
+     - Cleared
+   * - Closed design, release 1.0
+     - by a surplus credit
+     - by a core reset
+   * - Release 1.1
+     - by a surplus credit, also one in the load cycle
+     - at the end of the load cycle, and by a core reset
+
+The core samples ``ring_capture`` through a two-flop synchronizer and loads
+its status snapshot in the cycle after the synchronized ``ring_capture``
+rises: the load cycle. The snapshot is therefore loaded at the second ``clk``
+edge after the first one that samples ``ring_capture`` high, or at the third
+where the synchronizer's first flop resolves late. In release 1.1 that load
+edge takes ``credit_error`` as it stood in the load cycle and clears it. A
+surplus credit in the load cycle sets the bit again at the load edge, so it is
+reported by the next capture. In register terms, at each edge the bit becomes
+(``credit_error`` and not load) or surplus, and 0 in reset. The number of
+edges from the edge that samples a surplus credit to the bit is the slice's
+own, so which of two captures reports a credit sampled close to the load edge
+is not given here, but exactly one of them does.
+
+A capture held high through a core reset loads at the edge at which the core
+leaves reset, as given under `Resets`_, and that load clears the bit as any
+other does.
+
+One loss is accepted. A ring reset between a capture and the end of the shift
+that reads it out discards the captured image, and the credit error that it
+held with it. The load has already cleared the bit, so no later capture
+reports that error.
 
 Orders that are free
 --------------------
@@ -717,6 +768,9 @@ Where requests meet on one resource, the outcome is as follows.
 * A credit return in the same cycle as a write on that port: both count; the
   count stays the same. A credit that was not owed is an error whatever else
   happens in its cycle.
+* A surplus credit in the cycle that loads the status snapshot (release 1.1):
+  the snapshot takes ``credit_error`` as it was, and the surplus sets it again
+  for the next capture.
 * A ring update and ``frz_ack`` in the same cycle: the update is seen by the
   core a few cycles later and takes effect after the acknowledge.
 * Status captured while a restore runs: each bit holds a value that it had in

@@ -475,6 +475,136 @@ until the abort-in-flight case took a target of 32,767 in the ECO testbench
 two configurations were all caught, two of them by ``+test=wrap``. The
 figures are from the whole runs of commit 682c00c.
 
+Release 1.1 testbench
+---------------------
+
+Release 1.1 clears each slice's ``credit_error`` in the cycle that loads the
+status snapshot, and keeps everything else at the ports as in release 1.0
+(interface page, *Credit error bit*). Its testbench is the ECO testbench with
+``eco/credit_error_capture.patch`` applied after the ECO's two patches. ``make
+metal-sources`` writes it with the patched RTL to ``build/metal/src``.
+
+The patch changes how the scoreboard expects the bit. The bench follows
+``ring_capture`` at the port through the core's two-flop synchronizer as the
+interface page gives it, so it knows each load edge. It keeps every surplus
+credit with the edge that sampled it, and at each load edge moves into the
+snapshot those whose bit was set before that edge. A capture must therefore
+read the bit high exactly when a surplus set it between the previous load
+edge and its own, and a core reset drops every surplus still waiting. Every
+run judges the bit this way. The drain run now reads status twice after its
+surplus, high and then low (MO-2), and in the core reset run the surplus at
+the first edge after a reset is read by the first capture and by no later one.
+
+The specification gives the load edge but not the edge at which a surplus
+credit reaches ``credit_error``, and the bench cannot look inside the slice,
+so it measures that delay at the ports. After a core reset the bit is clear,
+and the first capture shows a surplus exactly when its bit was set before the
+load edge, whichever rule clears the bit. The bench sends a surplus on port 0
+at 1, 2 and more edges before the load edge, each after a core reset of its
+own, until the first capture shows it. A credit sampled 1 edge before the
+load edge is not shown and one sampled 2 edges before is, so the bit is set 1
+edge after the edge that samples the credit. Release 1.0 gives the same
+delay. Until the delay is known the scoreboard refuses to judge a snapshot
+with a surplus within 8 edges of its load.
+
+To place a surplus at an exact edge, the bench queues one idle ring cycle
+ahead of the capture. The ring driver drives ``ring_capture`` 2 ns after a
+``ring_clk`` edge, so the first ``clk`` edge after that drive is the first to
+sample it and the load edge is 2 edges later. The bench computes that edge
+from the time of the ring edge, sets the surplus so that its bit is set at
+the chosen offset, and checks the load edge against the edge count at which
+the capture was driven.
+
+The case joins the credit run (``+test=credit_hold``). Sign-off takes twelve
+runs at most and release 1.0 already uses all twelve, and the credit run is
+the one about model credits and core resets. After the run's own DR-04 case
+it goes on as follows:
+
+* The delay measurement above, two core resets and two captures.
+* A core reset with a surplus on port 0 at the first edge after it. The first
+  capture after the reset (the start of restore A) must read it, and the next
+  one must not.
+* A surplus with a write of restore A on port 2, read by the start of restore
+  B alone.
+* MO-4. Restore B's ``frz_ack`` is held back 200 cycles and a surplus on port
+  3 comes 20 cycles after ``frz_req`` rises, between the capture that started
+  B and B's clear. B ends cleanly, and the next capture must read it.
+* MO-3. Eight captures in a row, of which the first seven each carry one
+  surplus, on the ports in turn. Their bits are set from the first edge that
+  samples ``ring_capture`` high, 2 edges before the load edge, to 4 edges
+  after it. Each capture is checked in full against the scoreboard, and each
+  surplus must be read by exactly one of the captures up to the next surplus
+  on its port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 40 32
+
+   * - Capture
+     - Port
+     - Bit set, from the load edge
+     - Read by
+   * - 0
+     - 0
+     - -2 (first edge that samples ``ring_capture``)
+     - capture 0
+   * - 1
+     - 1
+     - -1
+     - capture 1
+   * - 2
+     - 2
+     - 0 (surplus in the load cycle)
+     - capture 3
+   * - 3
+     - 3
+     - +1
+     - capture 4
+   * - 4
+     - 0
+     - +2
+     - capture 5
+   * - 5
+     - 1
+     - +3
+     - capture 6
+   * - 6
+     - 2
+     - +4
+     - capture 7
+
+The surplus in the load cycle is the one that tells the rule apart from a
+clear that wins, so the run covers MO-3 only because capture 2 is in the
+list. The run prints the measured delay in its ``run credit_hold:`` line.
+
+Two faults, each a patch applied to ``build/metal/src``, must fail the credit
+run:
+
+* ``metal_clear_wins``, where the load clears the bit even when a surplus
+  comes in the same cycle. It fails 2 of 461,613 checks: capture 3 reads slice
+  2's bit low, and the surplus of capture 2 is read by no capture.
+* ``metal_clear_at_restore``, where the bit is cleared at the restore's clear
+  instead of at the snapshot load. It fails 25 checks. The first is the MO-4
+  surplus, which restore B's clear erases before capture 0 reads it. With no
+  restore during the eight captures, every later one reads every earlier
+  surplus again.
+
+``make bench-metal-base`` runs the credit run of this testbench on release
+1.0's RTL, where it must fail, and it does with 31 of 461,613 checks (run
+record *Credit run on release 1.0*). The drain and core reset runs fail there
+too, with one check each.
+
+``make bench-metal`` runs the twelve runs of the release 1.1 configurations
+on the patched copy with the internal checks, and all pass in the simulator
+and in Verilator. The credit run grew from 40 us to 103 us of simulated time
+and the twelve runs from 558 us to 621 us, nearly all of it in the twelve
+ring passes of the new case. In sign-off's bench check (``--only
+design,bench`` on ``sre_slice-metal``) the runs took 47.6 s, against 39.3 s for
+``sre_slice-eco`` in the same minutes on a machine at a load of about 10,
+which is above the 40 s that sign-off advises for gatesim and mutants.
+Sign-off's coverage, mutant and gatesim checks have not been run on release
+1.1.
+
 Design review findings
 ----------------------
 

@@ -44,3 +44,56 @@ bench-eco: eco-sources
 bench-eco-closed: eco-sources
 	$(MAKE) bench SIM_DIR=build/bench-eco-closed BENCH_RUNS=test=wrap \
 	  SIM_FILES="$(foreach file,$(eco_sim_files),$(if $(filter rtl/%,$(file)),$(file),$(ECO_SRC)/$(file)))"
+
+# RELEASE 1.1 SOURCES
+# Release 1.1 clears credit_error when the status is captured. Its RTL and
+# testbench are a copy under build/metal/src with release 1.0's patches and
+# one more, assembled and synced in the same way as the ECO's copy.
+METAL_SRC     := build/metal/src
+METAL_STAGE   := build/metal/stage
+METAL_BASE    := build/metal/base
+METAL_PATCH   := eco/credit_error_capture.patch
+METAL_PATCHES := $(ECO_PATCHES) $(METAL_PATCH)
+
+.PHONY: metal-sources metal-refresh
+
+metal-sources:
+	rm -rf $(METAL_STAGE)
+	mkdir -p $(METAL_STAGE) $(METAL_SRC)
+	cp -r rtl tb macros $(METAL_STAGE)/
+	for patch_file in $(METAL_PATCHES); do \
+	  echo "applying $$patch_file"; \
+	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -r - -d $(METAL_STAGE) < $$patch_file || exit 1; \
+	done
+	rsync -rc --delete $(METAL_STAGE)/ $(METAL_SRC)/
+	rm -rf $(METAL_STAGE)
+
+# Rewrites release 1.1's patch from an edited copy under build/metal/src, for
+# example make metal-refresh FILES=tb/sre_tb_if.sv. The patch applies on top
+# of release 1.0's, so the script runs in build/metal/base, which holds release
+# 1.0's sources and their checksums where the script looks for them.
+metal-refresh:
+	rm -rf $(METAL_BASE)
+	mkdir -p $(METAL_BASE)/build/eco
+	cp -r rtl tb macros $(METAL_BASE)/
+	for patch_file in $(ECO_PATCHES); do \
+	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --silent -r - -d $(METAL_BASE) < $$patch_file || exit 1; \
+	done
+	cd $(METAL_BASE) && find rtl tb macros -type f | LC_ALL=C sort | xargs sha256sum > build/eco/sources.sha256
+	test -e $(METAL_PATCH) || : > $(METAL_PATCH)
+	cd $(METAL_BASE) && bash $(CURDIR)/eco/refresh_patch.sh $(CURDIR)/$(METAL_PATCH) $(CURDIR)/$(METAL_SRC) $(FILES)
+
+# RELEASE 1.1 TESTBENCH
+# The twelve runs of release 1.1 on its own RTL, and its credit run on release
+# 1.0's RTL, where it must fail.
+metal_bench_runs = $(shell python3 -c 'import json; print(" ".join(a.replace("+", "").replace(" ", ",") for a in json.load(open("designs/sre_slice-metal.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-metal bench-metal-base
+
+bench-metal: metal-sources
+	$(MAKE) bench SIM_DIR=build/bench-metal BENCH_RUNS="$(call metal_bench_runs)" \
+	  SIM_FILES="$(addprefix $(METAL_SRC)/,$(eco_sim_files))"
+
+bench-metal-base: eco-sources metal-sources
+	$(MAKE) bench SIM_DIR=build/bench-metal-base BENCH_RUNS=test=credit_hold \
+	  SIM_FILES="$(foreach file,$(eco_sim_files),$(if $(filter rtl/%,$(file)),$(ECO_SRC)/$(file),$(METAL_SRC)/$(file)))"
