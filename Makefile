@@ -4,7 +4,7 @@ LEVELS := sre_slice sre_front windlass_sre
 # unchanged get back the dates of the last build.
 $(shell mkdir -p build && python3 scripts/restore_mtimes.py)
 
-.PHONY: all ci model bench synth place layout signoff release signoff-early signoff-quick check-floorplan handoff clean
+.PHONY: all ci model bench synth place layout signoff release release-1.0 signoff-early signoff-quick check-floorplan handoff clean
 
 all: place
 
@@ -25,21 +25,27 @@ place: $(addprefix place-,$(LEVELS))
 
 # LAYOUT
 # Every level to GDS, with the partitions' views and the pictures, then the
-# ECO slice on the closed slice's final database and the top's GDS with it.
+# ECO slice on the closed slice's final database and the top's GDS with it
+# (release 1.0), then the metal-only slice on release 1.0's slice and the
+# top's GDS with that (release 1.1). The metal-only stage first checks
+# release 1.0's slice against its base-layer fingerprint.
 layout:
 	$(MAKE) gds-windlass_sre pictures
 	$(MAKE) eco-sources
 	$(MAKE) gds-windlass_sre-eco runs/sre_slice-eco_routed.png
+	$(MAKE) metal-sources
+	$(MAKE) gds-windlass_sre-metal synth-sre_slice-metal runs/sre_slice-metal_routed.png
 
 # SIGN-OFF
 # The whole sign-off of each configuration, one after another, with its
 # figures written to runs/signoff.csv, then the project's own checks on the
-# final layouts and the sign-off's reports, for the closed design and for the
-# ECO design. The utilization targets size the outlines at placement, so
+# final layouts and the sign-off's reports, for the closed design, release
+# 1.0 and release 1.1, and release 1.0's base layers against their
+# fingerprints. The utilization targets size the outlines at placement, so
 # check-targets reads the placed DEFs. Every run and check goes ahead; the
 # target fails if any of them failed.
 SIGNOFF_JOBS   ?= 8
-CONFIGURATIONS := $(LEVELS) sre_slice-eco windlass_sre-eco
+CONFIGURATIONS := $(LEVELS) sre_slice-eco windlass_sre-eco sre_slice-metal windlass_sre-metal
 
 signoff: layout
 	@status=0; \
@@ -48,17 +54,28 @@ signoff: layout
 	done; \
 	$(MAKE) -k checks SCAN_STAGE=final/final || status=1; \
 	$(MAKE) checks-eco || status=1; \
+	$(MAKE) checks-metal || status=1; \
+	$(MAKE) check-fingerprint || status=1; \
 	exit $$status
 
 # RELEASE
-# Release 1.0 is the ECO design. Sign-off's release bars at each of its
-# levels, with nothing open. A release run cannot record, so its record check
-# compares the figures with those that make signoff's whole runs recorded.
-RELEASE_CONFIGURATIONS := sre_slice-eco sre_front windlass_sre-eco
+# Release 1.1 is the metal-only design and release 1.0 the serial-arithmetic
+# ECO design. Sign-off's release bars at each level, with nothing open. A
+# release run cannot record, so its record check compares the figures with
+# those that make signoff's whole runs recorded.
+RELEASE_CONFIGURATIONS     := sre_slice-metal sre_front windlass_sre-metal
+RELEASE_1.0_CONFIGURATIONS := sre_slice-eco sre_front windlass_sre-eco
 
 release: layout
 	@status=0; \
 	for configuration in $(RELEASE_CONFIGURATIONS); do \
+	  signoff run signoff/$$configuration.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$$configuration || status=1; \
+	done; \
+	exit $$status
+
+release-1.0: layout
+	@status=0; \
+	for configuration in $(RELEASE_1.0_CONFIGURATIONS); do \
 	  signoff run signoff/$$configuration.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$$configuration || status=1; \
 	done; \
 	exit $$status
