@@ -10,23 +10,26 @@ edge, and the control ring and scan ports are on the south edge. These notes
 give what the chip team needs to place, power, time and test the block. The
 behaviour at the ports is specified in the Interface page.
 
-Release 1.0 is the design with the serial-arithmetic ECO on the slice (see
-The ECO). The figures here are from the closed design unless marked. Drop and
-power come from the whole sign-off of the layouts of commit d6b23bc
-(``runs/signoff.csv``), which the ECO leaves unchanged to the third digit. Pins,
-clock arrivals and chains come from the hand-off views that
-``make handoff HANDOFF_SLICE=build/sre_slice`` built on the layout of commit
-d6b23bc.
+Release 1.1 is the current release: release 1.0, the design with the
+serial-arithmetic ECO on the slice (see The ECO), with the metal-only change
+of the slice's credit error bit (see Release 1.1). The figures here are from
+the closed design unless marked. Drop and power come from the whole sign-off
+of the clean-checkout build of commit a622535 (``runs/signoff.csv``), which
+neither ECO changes to the third digit; that build's layouts equal those of
+commit d6b23bc. Pins, clock arrivals and chains come from the hand-off views
+that ``make handoff HANDOFF_SLICE=build/sre_slice`` built on the layout of
+commit d6b23bc.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of every level into
 ``build/handoff/LEVEL/``, with a ``manifest.txt`` that names the commit, the
-source folder of each level and a checksum of every file. The slice is taken
-from the ECO (``build/sre_slice-eco``) and the target fails when that is
-missing. ``HANDOFF_SLICE=build/sre_slice`` hands off the closed slice. The
-front end and the top's own layout are the closed ones in both cases.
+source folder of each level and a checksum of every file. The slice is
+release 1.1's (``build/sre_slice-metal``) and the target fails when that is
+missing. ``HANDOFF_SLICE=build/sre_slice-eco`` hands off release 1.0 and
+``HANDOFF_SLICE=build/sre_slice`` the closed slice. The front end and the
+top's own layout are the closed ones in every case.
 
 .. list-table::
    :header-rows: 1
@@ -458,11 +461,63 @@ block's boundary changes for the chip.
      - 229
      - 201
 
-``sre_slice-eco`` passes sign-off's release run. ``windlass_sre-eco`` passes
-every check but ``frozen``, which sign-off does not run on a top that is
-unchanged byte for byte; a project check compares the two DEFs instead (see
-the README). Versions outside the window of the version order are handled
-as the Interface page states.
+``sre_slice-eco``, ``sre_front`` and ``windlass_sre-eco`` pass sign-off's
+release run on the clean-checkout build of commit a622535. The top is not
+edited, so ``windlass_sre-eco`` reads the closed top's database as it is and
+has no frozen table. Versions outside the window of the version order are
+handled as the Interface page states.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one rule: a slice's ``credit_error`` status bit is
+cleared in the core cycle that loads the status snapshot and by core reset,
+instead of by core reset alone, and a surplus credit in the load cycle sets
+it again for the next capture. Every credit error is therefore reported by
+exactly one capture. The one loss is a ring reset between a capture and the
+end of its shift, which discards that image, error bit included. No port,
+no timing at the boundary and no other status bit changes (Interface page,
+*Credit error bit*). Software that reads status at the end of each restore
+can now tell in which restore an error happened.
+
+The change is metal-only. Release 1.0's base layers are reused unchanged at
+every level, fillers and tap cells included, and checked against the
+committed fingerprints in ``fingerprints/1.0``. In the slice two spare gates
+(a NOR2 and a NAND2 used as an inverter) mask the bit's feedback with the
+snapshot's enable, and six nets are routed again (``runs/metal_slice.rst``).
+The slice's abstract, and so the top's database, equal release 1.0's. The
+chip takes new metal and via masks for the slice and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares in each slice
+     - Release 1.0
+     - Release 1.1
+   * - full adder, XNOR2, AOI21, OAI21
+     - 16, 8, 8, 8
+     - 16, 8, 8, 8
+   * - NAND2, NOR2
+     - 11, 11
+     - 10, 10
+   * - inverter
+     - 0
+     - 0
+
+Thin margins
+------------
+
+Two figures of the released design sit close to their limits:
+
+* The ECO slice's hold slack is +6.0 ps at SS (+7.1 ps at FF) against a
+  requirement of 0, at the ``dist_data`` inputs against the slice's input
+  budget. The slice's flow repairs hold to 8 ps at its fast-corner view, and
+  sign-off's slow-corner hold reads about 2 ps lower there. The real path
+  from the front end is timed in the flat run, which reads +7 ps at FF.
+* The top's static drop on VSS is 2.47% against its 2.5% share. It comes
+  from the register-file current over the front end with the bumps fed as
+  points on the pads. The summed drop with a partition is at most 2.886%
+  against 3%.
 
 Known limits and open items
 ---------------------------
@@ -500,6 +555,6 @@ Known limits and open items
 * The utilization targets are met at placement (53.76% slice, 52.12% front
   end). After the clock trees and hold repair the final layouts are at
   57.32% and 58.00% (commit d6b23bc), 57.40% for the ECO slice.
-* ``windlass_sre-eco`` is OPEN on ``frozen`` alone (a 'tool:' row in the
-  pending list): the check refuses a start equal to the final layout, and
-  the ECO top's layout equals the closed one by design.
+* Release 1.1 needs a passing ``make check-fingerprint`` on the rebuilt
+  release 1.0 before its metal stage runs. A tool change that moves one
+  cell of release 1.0 stops the build rather than shipping new base masks.

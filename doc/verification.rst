@@ -334,8 +334,9 @@ interface page gives under *Version order*. Its testbench is this one with
 * The reference model judges the checkpoint filter and newest wins in serial
   order. It computes (a - b) mod 65,536, where the RTL compares 15 bits and
   selects on bit 15, so the two are written independently.
-* A new file, ``sre_tb_wrap_pkg.sv``, holds the run ``+test=wrap``, which the
-  top module reaches through one import and one case item.
+* A new file, ``sre_tb_wrap_pkg.sv``, holds the wrap case. The top module
+  reaches it through one import. It runs at the end of ``+test=journal``, and
+  alone as ``+test=wrap``.
 * Under serial order no target admits every version, only the 32,768 at or
   before it. The latency, drain, storm, abort and credit hold runs took a
   target of 65,535 to mean "no filter", and without a change they fail their
@@ -344,9 +345,29 @@ interface page gives under *Version order*. Its testbench is this one with
   need every record applied they use a target of 32,767, and the storm and
   credit hold runs draw their versions below 32,768.
 
-Sign-off takes twelve runs at most, so the two ECO configurations run
-``+test=wrap`` in place of ``+test=random +seed=2``. The ECO's coverage and
-mutant figures are from that set.
+Sign-off takes twelve runs at most, and the ECO design must keep every run
+of the closed design, ``+test=random +seed=2`` included. The wrap case
+therefore joins the journal run, the run about journal contents and the
+filter: ``+test=journal`` on the ECO testbench runs the closed design's
+journal cases and then the wrap case, so both ECO configurations run the
+same twelve runs as the closed design. The stand-alone ``+test=wrap`` serves
+``make bench-eco-closed`` only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Closed design
+     - Release 1.0 and 1.1
+   * - ``+test=journal``
+     - journal cases
+     - journal cases, then the wrap case
+   * - ``+test=credit_hold``
+     - DR-04 case
+     - release 1.1 adds the credit error case (below)
+   * - the other ten
+     - as listed above
+     - the same
 
 The wrap run has four restores on streams 0 to 3. In the first three each
 case below goes to one page on every port, so all four slices see it.
@@ -439,10 +460,10 @@ The run passes on the ECO RTL in both simulators and fails on the closed RTL
 (run record *Wrap run on the closed design*). It also fails on copies of the
 ECO RTL in which the filter keeps the closed instance's operand order with the
 serial body (a sign-off fault in both ECO configurations), or in which the
-forward or the stored compare alone is left unsigned. ``make bench-eco`` runs
-the ECO configurations' twelve runs on the patched copy in the simulator, and
-``make bench-eco-closed`` runs ``+test=wrap`` on the closed RTL, where it must
-fail.
+forward or the stored compare alone is left unsigned. The sign-off fault now
+fails ``+test=journal``, which holds the case. ``make bench-eco`` runs the ECO
+configurations' twelve runs on the patched copy in the simulator, and ``make
+bench-eco-closed`` runs ``+test=wrap`` on the closed RTL, where it must fail.
 
 Sign-off's function checks on the two ECO configurations give these results:
 

@@ -80,12 +80,16 @@ run::
 
 The top is unchanged by design: the ECO slice's abstract equals the closed
 slice's, so the ECO top's final DEF is the closed top's database written out
-again, equal byte for byte. Sign-off's frozen check does not run when its
-start equals the final layout, so it can't show the top unchanged. The row
-``windlass_sre-eco:frozen`` in ``signoff/pending`` starts with 'tool:', and
-``make check-eco-top`` compares the two DEFs in its place (planted as a fault
-on a DEF with one row renamed). A release run allows nothing open, so
-``windlass_sre-eco`` cannot pass it while that row stands.
+again, equal byte for byte. Sign-off's frozen check compares an edited
+layout with its start and refuses a start equal to the final layout by
+design, so the error was the configuration's and not the command's. At the
+time a row ``windlass_sre-eco:frozen`` with a 'tool:' reason went into
+``signoff/pending`` and ``make check-eco-top`` compared the two DEFs; that
+reason was wrong. The fix (review finding ECO-7) is no frozen table on a level
+that the ECO does not edit: ``windlass_sre-eco`` now reads the closed top's
+final database as it is, the row and the DEF check are gone, and the release
+run of the clean-checkout build passes (run record *Clean-checkout build and
+sign-off*).
 
 The same first run showed one mutant of the ECO top surviving that the closed
 top's bench catches: a record applied during an abort. Under serial order the
@@ -113,6 +117,6 @@ Own checks on the ECO design (``make checks-eco``): scan shift through every
 chain with the ECO slice's final netlist, reset from X on the ECO RTL, flat
 timing in both modes (setup +74 ps at SS, hold +7 ps at FF), port registers
 at most 16.7 ps from the mean, summed drop at most 2.886%, compare-path slack
-(stored +97.0, filter +186.1, forward +329.7 ps) and the unchanged top, all
-pass. On the closed design (``make checks``) the same checks pass, with flat
+(stored +97.0, filter +186.1, forward +329.7 ps) and the unchanged top (the
+DEF check since removed), all pass. On the closed design (``make checks``) the same checks pass, with flat
 setup +112 ps and hold +7 ps.

@@ -210,7 +210,7 @@ Area is the standard-cell area without macros.
      - 6e718ef
    * - ECO, serial compares, whole sign-off
      - ``windlass_sre-eco``
-     - GDS, SIGNOFF OPEN (``frozen``, tool row)
+     - GDS, SIGNOFF OPEN (``frozen`` refused, finding ECO-7)
      - +0.161
      - 0
      - +0.013
