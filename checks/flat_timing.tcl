@@ -47,14 +47,28 @@ file mkdir $report_dir
 set failed [catch {
   # LIBRARIES AND NETLISTS
   # The register files have a typical view only, which serves both corners.
+  # The kit's clock gates carry a when condition on one CLK to GCLK arc, and
+  # with scan_en held high the timer then disables the gate's clock arcs, so
+  # that no register behind a gate is timed in shift mode. The sequential
+  # cells are read from a copy without that condition, one for each mode so
+  # that both modes can run at once.
+  set library_copies $report_dir/${mode}_liberty
+  file mkdir $library_copies
   define_corners ss ff
   foreach {corner tag} {ss SS ff FF} {
     foreach vt {RVT LVT SLVT} {
       foreach group {AO_VT_TAG_nldm_211120.lib.gz INVBUF_VT_TAG_nldm_220122.lib.gz
-                     OA_VT_TAG_nldm_211120.lib.gz SIMPLE_VT_TAG_nldm_211120.lib.gz
-                     SEQ_VT_TAG_nldm_220123.lib} {
+                     OA_VT_TAG_nldm_211120.lib.gz SIMPLE_VT_TAG_nldm_211120.lib.gz} {
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[string map [list VT $vt TAG $tag] $group]
       }
+      set name asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+      set stream [open $platform/lib/NLDM/$name]
+      set text [read $stream]
+      close $stream
+      set stream [open $library_copies/$name w]
+      puts -nonewline $stream [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
+      close $stream
+      read_liberty -corner $corner $library_copies/$name
     }
     foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
       read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
@@ -134,8 +148,24 @@ foreach corner [dict keys $spef_corners] {
   }
 }
 
-# SLACK
+# ENDPOINTS
+# A clock that stops at a gate or a tie leaves its registers out of every
+# path search below, so each endpoint must be constrained.
 set results {}
+set clean [with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}]
+set stream [open $report_dir/${mode}_unconstrained.rpt w]
+puts $stream $unconstrained
+close $stream
+if {$clean eq "1"} {
+  lappend results PASS "endpoints $mode: 0 unconstrained"
+} elseif {$clean eq "0" && [regexp {There are (\d+) unconstrained endpoints} $unconstrained match count]} {
+  set first [string trim [lindex [split [string trim $unconstrained] \n] 1]]
+  lappend results FAIL "endpoints $mode: $count unconstrained, first $first"
+} else {
+  lappend results FAIL "endpoints $mode: the unconstrained endpoint report could not be read"
+}
+
+# SLACK
 foreach corner {ss ff} {
   foreach {check delay} {setup max hold min} {
     # The path objects die with the next search, so their slack is read first.

@@ -264,9 +264,16 @@ register files get the same 10% derate as in the partitions. Setup and hold
 are reported at SS with the slow parasitics and at FF with the fast ones. The
 20 worst paths of each check are left in ``build/checks/flat_timing/``.
 
-The check fails on any negative slack, a corner with no constrained path, a
-missing input, and a driver whose net has loads but no parasitics or
-parasitics for part of its loads. Drivers of nets without loads (unused carry
+The kit's clock gates carry a ``when`` condition on one clock arc, and with
+``scan_en`` held at 1 the timer then disables the gates' clock arcs, so no
+register behind a gate would be timed in the shift mode (39,594 endpoints of
+the closed design). Sign-off reads these cells without that condition. The
+script therefore reads a copy of the kit's sequential Liberty with the
+condition removed, one copy for each mode so that both modes can run at once.
+
+The check fails on any negative slack, an unconstrained endpoint, a corner
+with no constrained path, a missing input, and a driver whose net has loads
+but no parasitics or parasitics for part of its loads. Drivers of nets without loads (unused carry
 outputs and register file read bits) carry no wire and are left out. Note
 that in this version of ``sta`` a second ``read_spef -corner`` replaces the
 parasitics of that corner (only ``u_slice3`` kept its own), so the partitions
@@ -555,8 +562,8 @@ with the top at 2.4% and the slice at 0.71%. The top's fault
 Faults
 ------
 
-Every bad input above but that of the flat timing is also planted as a fault
-in the sign-off configuration of the level that the check judges, so the
+Every bad input above is also planted as a fault in the sign-off
+configuration of the level that the check judges, so the
 faults check of every whole run shows the check failing on it. Sign-off runs
 each command on a copy of the project and its build, where it must pass, and
 again on a copy with the fault planted, where it must fail and print the text
@@ -598,9 +605,14 @@ made-up drop reports, never a sign-off report.
      - ``make check-ir-sum SIGNOFF_DIR=tests/cases/ir_sum_within``
      - ``FAIL VSS top + sre_slice``
 
-The flat timing has no such fault. Its bad input mixes routed partitions with
-an unrouted top and takes about seven minutes for each mode, so it stays the
-run by hand described in its section.
+The flat timing's first bad input above mixes routed partitions with an
+unrouted top and stays a run by hand. Its fault, ``flat_gate_clock_off`` in
+``windlass_sre-metal``, ties the clock of the slice's decision clock gate to
+0 in the layout flow's final slice netlist
+(``tests/cases/flat_gate_clock_off.sed``), and ``make check-flat-timing-func
+FLAT_INPUTS=flow`` must print ``FAIL endpoints func``. Before the endpoint
+check the script passed on that netlist with unchanged figures (run record
+*Flat timing across the levels*).
 
 The top's configuration also holds a fault for every serious finding of
 :doc:`design_review`. The RTL findings (DR-01 to DR-05, R2-1 to R2-4) are

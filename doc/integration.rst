@@ -509,11 +509,14 @@ Thin margins
 
 Two figures of the released design sit close to their limits:
 
-* The ECO slice's hold slack is +6.0 ps at SS (+7.1 ps at FF) against a
-  requirement of 0, at the ``dist_data`` inputs against the slice's input
-  budget. The slice's flow repairs hold to 8 ps at its fast-corner view, and
-  sign-off's slow-corner hold reads about 2 ps lower there. The real path
-  from the front end is timed in the flat run, which reads +7 ps at FF.
+* The ECO slice's hold slack at sign-off is +6.0 ps at SS, at the
+  ``dist_data[95]`` input against the slice's 20 ps hold budget. The
+  slice's flow repairs hold to an 8 ps margin with the fast corner's port
+  reference. The same input reads +10.1 ps on the closed slice; the cause
+  of the 4 ps lost by the ECO layout was not traced. The real path from the front end
+  reads +223 ps at SS in the flat timing. At FF the worst hold is an
+  internal scan path of the bank queues, +7.1 ps alone and +7.08 ps flat
+  (run record *Flat timing against the levels' own figures*).
 * The top's static drop on VSS is 2.47% against its 2.5% share. It comes
   from the register-file current over the front end with the bumps fed as
   points on the pads. The summed drop with a partition is at most 2.886%

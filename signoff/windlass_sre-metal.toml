@@ -95,3 +95,12 @@ fails = "bench:run/test=credit_hold"
 name = "metal_clear_at_restore"
 build = "patch -p1 --fuzz=0 -d build/metal/src < tests/cases/metal_clear_at_restore.patch"
 fails = "bench:run/test=credit_hold"
+
+# The flat timing on a slice netlist whose decision clock gate has its clock
+# tied off, so that the gate's registers must show as unconstrained.
+[[fault]]
+name = "flat_gate_clock_off"
+build = "sed -i -f tests/cases/flat_gate_clock_off.sed build/sre_slice/final/final.v"
+command = "make check-flat-timing-func FLAT_INPUTS=flow"
+says = "FAIL endpoints func"
+needs = ["build/sre_slice/final/final.v", "build/sre_slice/final/final.spef", "build/sre_front/final/final.v", "build/sre_front/final/final.spef", "build/windlass_sre/final/final.v", "build/windlass_sre/final/final.spef"]
