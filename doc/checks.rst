@@ -612,7 +612,7 @@ unrouted top and stays a run by hand. Its fault, ``flat_gate_clock_off`` in
 (``tests/cases/flat_gate_clock_off.sed``), and ``make check-flat-timing-func
 FLAT_INPUTS=flow`` must print ``FAIL endpoints func``. Before the endpoint
 check the script passed on that netlist with unchanged figures (run record
-*Flat timing across the levels*).
+*Flat timing against the levels' own figures*).
 
 The top's configuration also holds a fault for every serious finding of
 :doc:`design_review`. The RTL findings (DR-01 to DR-05, R2-1 to R2-4) are
