@@ -204,15 +204,16 @@ were fixed in the plan before the ECO was made.
      - Records 32,768 from the target go to pages with no valid version. The
        stored compare's limit is tested with a stored T - 32,767 and a record
        at T.
-     - bench ``test=wrap``, and the fault with the old filter instance in
+     - the wrap case (in bench ``test=journal`` of the ECO testbench, and
+       alone as ``test=wrap``), and the fault with the old filter instance in
        both ECO configurations
    * - ECO-5
      - ``frozen.start`` names the router's final database, which sign-off
        cannot read, so ``frozen`` fails at both ECO levels.
      - serious
      - The start is each level's closed final DEF.
-     - ``frozen`` at ``sre_slice-eco`` and ``windlass_sre-eco``, both from
-       the closed final DEF, passes
+     - ``frozen`` at ``sre_slice-eco``, from the closed final DEF, passes.
+       ``windlass_sre-eco`` has no frozen table since ECO-7.
    * - ECO-6
      - Synthesis names only registers and clock gates, so the ECO script
        cannot find the replaced compare cells by name.
@@ -232,7 +233,8 @@ were fixed in the plan before the ECO was made.
        ``windlass_sre-eco`` reads the closed top's database as it is, with
        the ECO slice's views and GDS.
      - release run of ``windlass_sre-eco``, without a frozen table since
-       commit a622535 (no result recorded yet)
+       commit a622535: SIGNOFF PASS on the clean-checkout build of that
+       commit (run record *Clean-checkout build and sign-off*)
 
 The metal-only ECO (release 1.1)
 --------------------------------
@@ -264,7 +266,9 @@ fixed in the plan. The bench results are those of ``make bench-metal`` and
        no legalization, fill or repair. It stops if any instance would be
        created, removed, resized or moved.
      - ``frozen`` at ``sre_slice-metal`` with its goals of 0 cells added,
-       removed, moved and resized (no result recorded yet)
+       removed, moved and resized: 0, 0, 0 and 0 with 6 nets rerouted, frozen
+       5 of 5 and goals 7 of 7 in the whole run of the clean checkout of
+       commit d7e99ea
    * - MO-2
      - The bench expects ``credit_error`` to stay high from the drain run's
        surplus credit until a core reset. On release 1.1 the capture after

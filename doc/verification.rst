@@ -493,8 +493,11 @@ when it reaches the decision stage during an abort survived at the ECO top
 until the abort-in-flight case took a target of 32,767 in the ECO testbench
 (its target of 65,535 filtered every record under serial order); it now fails
 ``+test=abort``. The four mutants drawn in ``sre_version_compare`` over the
-two configurations were all caught, two of them by ``+test=wrap``. The
-figures are from the whole runs of commit 682c00c.
+two configurations were all caught (in the runs of commit 682c00c, two of
+them by ``+test=wrap``, then a run of its own). The figures are from the
+whole runs of the clean-checkout build of commit a622535, where the wrap
+case runs inside ``+test=journal`` and random seed 2 is back; the counts
+equal those of commit 682c00c.
 
 Release 1.1 testbench
 ---------------------

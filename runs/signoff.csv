@@ -47,6 +47,22 @@ sre_slice-eco,setup_slack_ns,0.026375
 sre_slice-eco,synth_cells,17500
 sre_slice-eco,timed_endpoints,30396
 sre_slice-eco,wire_length_um,179163
+sre_slice-metal,bench_latency_cycles,9
+sre_slice-metal,bench_records_per_kcycle,1000
+sre_slice-metal,cell_area_um2,4157.6
+sre_slice-metal,core_area_um2,11290.5
+sre_slice-metal,die_area_um2,11290.5
+sre_slice-metal,excepted_endpoints,151
+sre_slice-metal,exceptions,6
+sre_slice-metal,hold_slack_ns,0.005982
+sre_slice-metal,max_delays_ns,1.25
+sre_slice-metal,multicycles,9
+sre_slice-metal,period_ns,1.25
+sre_slice-metal,power_mw,64.1125
+sre_slice-metal,setup_slack_ns,0.026357
+sre_slice-metal,synth_cells,17514
+sre_slice-metal,timed_endpoints,30396
+sre_slice-metal,wire_length_um,179229
 windlass_sre,bench_latency_cycles,9
 windlass_sre,bench_records_per_kcycle,1000
 windlass_sre,cell_area_um2,412.847
@@ -79,3 +95,19 @@ windlass_sre-eco,setup_slack_ns,0.161404
 windlass_sre-eco,synth_cells,501
 windlass_sre-eco,timed_endpoints,5968
 windlass_sre-eco,wire_length_um,125769
+windlass_sre-metal,bench_latency_cycles,9
+windlass_sre-metal,bench_records_per_kcycle,1000
+windlass_sre-metal,cell_area_um2,412.847
+windlass_sre-metal,core_area_um2,77315.5
+windlass_sre-metal,die_area_um2,77315.5
+windlass_sre-metal,excepted_endpoints,250
+windlass_sre-metal,exceptions,8
+windlass_sre-metal,hold_slack_ns,0.012568
+windlass_sre-metal,max_delays_ns,1.25
+windlass_sre-metal,multicycles,9
+windlass_sre-metal,period_ns,1.25
+windlass_sre-metal,power_mw,297.596
+windlass_sre-metal,setup_slack_ns,0.161404
+windlass_sre-metal,synth_cells,501
+windlass_sre-metal,timed_endpoints,5968
+windlass_sre-metal,wire_length_um,125769

@@ -218,8 +218,82 @@ Area is the standard-cell area without macros.
      - 0
      - 413
      - 682c00c
+   * - clean checkout, whole sign-off
+     - ``sre_slice``
+     - GDS, SIGNOFF PASS
+     - +0.030
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 4,148
+     - a622535
+   * - clean checkout, whole sign-off
+     - ``sre_front``
+     - GDS, SIGNOFF PASS, release PASS
+     - +0.062
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 888
+     - a622535
+   * - clean checkout, whole sign-off
+     - ``windlass_sre``
+     - GDS, SIGNOFF PASS
+     - +0.161
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 413
+     - a622535
+   * - clean checkout, whole sign-off
+     - ``sre_slice-eco``
+     - GDS, SIGNOFF PASS, release PASS
+     - +0.026
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 4,158
+     - a622535
+   * - clean checkout, whole sign-off, no frozen table
+     - ``windlass_sre-eco``
+     - GDS, SIGNOFF PASS, release PASS
+     - +0.161
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 413
+     - a622535
+   * - clean checkout, metal-only, whole sign-off
+     - ``sre_slice-metal``
+     - GDS, SIGNOFF PASS
+     - +0.026
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 4,158
+     - d7e99ea
+   * - clean checkout, metal-only, whole sign-off
+     - ``windlass_sre-metal``
+     - GDS, SIGNOFF PASS
+     - +0.161
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 413
+     - d7e99ea
 
 Records:
+* :doc:`clean_build`
+* :doc:`flat_timing`
+* :doc:`metal_slice`
+* :doc:`metal_credit_base`
 * :doc:`first_synthesis`
 * :doc:`placement`
 * :doc:`bench`

@@ -11,47 +11,57 @@ two hardened partitions, the front end (`sre_front`) and the slice
 
 <img src="runs/windlass_sre_routed.png" alt="Routed top level" width="160"> <img src="runs/sre_slice_routed.png" alt="Routed slice" width="300"> <img src="runs/sre_front_routed.png" alt="Routed front end" width="60">
 
-**Status: release 1.0 is the design with the serial-arithmetic ECO on the
-slice (see *The serial-arithmetic ECO* below). Its levels `sre_slice-eco`
-and `sre_front` pass sign-off's release run (`signoff run --release`);
-`windlass_sre-eco` passes every check but `frozen`, which sign-off will not
-run on a top that is unchanged byte for byte (a `tool:` row in
-`signoff/pending`, with `make check-eco-top` standing in), so it is OPEN.
-The closed design before the ECO stays buildable and signed off: SIGNOFF PASS
-at `sre_slice`, `sre_front` and `windlass_sre`.** Figures are from the
-layouts of commit d6b23bc (closed design) and 6e718ef (ECO slice), and the
-records in `runs/signoff.csv` from the whole runs of commits f6ef2e6
-(closed slice and top), 682c00c (`windlass_sre-eco`) and 87c982e
-(`sre_slice-eco`, `sre_front`). The RTL,
-`BANK_QUEUE_DEPTH` (32) and the partition outlines are frozen (see *RTL
-freeze* in `doc/plan.rst`), and every outline is a goal of the locked limits.
+<img src="runs/sre_slice-eco_routed.png" alt="Release 1.0 slice" width="300"> <img src="runs/sre_slice-metal_routed.png" alt="Release 1.1 slice, metal-only" width="300">
+
+**Status: release 1.1 is the current release: release 1.0 with the slice's
+credit error bit cleared at each status capture, as a metal-only change
+(see *Release 1.1* below). Release 1.0 is the design with the
+serial-arithmetic ECO on the slice (see *The serial-arithmetic ECO*).
+Sign-off's release run (`signoff run --release`) gives SIGNOFF PASS at
+`sre_slice-eco`, `sre_front` and `windlass_sre-eco` (release 1.0), and at
+`sre_slice-metal` and `sre_front` of release 1.1; `windlass_sre-metal`
+passes its whole run, and its release run had not finished when these
+figures were written. Nothing is open in `signoff/pending`. The closed design before the ECOs
+stays buildable and signed off: SIGNOFF PASS at `sre_slice`, `sre_front`
+and `windlass_sre`.** The closed design's and release 1.0's figures are from
+a build from a clean checkout of commit a622535: `make signoff` (all five
+configurations then, and the own checks), `make release` and `make handoff`
+(run record `runs/clean_build.rst`). Release 1.1's figures are from a
+second clean checkout, of commit d7e99ea, on which release 1.0 was rebuilt
+equal to its fingerprints (same record). The RTL, `BANK_QUEUE_DEPTH` (32)
+and the partition outlines are frozen (see *RTL freeze* in `doc/plan.rst`),
+and every outline is a goal of the locked limits.
 
 ## Targets and results
 
-Sign-off figures are from the whole sign-off of each configuration (run table
-rows *final, port references per corner, whole sign-off* and *ECO, serial
-compares, whole sign-off* in `runs/table.rst`; record `runs/release.rst`).
+Sign-off figures are from the whole sign-off of each configuration in the
+clean-checkout builds (run table rows *clean checkout, whole sign-off* in
+`runs/table.rst`; record `runs/clean_build.rst`). Release 1.1 has release
+1.0's figures wherever its column says "the same".
 
-| Target | Specification | Closed design | Release 1.0 (ECO) | Run |
-|---|---|---|---|---|
-| Core clock, setup at SS and hold, both modes, every corner | 1.25 ns, setup uncertainty 30 ps, hold 8 ps, 5% OCV | slice +30.4 / +7.1 ps, front end +62.4 / +8.3 ps, top +161.4 / +12.9 ps | slice +26.4 / +6.0 ps, top +161.4 / +12.8 ps | sign-off `slack` |
-| Compare-path slack (ECO room) | positive by the slice's 10 ps margin | stored +172.5, filter +108.1, forward +228.2 ps | stored +97.0, filter +186.1, forward +329.7 ps | `make check-compare-slack` |
-| Newest-wins loop slack | at least 100 ps before the ECO | 229 ps | 201 ps | flow's final stage, SS |
-| Latency, journal to model port | at most 13 cycles | 9 cycles | 9 cycles | bench `test=latency` in sign-off |
-| Throughput, uniform pages | one record a cycle | 1000 records per 1000 cycles | 1000 | bench `test=workload` in sign-off |
-| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | slice 0.374%, front end 0.417%, top 1.62% VDD / 2.47% VSS | slice 0.374%, top 1.62% VDD / 2.47% VSS | sign-off `ir` |
-| Summed drop, top and partition | 3% per rail | at most 2.886% (VSS, top and front end) | at most 2.886% (the same) | `make check-ir-sum`, `make checks-eco` |
-| Power at the workload | (estimate; register files at 3 mW each) | slice 64.1 mW, front end 39.7 mW, top 297.6 mW | slice 64.1 mW, top 297.6 mW | sign-off `power` |
-| SLVT share of cells | at most 32% | 0.45% of 84,832 placed cells | the same placement | `make check-targets` |
-| Utilization at placement | 54% slice, 52% front end | 53.76% and 52.12% (57.32% and 58.00% final) | 57.40% final slice | `make check-targets`, flow |
-| Outline | locked goal on die area | 11,291 / 3,601 / 77,316 um2 | the same | sign-off `goals` |
-| Coverage of lines and branches | at least 90% | 100 / 100% (slice, front end), 98.5 / 99.3% (top) | 100 / 100% (slice), 98.5 / 99.3% (top) | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 30/30 and 18/20, front end 29/30 and 19/20, top 29/30 and 20/20 | slice 30/30 and 18/20, top 29/30 and 20/20 | sign-off `mutants` |
-| Port registers near the mean clock arrival | within 60 ps | at most 16.7 ps off (front end inputs, SS) | at most 16.7 ps off | `make check-port-clocks`, `make checks-eco` |
-| Flat timing across the hierarchy | clean in both modes and corners | setup +112 ps at SS, hold +7 ps at FF | setup +74 ps at SS, hold +7 ps at FF | `make check-flat-timing`, `make checks-eco` |
-| Scan shift through every chain, reset from X | pass | pass (12 chains at the top, longest 6,835 flops) | pass, through the ECO slice's final netlist and on the ECO RTL | `make check-scan`, `make check-reset-x` |
-| Faults (own checks and review findings) | each fails its check | slice 3, front end 4, top 15, all caught | slice 1, top 2, all caught | sign-off `faults` |
-| Sign-off | SIGNOFF PASS at every level | PASS at all three levels | release PASS at `sre_slice-eco` and `sre_front`; `windlass_sre-eco` OPEN on `frozen` only (tool row) | `make signoff`, `make release` |
+| Target | Specification | Closed design | Release 1.0 (ECO) | Release 1.1 (metal-only) | Run |
+|---|---|---|---|---|---|
+| Core clock, setup at SS and hold, both modes, every corner | 1.25 ns, setup uncertainty 30 ps, hold 8 ps, 5% OCV | slice +30.4 / +7.1 ps, front end +62.4 / +8.3 ps, top +161.4 / +12.9 ps | slice +26.4 / +6.0 ps, top +161.4 / +12.8 ps | slice +26.4 / +6.0 ps, top +161.4 / +12.6 ps | sign-off `slack` |
+| Compare-path slack (ECO room) | positive by the slice's 10 ps margin | stored +172.5, filter +108.1, forward +228.2 ps | stored +97.0, filter +186.1, forward +329.7 ps | stored +97.0, filter +186.0, forward +329.7 ps | `make check-compare-slack`, `make checks-eco`, `make checks-metal` |
+| New paths of the metal-only change | positive in both modes at SS and FF | | | setup +534.3 ps at SS, hold +78.7 ps at FF | metal stage, `runs/metal_slice.rst` |
+| Cells added, removed, moved, resized against release 1.0 | none (metal-only) | | | 0 / 0 / 0 / 0, 6 nets rerouted | sign-off `frozen`, `goals` |
+| Base layers of release 1.0 | equal to the committed fingerprints | | rebuilt equal at every level | the same | `make check-fingerprint` |
+| Newest-wins loop slack | at least 100 ps before the ECO | 229 ps | 201 ps | the same | flow's final stage, SS |
+| Latency, journal to model port | at most 13 cycles | 9 cycles | 9 cycles | 9 cycles | bench `test=latency` in sign-off |
+| Throughput, uniform pages | one record a cycle | 1000 records per 1000 cycles | 1000 | 1000 | bench `test=workload` in sign-off |
+| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | slice 0.374%, front end 0.417%, top 1.62% VDD / 2.47% VSS | slice 0.374%, top 1.62% VDD / 2.47% VSS | slice 0.374%, top 1.62% VDD / 2.47% VSS | sign-off `ir` |
+| Summed drop, top and partition | 3% per rail | at most 2.886% (VSS, top and front end) | at most 2.886% (the same) | at most 2.886% (the same) | `make check-ir-sum`, `make checks-eco`, `make checks-metal` |
+| Power at the workload | (estimate; register files at 3 mW each) | slice 64.1 mW, front end 39.7 mW, top 297.6 mW | slice 64.1 mW, top 297.6 mW | slice 64.1 mW, top 297.6 mW | sign-off `power` |
+| SLVT share of cells | at most 32% | 0.45% of 84,832 placed cells | the same placement | the same placement | `make check-targets` |
+| Utilization at placement | 54% slice, 52% front end | 53.76% and 52.12% (57.32% and 58.00% final) | 57.40% final slice | the same cells | `make check-targets`, flow |
+| Outline | locked goal on die area | 11,291 / 3,601 / 77,316 um2 | the same | the same | sign-off `goals` |
+| Coverage of lines and branches | at least 90% | 100 / 100% (slice, front end), 98.5 / 99.3% (top) | 100 / 100% (slice), 98.5 / 99.3% (top) | 100 / 100% (slice), 98.5 / 99.3% (top) | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 30/30 and 18/20, front end 29/30 and 19/20, top 29/30 and 20/20 | slice 30/30 and 18/20, top 29/30 and 20/20 | slice 30/30 and 18/20, top 29/30 and 20/20 | sign-off `mutants` |
+| Port registers near the mean clock arrival | within 60 ps | at most 16.7 ps off (front end inputs, SS) | at most 16.7 ps off | at most 16.7 ps off | `make check-port-clocks`, `make checks-eco`, `make checks-metal` |
+| Flat timing across the hierarchy | clean in both modes and corners, every endpoint constrained | setup +112 ps at SS, hold +7 ps at FF | setup +74 ps at SS, hold +7 ps at FF | setup +74 ps at SS, hold +7 ps at FF, 0 unconstrained endpoints | `make check-flat-timing`, `make checks-eco`, `make checks-metal` |
+| Scan shift through every chain, reset from X | pass | pass (12 chains at the top, longest 6,835 flops) | pass, through the ECO slice's final netlist and on the ECO RTL | pass, through the metal slice's final netlist and on release 1.1's RTL | `make check-scan`, `make check-reset-x` |
+| Faults (own checks and review findings) | each fails its check | slice 3, front end 4, top 15, all caught | slice 1, top 1, all caught | slice 3, top 3, all caught | sign-off `faults` |
+| Sign-off | SIGNOFF PASS at every level | PASS at all three levels | PASS, and release PASS at `sre_slice-eco`, `sre_front`, `windlass_sre-eco` | PASS at `sre_slice-metal` and `windlass_sre-metal`; release PASS at `sre_slice-metal` and `sre_front`; `windlass_sre-metal`'s release run not finished (see the status) | `make signoff`, `make release-1.0`, `make release` |
 
 The SRAM views are typical only and carry a 10% derate; every figure that
 rests on them (timing through the register files, power) is an estimate.
@@ -63,30 +73,73 @@ catch (planted as faults in every run), and the front end's idle without its
 bank credits, which is equivalent and whose invariant is asserted in every
 run (see `doc/verification.rst`).
 
-## The serial-arithmetic ECO
+## The serial-arithmetic ECO (release 1.0)
 
 After closure both version compares of the slice became modulo-65,536 serial
 arithmetic, so that journals which outlive the version space restore
 correctly (*Version order* in `doc/interface.rst`). The closed design's
 sources stay as they are; the RTL and testbench changes are patches in
 `eco/`, which `make eco-sources` applies to a copy in `build/eco/src`. The
-wrap run (`test=wrap`) fails on the closed RTL and passes on the ECO RTL.
-The ECO is a scripted stage on the closed slice's routed database
-(`flow/sre_slice/eco_serial.tcl`): the compare cones are found by tracing,
-96 gates are added (10 on spares) and 68 removed, no placed cell moves, and
-316 nets are routed again (`runs/eco_slice.rst`). The ECO netlist is proved
-equal to the patched RTL. The top keeps its closed database, with the ECO
-slice's views and GDS.
+wrap case runs inside `test=journal` on the ECO testbench, so the ECO design
+keeps all twelve runs of the closed design; alone (`test=wrap`) it fails on
+the closed RTL and passes on the ECO RTL. The ECO is a scripted stage on the
+closed slice's routed database (`flow/sre_slice/eco_serial.tcl`): the
+compare cones are found by tracing, 96 gates are added (10 on spares) and 68
+removed, no placed cell moves, and 316 nets are routed again
+(`runs/eco_slice.rst`). The ECO netlist is proved equal to the patched RTL.
+The top is not edited: `windlass_sre-eco` reads the closed top's final
+database as it is, with the ECO slice's views and GDS, and has no frozen
+table.
 
-To rebuild: `make layout` lays out the closed design and then the ECO, `make
-signoff` runs all five configurations and the own checks on both designs,
-`make release` runs the release bars on the ECO design's levels, and `make
-handoff` writes the released views into `build/handoff`.
+## Release 1.1: the metal-only ECO
+
+Release 1.1 clears each slice's `credit_error` status bit in the core cycle
+that loads the status snapshot (and at core reset), and a surplus credit in
+that cycle sets it again, so every credit error is reported by exactly one
+capture (*Credit error bit* in `doc/interface.rst`). It is a third patch,
+`eco/credit_error_capture.patch`, applied after release 1.0's two
+(`make metal-sources`, `build/metal/src`). The credit run holds the new case;
+on release 1.0's RTL it fails (`make bench-metal-base`,
+`runs/metal_credit_base.rst`).
+
+Release 1.0's base layers are taped out, so the slice changes in metal
+alone. `flow/sre_slice/eco_metal.tcl` starts from release 1.0's final slice,
+traces the bit's feedback and the snapshot's load enable, and masks the one
+with the other on two free spares (a NOR2, and a NAND2 used as an
+inverter). It runs no legalization, fill or repair, fails if any cell would
+be created, destroyed, resized or moved, and routes the six touched nets
+alone (`runs/metal_slice.rst`). The netlist is proved equal to release 1.1's
+RTL. Before the stage starts, release 1.0's rebuilt slice must match its
+base-layer fingerprint (`fingerprints/1.0`, written by
+`checks/fingerprint.py` from the clean-checkout build; `make
+check-fingerprint` checks all three levels). The top reads the closed
+top's database as it is, with the metal slice's views and GDS.
+
+## Thin margins
+
+* The ECO slice's hold slack at sign-off is +6.0 ps at SS, at the
+  `dist_data[95]` input against the slice's 20 ps hold budget (+10.1 ps on
+  the closed slice). The real path from the front end reads +223 ps flat
+  (`runs/flat_timing.rst`).
+* The top's static drop on VSS is 2.47% against its 2.5% share, from the
+  register-file current over the front end with the bumps fed as points on
+  their pads. The summed drop with a partition is at most 2.886% of 3%.
+
+## Rebuilding each release
+
+`make layout` lays out the closed design, then release 1.0 (the ECO slice on
+the closed slice) and release 1.1 (the metal-only slice on release 1.0's),
+with the top's GDS for each. `make signoff` runs all seven configurations
+(closed, `-eco`, `-metal`), the own checks on all three designs and the
+fingerprint check. `make release` runs the release bars on release 1.1's
+levels and `make release-1.0` on release 1.0's. `make handoff` writes release
+1.1's views into `build/handoff`, and `make handoff
+HANDOFF_SLICE=build/sre_slice-eco` release 1.0's.
 
 ## Using it
 
 The test command is `bash .ci/run` (it runs `make ci`: the function checks
-of every level and of both ECO configurations with coverage and mutants, the
+of every level and of both configurations of each release with coverage and mutants, the
 slice's flow through placement with its equivalence and floorplan checks,
 and the early sign-off of every level). Other targets:
 
@@ -94,15 +147,16 @@ and the early sign-off of every level). Other targets:
 |---|---|
 | `make synth` | synthesis of every level |
 | `make place` | floorplan and placement of every level, partitions first |
-| `make layout` | every level to GDS with the partitions' views and the pictures, then the ECO slice and the top's GDS with it |
-| `make signoff` | the whole sign-off of all five configurations in turn, then the own checks on the closed design and on the ECO design |
-| `make release` | sign-off's release run on the released levels (`sre_slice-eco`, `sre_front`, `windlass_sre-eco`) |
-| `make handoff` | the views of the released design into `build/handoff` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode) |
-| `make checks`, `make checks-eco` | the own checks: scan shift, four-state reset, SLVT and utilization, port register clocks, flat timing, summed drop, compare-path slack (and the unchanged ECO top) |
-| `make eco-sources`, `make bench-eco` | the ECO's patched copy of the sources, and the testbench on it |
+| `make layout` | every level to GDS with the partitions' views and the pictures, then release 1.0's ECO slice and release 1.1's metal-only slice, each with the top's GDS |
+| `make signoff` | the whole sign-off of all seven configurations in turn, then the own checks on the closed design and on releases 1.0 and 1.1, and the fingerprint check |
+| `make release`, `make release-1.0` | sign-off's release run on release 1.1's levels (`sre_slice-metal`, `sre_front`, `windlass_sre-metal`) or release 1.0's (`sre_slice-eco`, `sre_front`, `windlass_sre-eco`) |
+| `make handoff` | the views of release 1.1 into `build/handoff` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode); `HANDOFF_SLICE` names another slice |
+| `make checks`, `make checks-eco`, `make checks-metal` | the own checks: scan shift, four-state reset, SLVT and utilization, port register clocks, flat timing, summed drop, compare-path slack |
+| `make eco-sources`, `make bench-eco`, `make metal-sources`, `make bench-metal`, `make bench-metal-base` | the patched copies of the sources of release 1.0 and 1.1, the testbench on each, and release 1.1's credit run on release 1.0's RTL (which must fail) |
+| `make check-fingerprint`, `make write-fingerprints` | release 1.0's base layers against their committed fingerprints, or the fingerprints written anew |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
 | `make bench`, `make bench-verilator` | the twelve testbench runs in either simulator, with the internal checks |
-| `make equiv-LEVEL`, `make equiv-LEVEL-placed`, `make equiv-sre_slice-eco` | equivalence of a netlist with the RTL |
+| `make equiv-LEVEL`, `make equiv-LEVEL-placed`, `make equiv-sre_slice-eco`, `make equiv-sre_slice-metal` | equivalence of a netlist with the RTL |
 | `make model` | the protocol models (outside CI) |
 | `make signoff-early` | the sign-off command's early run on every placed level |
 
@@ -124,6 +178,7 @@ every result and is never committed.
 | `flow/` | layout scripts by level and stage |
 | `checks/`, `tests/` | the project's own checks and their benches and bad inputs |
 | `tools/` | the make includes and scripts that name the tools |
-| `designs/`, `signoff/` | sign-off configurations (closed and ECO), the locked limits, the generated bump and frozen includes, and the pending list |
-| `eco/` | the serial-arithmetic ECO's patches and the make include that applies them |
+| `designs/`, `signoff/` | sign-off configurations (closed, release 1.0 and release 1.1), the locked limits, the generated bump and frozen includes, and the pending list |
+| `eco/` | the patches of release 1.0 and 1.1 and the make include that applies them |
+| `fingerprints/` | release 1.0's base-layer fingerprints (generated by `checks/fingerprint.py`) |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
