@@ -512,8 +512,15 @@ Two figures of the released design sit close to their limits:
 * The ECO slice's hold slack at sign-off is +6.0 ps at SS, at the
   ``dist_data[95]`` input against the slice's 20 ps hold budget. The
   slice's flow repairs hold to an 8 ps margin with the fast corner's port
-  reference. The same input reads +10.1 ps on the closed slice; the cause
-  of the 4 ps lost by the ECO layout was not traced. The real path from the front end
+  reference. The same input reads +10.1 ps on the closed slice. The 4.1 ps
+  lost by the ECO layout are in the clocks, not in the data path, which
+  reads 36.5 and 36.6 ps through ``input3174``: sign-off counts the
+  input's delay from the register nearest the mean clock arrival at SS,
+  which was ``u_shard.page_valid[166]`` at 259.0 ps on the closed slice
+  and is a bank-queue entry register at 255.6 ps on the ECO slice (3.4 ps
+  earlier), and the capture clock of ``record_data[95]`` arrives 0.7 ps
+  later (295.5 against 294.8 ps), from the sign-off hold reports of the
+  clean-checkout runs of commit a622535. The real path from the front end
   reads +223 ps at SS in the flat timing. At FF the worst hold is an
   internal scan path of the bank queues, +7.1 ps alone and +7.08 ps flat
   (run record *Flat timing against the levels' own figures*).

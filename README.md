@@ -119,8 +119,11 @@ top's database as it is, with the metal slice's views and GDS.
 
 * The ECO slice's hold slack at sign-off is +6.0 ps at SS, at the
   `dist_data[95]` input against the slice's 20 ps hold budget (+10.1 ps on
-  the closed slice). The real path from the front end reads +223 ps flat
-  (`runs/flat_timing.rst`).
+  the closed slice). The 4.1 ps lost are in the clocks: the register that
+  sign-off takes as the input's reference (nearest the mean clock arrival)
+  arrives 3.4 ps earlier on the ECO slice, and the capturing register 0.7 ps
+  later (`doc/integration.rst`, *Thin margins*). The real path from the
+  front end reads +223 ps flat (`runs/flat_timing.rst`).
 * The top's static drop on VSS is 2.47% against its 2.5% share, from the
   register-file current over the front end with the bumps fed as points on
   their pads. The summed drop with a partition is at most 2.886% of 3%.
