@@ -97,16 +97,24 @@ stream_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 stream_gds = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   $(if $(filter windlass_sre,$(1)),$(foreach block,$(PNR_PARTITIONS),$(call gds_of,$(block))))
 
-.PHONY: $(addprefix gds-,$(PNR_LEVELS))
-$(addprefix gds-,$(PNR_LEVELS)): gds-%: $(BUILD)/%/final/final.odb flow/lib/stream.py
-	$(KLAYOUT) -zz -r flow/lib/stream.py -rd design=$* -rd def_file=$(BUILD)/$*/final/final.def \
-	  -rd output=$(call gds_of,$*) -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(call stream_lefs,$*)" -rd gds="$(call stream_gds,$*)" \
-	  -rd allow_empty='fakeregfile_.*' > $(BUILD)/$*/gds.log 2>&1 \
-	  || { tail -20 $(BUILD)/$*/gds.log; exit 1; }
-	tail -1 $(BUILD)/$*/gds.log
+# Each GDS is a file target, streamed again only when its database, the
+# script or, at the top, a partition's GDS is newer. The stream carries its
+# date, so a GDS streamed again differs from the one that a sign-off run
+# judged.
+gds_files := $(foreach level,$(PNR_LEVELS),$(call gds_of,$(level)))
 
-gds-windlass_sre: $(foreach block,$(PNR_PARTITIONS),gds-$(block))
+.PHONY: $(addprefix gds-,$(PNR_LEVELS))
+$(addprefix gds-,$(PNR_LEVELS)): gds-%: $$(call gds_of,$$*)
+
+$(gds_files): $(BUILD)/%.gds: $(BUILD)/$$(notdir $$*)/final/final.odb flow/lib/stream.py
+	$(KLAYOUT) -zz -r flow/lib/stream.py -rd design=$(notdir $*) -rd def_file=$(BUILD)/$(notdir $*)/final/final.def \
+	  -rd output=$@ -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(call stream_lefs,$(notdir $*))" -rd gds="$(call stream_gds,$(notdir $*))" \
+	  -rd allow_empty='fakeregfile_.*' > $(BUILD)/$(notdir $*)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(notdir $*)/gds.log; exit 1; }
+	tail -1 $(BUILD)/$(notdir $*)/gds.log
+
+$(call gds_of,windlass_sre): $(foreach block,$(PNR_PARTITIONS),$(call gds_of,$(block)))
 
 # ECO
 # A change by script on a saved stage: ECO_FROM names its database and
@@ -222,10 +230,9 @@ ECO_TOP := $(BUILD)/windlass_sre-eco
 gds-windlass_sre-eco: $(ECO_TOP)/final/windlass_sre.gds
 
 $(ECO_TOP)/final/windlass_sre.gds: $(BUILD)/windlass_sre/final/final.def $(ECO_RESULTS)/abstract/timing_ff.lib \
-    $(ECO_RESULTS)/final/sre_slice.gds flow/lib/stream.py
+    $(ECO_RESULTS)/final/sre_slice.gds $(call gds_of,sre_front) flow/lib/stream.py
 	cmp $(BUILD)/sre_slice/abstract/sre_slice.lef $(ECO_RESULTS)/abstract/sre_slice.lef \
 	  || { echo "the ECO slice's abstract differs from the closed slice's, so the top must be laid out again"; exit 1; }
-	test -f $(call gds_of,sre_front)
 	mkdir -p $(ECO_TOP)/final
 	$(KLAYOUT) -zz -r flow/lib/stream.py -rd design=windlass_sre -rd def_file=$(BUILD)/windlass_sre/final/final.def \
 	  -rd output=$@ -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -285,10 +292,9 @@ $(METAL_RESULTS)/abstract/timing_ff.lib: $(METAL_RESULTS)/final/final.odb flow/l
 .SECONDARY: $(METAL_RESULTS)/final/final.odb
 
 $(METAL_TOP)/final/windlass_sre.gds: $(BUILD)/windlass_sre/final/final.def $(METAL_RESULTS)/abstract/timing_ff.lib \
-    $(METAL_RESULTS)/final/sre_slice.gds flow/lib/stream.py
+    $(METAL_RESULTS)/final/sre_slice.gds $(call gds_of,sre_front) flow/lib/stream.py
 	cmp $(BUILD)/sre_slice/abstract/sre_slice.lef $(METAL_RESULTS)/abstract/sre_slice.lef \
 	  || { echo "the metal slice's abstract differs from the closed slice's, so the top must be laid out again"; exit 1; }
-	test -f $(call gds_of,sre_front)
 	mkdir -p $(METAL_TOP)/final
 	$(KLAYOUT) -zz -r flow/lib/stream.py -rd design=windlass_sre -rd def_file=$(BUILD)/windlass_sre/final/final.def \
 	  -rd output=$@ -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
