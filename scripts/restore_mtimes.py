@@ -4,7 +4,13 @@
 A fresh checkout dates every file now, which would make every stage look out
 of date against a kept build folder. With the dates restored, make redoes a
 stage only when the content of one of its inputs has changed.
+
+The layout pictures under runs/ are tracked outputs that make draws again
+when their database changes. They keep their own dates: an old date given
+back to an unchanged picture would make it look older than its database
+and have it drawn again at every make.
 """
+import fnmatch
 import hashlib
 import json
 import os
@@ -27,6 +33,8 @@ except (OSError, ValueError):
 current = {}
 for name in files:
     if not name or not os.path.isfile(name) or os.path.islink(name):
+        continue
+    if fnmatch.fnmatch(name, "runs/*.png"):
         continue
     with open(name, "rb") as handle:
         digest = hashlib.sha256(handle.read()).hexdigest()
