@@ -267,8 +267,8 @@ fixed in the plan. The bench results are those of ``make bench-metal`` and
        created, removed, resized or moved.
      - ``frozen`` at ``sre_slice-metal`` with its goals of 0 cells added,
        removed, moved and resized: 0, 0, 0 and 0 with 6 nets rerouted, frozen
-       5 of 5 and goals 7 of 7 in the whole run of the clean checkout of
-       commit d7e99ea
+       5 of 5 and goals 7 of 7 in the whole runs of the clean checkouts of
+       commits d7e99ea and 6a91d49
    * - MO-2
      - The bench expects ``credit_error`` to stay high from the drain run's
        surplus credit until a core reset. On release 1.1 the capture after

@@ -488,6 +488,11 @@ snapshot's enable, and six nets are routed again (``runs/metal_slice.rst``).
 The slice's abstract, and so the top's database, equal release 1.0's. The
 chip takes new metal and via masks for the slice and nothing else.
 
+``sre_slice-metal``, ``sre_front`` and ``windlass_sre-metal`` pass sign-off's
+release run on the clean-checkout build of commit 6a91d49, after ``make
+signoff`` over all seven configurations in that build (run record
+*Clean-checkout build and sign-off*).
+
 .. list-table::
    :header-rows: 1
 

@@ -3,8 +3,74 @@ Clean-checkout build and sign-off
 
 Every result of the project was rebuilt from committed files in a fresh
 clone with an empty ``build/`` folder of its own under ``/var/cache``, with
-the make commands that the README names. This is the first such run: until
-now ``make signoff`` had only run in parts on kept builds.
+the make commands that the README names. Three such runs are recorded
+here, the newest first; before the first, ``make signoff`` had only run in
+parts on kept builds.
+
+All seven configurations in one clone
+-------------------------------------
+
+Clone of commit 6a91d49 with an empty ``build/`` of its own under
+``/var/cache``: ``make signoff SIGNOFF_JOBS=14``, then ``make release
+SIGNOFF_JOBS=14`` (release 1.1) and ``make handoff`` on the same build. This
+is the run that the README's figures name.
+
+.. code-block:: text
+
+   === 2026-12-23T08:38:48Z start 6a91d49
+   SIGNOFF PASS sre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS sre_front: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS windlass_sre: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS sre_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS windlass_sre-eco: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS sre_slice-metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS windlass_sre-metal: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   PASS fingerprint sre_slice: 160198 instances of build/sre_slice-eco/final/final.def match fingerprints/1.0/sre_slice.txt
+   PASS fingerprint sre_front: 50384 instances of build/sre_front/final/final.def match fingerprints/1.0/sre_front.txt
+   PASS fingerprint windlass_sre: 859029 instances of build/windlass_sre/final/final.def match fingerprints/1.0/windlass_sre.txt
+   === 2026-12-23T11:25:59Z make signoff rc=0
+   SIGNOFF PASS sre_slice-metal: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS sre_front: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS windlass_sre-metal: 31 passed; not applicable: frozen, antenna, rebuilt
+   === 2026-12-23T12:09:26Z make release rc=0
+   === 2026-12-23T12:10:18Z make handoff rc=0
+
+* ``make layout`` inside ``make signoff`` rebuilt the closed design,
+  release 1.0 and release 1.1, synthesis included, in about 11 minutes at
+  4 threads. The metal stage started on the fingerprint check of release
+  1.0's slice and again used a NOR2 and a NAND2 on the feedback net
+  ``_04823_`` with the load pulse ``_12521_``, checked over 8,848 end points.
+* The seven whole runs took 2 h 6 min at 14 jobs, and every one passed.
+  ``--record`` rewrote ``runs/signoff.csv`` unchanged, so every figure of
+  the seven configurations equals the one committed, to the last digit.
+  Among them: setup +30.4 / +62.4 / +161.4 ps and hold +7.1 / +8.3 / +12.9 ps
+  (slice, front end, top, closed design); +26.4 / +6.0 ps and +161.4 /
+  +12.8 ps (release 1.0); +26.4 / +6.0 ps and +161.4 / +12.6 ps (release
+  1.1); the top's drop 2.47% (VSS) and power 297.6 mW.
+* ``sre_slice-metal`` against release 1.0's final slice DEF: frozen 5 of 5,
+  0 cells added, removed, moved and resized, 6 nets rerouted, goals 7 of 7.
+  ``windlass_sre-metal``'s ``levels`` read the slice's and the front end's
+  runs of this build.
+* The own checks that ``make signoff`` runs all passed (29 minutes):
+  ``make checks``, ``make checks-eco``, ``make checks-metal`` and ``make
+  check-fingerprint``. Flat timing with every endpoint constrained: setup
+  +112 ps (closed) and +74 ps (releases 1.0 and 1.1) at SS, hold +7 ps at FF
+  in both modes. Port registers at most 16.7 ps from the mean; summed drop
+  at most 2.886%; compare-path slack +172.5 / +108.1 / +228.2 ps (closed),
+  +97.0 / +186.1 / +329.7 ps (release 1.0) and +97.0 / +186.0 / +329.7 ps
+  (release 1.1); scan shift through all 12 chains and reset from X on each
+  design.
+* ``make release`` gave SIGNOFF PASS with nothing open at all three levels
+  of release 1.1 in 43 minutes. Each ``record`` check compared 18 of 18
+  figures with this build's whole runs; the top's ``levels`` passed 2 of 2
+  and its ``faults`` 3 of 3.
+* ``make handoff`` wrote release 1.1's views, its manifest naming commit
+  6a91d49 with the slice from ``build/sre_slice-metal``.
+* ``make release`` streamed the closed design's three GDS files again
+  before its runs, since the GDS steps were phony targets then; the release
+  runs judged the GDS as streamed again. Commit 163a7b9 makes each GDS a file
+  target, so a repeated ``make layout`` streams nothing (run of that commit
+  below).
 
 Release 1.0 and the closed design
 ---------------------------------
@@ -107,11 +173,13 @@ and ``make release`` run:
 Not run
 -------
 
-* ``make signoff`` over all seven configurations in one clone was not run
-  end to end. The five configurations of the closed design and release 1.0
-  ran in the first clone, and release 1.1's two in the second, by the same
-  commands that the target runs, because one whole run of the seven takes
-  longer than the session left after the first.
-* The release run of ``windlass_sre-metal`` started at 07:56 and had not
-  finished when this record was written, so release 1.1's top has its
-  whole run's SIGNOFF PASS but no release result here.
+* The two earlier clones ran ``make signoff``'s configurations in two
+  parts, and the release run of ``windlass_sre-metal`` in the second did not
+  finish. Both are superseded by the run of commit 6a91d49 above, which ran
+  all seven configurations, the checks and release 1.1's release runs end to
+  end in one build.
+* ``make release-1.0`` was not run again at 6a91d49; its last run is the one
+  of commit a622535 above. Release 1.0's configurations, sources and
+  scripts have not changed since (later commits only add release 1.1's
+  files), its layouts at 6a91d49 match the base-layer fingerprints, and its
+  whole runs there recorded the same figures.

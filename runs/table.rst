@@ -270,7 +270,7 @@ Area is the standard-cell area without macros.
      - a622535
    * - clean checkout, metal-only, whole sign-off
      - ``sre_slice-metal``
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS, release PASS
      - +0.026
      - 0
      - +0.006
@@ -288,6 +288,76 @@ Area is the standard-cell area without macros.
      - 0
      - 413
      - d7e99ea
+   * - clean checkout, ``make signoff`` over seven configurations
+     - ``sre_slice``
+     - GDS, SIGNOFF PASS
+     - +0.030
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 4,148
+     - 6a91d49
+   * - clean checkout, ``make signoff`` over seven configurations
+     - ``sre_front``
+     - GDS, SIGNOFF PASS, release PASS
+     - +0.062
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 888
+     - 6a91d49
+   * - clean checkout, ``make signoff`` over seven configurations
+     - ``windlass_sre``
+     - GDS, SIGNOFF PASS
+     - +0.161
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 413
+     - 6a91d49
+   * - clean checkout, ``make signoff`` over seven configurations
+     - ``sre_slice-eco``
+     - GDS, SIGNOFF PASS
+     - +0.026
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 4,158
+     - 6a91d49
+   * - clean checkout, ``make signoff`` over seven configurations
+     - ``windlass_sre-eco``
+     - GDS, SIGNOFF PASS
+     - +0.161
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 413
+     - 6a91d49
+   * - clean checkout, ``make signoff`` over seven configurations
+     - ``sre_slice-metal``
+     - GDS, SIGNOFF PASS, release PASS
+     - +0.026
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 4,158
+     - 6a91d49
+   * - clean checkout, ``make signoff`` over seven configurations
+     - ``windlass_sre-metal``
+     - GDS, SIGNOFF PASS, release PASS
+     - +0.161
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 413
+     - 6a91d49
 
 Records:
 * :doc:`clean_build`

@@ -18,25 +18,25 @@ credit error bit cleared at each status capture, as a metal-only change
 (see *Release 1.1* below). Release 1.0 is the design with the
 serial-arithmetic ECO on the slice (see *The serial-arithmetic ECO*).
 Sign-off's release run (`signoff run --release`) gives SIGNOFF PASS at
-`sre_slice-eco`, `sre_front` and `windlass_sre-eco` (release 1.0), and at
-`sre_slice-metal` and `sre_front` of release 1.1; `windlass_sre-metal`
-passes its whole run, and its release run had not finished when these
-figures were written. Nothing is open in `signoff/pending`. The closed design before the ECOs
+`sre_slice-metal`, `sre_front` and `windlass_sre-metal` (release 1.1), and
+at `sre_slice-eco`, `sre_front` and `windlass_sre-eco` (release 1.0).
+Nothing is open in `signoff/pending`. The closed design before the ECOs
 stays buildable and signed off: SIGNOFF PASS at `sre_slice`, `sre_front`
-and `windlass_sre`.** The closed design's and release 1.0's figures are from
-a build from a clean checkout of commit a622535: `make signoff` (all five
-configurations then, and the own checks), `make release` and `make handoff`
-(run record `runs/clean_build.rst`). Release 1.1's figures are from a
-second clean checkout, of commit d7e99ea, on which release 1.0 was rebuilt
-equal to its fingerprints (same record). The RTL, `BANK_QUEUE_DEPTH` (32)
+and `windlass_sre`.** Every figure below is from a build from a clean
+checkout of commit 6a91d49: `make signoff` over all seven configurations
+with the own checks, `make release` (release 1.1) and `make handoff` (run
+record `runs/clean_build.rst`). Release 1.0's release runs are from the
+clean checkout of commit a622535 (same record), and release 1.0's
+configurations, sources and scripts have not changed since. The RTL, `BANK_QUEUE_DEPTH` (32)
 and the partition outlines are frozen (see *RTL freeze* in `doc/plan.rst`),
 and every outline is a goal of the locked limits.
 
 ## Targets and results
 
 Sign-off figures are from the whole sign-off of each configuration in the
-clean-checkout builds (run table rows *clean checkout, whole sign-off* in
-`runs/table.rst`; record `runs/clean_build.rst`). Release 1.1 has release
+clean-checkout build of commit 6a91d49 (run table rows *clean checkout,
+`make signoff` over seven configurations* in `runs/table.rst`; record
+`runs/clean_build.rst`). Release 1.1 has release
 1.0's figures wherever its column says "the same".
 
 | Target | Specification | Closed design | Release 1.0 (ECO) | Release 1.1 (metal-only) | Run |
@@ -61,7 +61,7 @@ clean-checkout builds (run table rows *clean checkout, whole sign-off* in
 | Flat timing across the hierarchy | clean in both modes and corners, every endpoint constrained | setup +112 ps at SS, hold +7 ps at FF | setup +74 ps at SS, hold +7 ps at FF | setup +74 ps at SS, hold +7 ps at FF, 0 unconstrained endpoints | `make check-flat-timing`, `make checks-eco`, `make checks-metal` |
 | Scan shift through every chain, reset from X | pass | pass (12 chains at the top, longest 6,835 flops) | pass, through the ECO slice's final netlist and on the ECO RTL | pass, through the metal slice's final netlist and on release 1.1's RTL | `make check-scan`, `make check-reset-x` |
 | Faults (own checks and review findings) | each fails its check | slice 3, front end 4, top 15, all caught | slice 1, top 1, all caught | slice 3, top 3, all caught | sign-off `faults` |
-| Sign-off | SIGNOFF PASS at every level | PASS at all three levels | PASS, and release PASS at `sre_slice-eco`, `sre_front`, `windlass_sre-eco` | PASS at `sre_slice-metal` and `windlass_sre-metal`; release PASS at `sre_slice-metal` and `sre_front`; `windlass_sre-metal`'s release run not finished (see the status) | `make signoff`, `make release-1.0`, `make release` |
+| Sign-off | SIGNOFF PASS at every level | PASS at all three levels | PASS, and release PASS at `sre_slice-eco`, `sre_front`, `windlass_sre-eco` | PASS at `sre_slice-metal` and `windlass_sre-metal`, and release PASS at `sre_slice-metal`, `sre_front`, `windlass_sre-metal` | `make signoff`, `make release-1.0`, `make release` |
 
 The SRAM views are typical only and carry a 10% derate; every figure that
 rests on them (timing through the register files, power) is an estimate.
