@@ -69,8 +69,31 @@ is the run that the README's figures name.
 * ``make release`` streamed the closed design's three GDS files again
   before its runs, since the GDS steps were phony targets then; the release
   runs judged the GDS as streamed again. Commit 163a7b9 makes each GDS a file
-  target, so a repeated ``make layout`` streams nothing (run of that commit
-  below).
+  target, so a repeated ``make layout`` streams nothing (next section).
+
+A repeated layout streams nothing
+---------------------------------
+
+Clone of commit 77e6795 (the GDS file targets of 163a7b9, and the layout
+pictures keeping their own dates) with an empty ``build/``: ``make layout``,
+``make layout`` again, then ``make check-fingerprint``.
+
+.. code-block:: text
+
+   === 2026-12-23T12:09:35Z start 77e6795
+   === 2026-12-23T12:18:43Z layout rc=0
+   === 2026-12-23T12:18:48Z second layout rc=0
+   PASS fingerprint sre_slice: 160198 instances of build/sre_slice-eco/final/final.def match fingerprints/1.0/sre_slice.txt
+   PASS fingerprint sre_front: 50384 instances of build/sre_front/final/final.def match fingerprints/1.0/sre_front.txt
+   PASS fingerprint windlass_sre: 859029 instances of build/windlass_sre/final/final.def match fingerprints/1.0/windlass_sre.txt
+   === 2026-12-23T12:18:58Z fingerprint rc=0
+
+The first ``make layout`` took 9 minutes and streamed each of the seven GDS
+files once; the second took 5 seconds, streamed no GDS and drew no picture,
+and every GDS kept its date. The pictures drawn by the first equal the
+committed ones byte for byte. No sign-off ran on this clone. Its final DEFs
+of the three closed levels, the ECO slice and the metal slice equal those
+of the 6a91d49 build byte for byte.
 
 Release 1.0 and the closed design
 ---------------------------------
