@@ -25,8 +25,11 @@ stays buildable and signed off: SIGNOFF PASS at `sre_slice`, `sre_front`
 and `windlass_sre`.** Every figure below is from a build from a clean
 checkout of commit 6a91d49: `make signoff` over all seven configurations
 with the own checks, `make release` (release 1.1) and `make handoff` (run
-record `runs/clean_build.rst`). Release 1.0's release runs are from the
-clean checkout of commit a622535 (same record), and release 1.0's
+record `runs/clean_build.rst`). Release 1.1 is signed off at that commit.
+The commits after it change only the make rules of the GDS steps and the
+dates of the layout pictures, whose clean rebuild gives the same final DEFs
+(same record), and docs and records. Release 1.0's release runs are from
+the clean checkout of commit a622535 (same record), and release 1.0's
 configurations, sources and scripts have not changed since. The RTL, `BANK_QUEUE_DEPTH` (32)
 and the partition outlines are frozen (see *RTL freeze* in `doc/plan.rst`),
 and every outline is a goal of the locked limits.
