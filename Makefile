@@ -17,6 +17,7 @@ include tools/sim.mk
 include model/model.mk
 include tools/checks.mk
 include checks/checks.mk
+include checks/periods.mk
 include eco/eco.mk
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -40,8 +41,9 @@ layout:
 # The whole sign-off of each configuration, one after another, with its
 # figures written to runs/signoff.csv, then the project's own checks on the
 # final layouts and the sign-off's reports, for the closed design, release
-# 1.0 and release 1.1, and release 1.0's base layers against their
-# fingerprints. The utilization targets size the outlines at placement, so
+# 1.0 and release 1.1, release 1.0's base layers against their
+# fingerprints, and the bench of all three designs at core periods from 0.90
+# to 1.40 ns (check-periods). The utilization targets size the outlines at placement, so
 # check-targets reads the placed DEFs. Every run and check goes ahead; the
 # target fails if any of them failed.
 SIGNOFF_JOBS   ?= 8
@@ -56,6 +58,7 @@ signoff: layout
 	$(MAKE) checks-eco || status=1; \
 	$(MAKE) checks-metal || status=1; \
 	$(MAKE) check-fingerprint || status=1; \
+	$(MAKE) check-periods || status=1; \
 	exit $$status
 
 # RELEASE
