@@ -708,6 +708,16 @@ well inside the capture cycle. Status bits that change in those cycles may
 show either value. In release 1.1 a credit error in those cycles is reported
 by this capture or by the next one, never by both.
 
+The counters follow the records through the pipeline, not their acceptance
+at ``jin``. A page record accepted at edge t that neither waited in the front
+end for a credit nor had a record ahead of it that waited is counted in
+``forwarded`` and in its slice's ``applied`` or ``filtered`` by every
+snapshot loaded at edge t+8 or later, that is, whenever ``ring_capture`` is
+driven 5 or more ``clk`` edges after t. A snapshot loaded earlier may leave it
+out. A record that leaves no write, such as one that the filter drops, gives
+software nothing else to wait for, so a capture that must count it waits
+those edges.
+
 Credit error bit
 ~~~~~~~~~~~~~~~~
 

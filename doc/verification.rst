@@ -711,6 +711,12 @@ Readings of the specification
   2 ns after that edge. The page record and the dropped beat, taken 2 and 3
   edges after the drive, change ``forwarded``, ``applied`` and ``dropped`` no
   earlier than the fourth ``clk`` edge after it, which is past the window.
+  The records before them must all be counted, so the bench drives the
+  capture no sooner than 5 edges after the last of them was accepted (the
+  interface page, status image: a snapshot loaded at edge t+8 or later counts
+  a record accepted at edge t), and checks that it did. Before the core-period
+  sweep it drove the capture as soon as every write was in, which with no
+  write to wait for could be 4 edges after the last acceptance.
 * For a capture inside a core reset the bench pulls ``rst_n`` low for 40
   edges as it drives ``ring_capture``, so the ring edge that captures comes
   about 15 edges into the reset. For a capture held through a reset it keeps

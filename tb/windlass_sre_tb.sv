@@ -52,16 +52,28 @@ module windlass_sre_tb;
   );
 
   real         period_ns = 1.25;
+  int unsigned period_ps;
+  int unsigned low_ps;
   real         ring_phase_ns;
   string       test = "workload";
   int unsigned seed = 1;
   sre_tb_env   env;
 
   // CLOCKS
+  // The period is taken in whole picoseconds, the bench's time precision, and
+  // split into a low and a high phase that add up to it exactly. A half
+  // period that is no whole number of picoseconds (1.013 ns) would otherwise
+  // be rounded at every edge, and the clock would drift from the period that
+  // the edge arithmetic below assumes.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    low_ps = period_ps - period_ps / 2;
     bus.clk = 1'b0;
-    forever #(period_ns / 2.0) bus.clk = ~bus.clk;
+    forever begin
+      #(low_ps / 1000.0) bus.clk = 1'b1;
+      #((period_ps - low_ps) / 1000.0) bus.clk = 1'b0;
+    end
   end
 
   // The ring clock starts at an offset that is no multiple of the core's
@@ -138,9 +150,14 @@ module windlass_sre_tb;
   endtask
 
   // HELPERS
-  // Rising clk edge n comes at n - 0.5 periods.
+  // Rising clk edge n comes at low_ps + (n - 1) * period_ps. Returns the
+  // first rising edge after time_ns.
   function automatic int unsigned clk_edge_after(real time_ns);
-    return $rtoi($floor(time_ns / period_ns + 0.5)) + 1;
+    longint time_ps;
+    time_ps = longint'($rtoi(time_ns * 1000.0 + 0.5));
+    if (time_ps < longint'(low_ps))
+      return 1;
+    return int'((time_ps - longint'(low_ps)) / longint'(period_ps)) + 2;
   endfunction
 
   function automatic int random_page_on(int port);
@@ -315,6 +332,12 @@ module windlass_sre_tb;
 
   // JOURNAL CHECKS
   localparam int DROPPED_BEATS = 33000;
+  // A page record accepted at edge t that waited for no credit is counted in
+  // forwarded and in its slice's applied or filtered in a snapshot loaded at
+  // edge t+8 or later. The snapshot loads 3 edges after the edge at which
+  // ring_capture is driven (see the interface's status capture).
+  localparam int COUNTED_EDGES = 8;
+  localparam int SNAPSHOT_LOAD_EDGES = 3;
 
   task automatic test_journal();
     sre_tb_journal journal;
@@ -324,6 +347,7 @@ module windlass_sre_tb;
     int unsigned count;
     int unsigned taken;
     int unsigned captures;
+    int unsigned counted_edge;
     int page;
 
     // faults of every kind, stream 5 masked (DR-05, DR-09)
@@ -415,6 +439,11 @@ module windlass_sre_tb;
     env.ring.update();
     env.wait_accepted(taken, 2000, "capture window restore");
     env.wait_written(2000, "capture window restore");
+    // A filtered record leaves no write to wait for. The capture is driven
+    // late enough for the snapshot to count every record accepted so far.
+    counted_edge = env.driver.last_accept_edge;
+    while (bus.cycle + SNAPSHOT_LOAD_EDGES < counted_edge + COUNTED_EDGES)
+      @(posedge bus.clk);
     late = env.journal();
     late.next_seq = journal.next_seq;
     late.page(0, random_page_on(0), 500);
@@ -433,6 +462,11 @@ module windlass_sre_tb;
     join
     check(env.driver.accepted == taken + 2 && env.driver.last_accept_edge == env.ring.capture_cycle + 3,
           "capture window: the late beats were not taken 2 and 3 edges after ring_capture (bench)");
+    check(env.ring.capture_cycle + SNAPSHOT_LOAD_EDGES >= counted_edge + COUNTED_EDGES,
+          $sformatf("capture window: snapshot loaded %0d edges after the last counted beat (bench)",
+                    env.ring.capture_cycle + SNAPSHOT_LOAD_EDGES - counted_edge));
+    $display("- capture window: snapshot loaded %0d edges after the last counted beat",
+             env.ring.capture_cycle + SNAPSHOT_LOAD_EDGES - counted_edge);
     env.board.check_window_status(captured, expected, "capture with beats taken just after ring_capture");
     env.driver.start_edge = 0;
     journal = env.journal();
@@ -819,6 +853,7 @@ module windlass_sre_tb;
   // RING RESET
   task automatic test_ring_reset();
     sre_tb_journal journal;
+    int unsigned count;
     logic [255:0] captured;
     logic [255:0] image;
     sre_tb_expected_status expected;
@@ -832,10 +867,13 @@ module windlass_sre_tb;
     env.driver.load(journal);
     env.start(16'hA000, 8'hFF, 1, "status before the ring reset run");
     env.wait_accepted(200, 20000, "ring reset traffic");
+    // The end of this restore is counted from here: at a short core period
+    // it can come before the reset and the transfer behind it are through.
+    count = env.board.done_count + 1;
     env.ring.reset(5);
     env.ring.transfer('0, image, 0, 0);
     env.ring.check_reset_image(image, "ring reset in mid-traffic");
-    env.wait_done(env.board.done_count + 1, 40000, "restore across a ring reset");
+    env.wait_done(count, 40000, "restore across a ring reset");
     env.driver.flush();
     env.driver.gap_percent = 0;
     env.read_status("after a ring reset in mid-traffic");
@@ -847,9 +885,10 @@ module windlass_sre_tb;
     journal.finish_all(8'h5A);
     env.driver.load(journal);
     env.board.start_expected = 1'b1;
+    count = env.board.done_count + 1;
     env.ring.transfer(settings_image(16'h1234, 8'h5A, 1, 0), image, 0, 1);
     env.ring.check_reset_image(image, "ring reset while idle");
-    env.wait_done(env.board.done_count + 1, 20000, "restore set up right after a ring reset");
+    env.wait_done(count, 20000, "restore set up right after a ring reset");
     env.driver.flush();
 
     // DR-10 capture and write back after a restore
