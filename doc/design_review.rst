@@ -315,3 +315,37 @@ fixed in the plan. The bench results are those of ``make bench-metal`` and
        on release 1.0's slice (160,198 instances). It fails on a copy of that
        DEF with one filler moved by one site, the change of the fault
        ``fingerprint_filler_moved``.
+
+The bench at any core period
+----------------------------
+
+The plan's section on the 1 GHz speed grade was reviewed before its work
+started. One finding concerns what is already released: the bench had run at
+one clock ratio only. The grade itself has not started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 10 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-5
+     - The ring is asynchronous to the core, but every bench run used a
+       1.25 ns core clock. Release 1.1's bench at 1.0 ns fails
+       ``ring_reset`` (the restore across a ring reset shows no end within
+       40,000 cycles, with no write missing) and ``journal`` (the capture
+       window case reads one slice's ``filtered`` one low).
+     - serious
+     - Each failure traced to its cause, all three in the bench: a clock
+       that drifted at periods with no whole-picosecond half, a restore end
+       counted after it had come, and a capture driven before the counters
+       had the filtered records. Fixed in the bench with no check removed;
+       the interface page states when the counters count a record
+       (verification page, *Core-period sweep*).
+     - ``make check-periods``: the twelve runs of the closed design,
+       release 1.0 and release 1.1 at 15 core periods from 0.90 to 1.40 ns.
+       It failed 57 of 540 runs on the bench of commit 978c9e5 and passes
+       540 of 540 on commit 0b8d718 (run record *Core-period sweep*)

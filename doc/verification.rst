@@ -214,7 +214,9 @@ surviving mutant, the credit hold run passes and the credit checks hold.
 Runs
 ----
 
-Each run is one plusargs entry, and sign-off adds ``+period_ns=1.25``.
+Each run is one plusargs entry, and sign-off adds ``+period_ns=1.25``. ``make
+check-periods`` runs all twelve at other core periods as well (see
+*Core-period sweep* below).
 
 .. list-table::
    :header-rows: 1
@@ -626,8 +628,11 @@ ring passes of the new case. In sign-off's bench check (``--only
 design,bench`` on ``sre_slice-metal``) the runs took 47.6 s, against 39.3 s for
 ``sre_slice-eco`` in the same minutes on a machine at a load of about 10,
 which is above the 40 s that sign-off advises for gatesim and mutants.
-Sign-off's coverage, mutant and gatesim checks have not been run on release
-1.1.
+When this was written sign-off's coverage, mutant and gatesim checks had not
+yet run on release 1.1; they have since passed in every whole run of
+``sre_slice-metal`` and ``windlass_sre-metal`` (run record *Clean-checkout
+build and sign-off*). The bench's time at other core periods is under
+*Core-period sweep* below.
 
 Design review findings
 ----------------------
@@ -919,3 +924,103 @@ sign-off run (``power_table_read`` at the slice and the top,
 ``power_output_gate`` at the front end). Each runs the bench with the
 internal checks on a copy of the RTL with the mutant's change and must print
 the check's failure, so every run shows them caught.
+
+Core-period sweep
+-----------------
+
+The ring clock is asynchronous to the core clock, so the design and its bench
+must hold at any ratio and phase between the two. Until commit 0b8d718 every
+run used the 1.25 ns core clock against the 20 ns ring, one ratio. ``make
+check-periods`` (checks/periods.mk, checks/period_sweep.py) now runs each of
+the twelve runs of the closed design, release 1.0 and release 1.1, each on its
+own RTL and bench, at core periods from 0.90 to 1.40 ns in steps of 0.05 ns
+and at 0.937, 1.013, 1.237 and 1.333 ns, which drift against the ring: 540
+runs in Verilator, the simulator in which sign-off runs the bench, each judged
+as the bench target judges a run. It is part of ``make signoff`` and takes
+about 2.5 minutes with 14 jobs after three bench builds; it is not in CI.
+
+On the bench of commit 978c9e5 the sweep failed 57 of the 540 runs (run
+record *Core-period sweep*, section *The bench before the fix*). Each failure
+was traced to the bench; none to the design.
+
+* **The clock drifted from the period asked for.** The bench toggled the
+  clock every ``period_ns / 2``. At 0.937, 1.013, 1.237 and 1.333 ns the half
+  period is no whole number of picoseconds, the bench's time precision, so
+  each half was rounded and the clock ran at 0.938, 1.014, 1.238 and
+  1.334 ns, while ``clk_edge_after`` counted edges at the period asked for.
+  Some 20,000 edges into a run the edges that the bench aimed an update or a
+  surplus credit at were up to 26 edges off, for example ``abort in flight:
+  update first sampled at edge 23836, aimed at 23862 (bench)`` at 0.937 ns.
+  This failed ``core_reset`` and ``abort`` on all three designs, and
+  ``credit_hold`` on release 1.1, at those four periods. The bench now takes
+  the period in whole picoseconds and splits it into a low and a high phase
+  that add up to it, and ``clk_edge_after`` uses the same two numbers. Periods
+  whose half is a whole picosecond, 1.25 ns among them, run exactly as
+  before.
+* **The ring reset run counted the restore's end too late.** It took the
+  number of restore ends to wait for after the ring reset and the 258-cycle
+  pass behind it, which together last 5,264 core edges at 1.0 ns. The
+  restore, 2,500 records with half the cycles idle, had ended inside that
+  pass (a debug print showed the end count going from 0 to 1 across it), so
+  the bench waited for a second end that never came: ``restore across a ring
+  reset: frz_done did not rise within 40000 cycles, with 0 writes missing and
+  0 0 0 0 credits owed``, on all three designs from 0.90 to 1.05 ns (to
+  1.10 ns on the closed design) and at 0.937 and 1.013 ns. The count is now
+  taken before the ring reset.
+* **The capture window case read the counters before the pipeline had
+  counted.** In releases 1.0 and 1.1 the eight records of that restore are
+  all filtered (a target of 65,535 is older than versions 400 to 407 in
+  serial order), so no write follows and the bench's wait for the writes
+  ended at the edge of the last acceptance. The bench then drove
+  ``ring_capture`` 1 to 4 edges later, depending on the ring's phase, and
+  the snapshot loaded 3 edges after that. A filtered record is judged before
+  edge t+6, sets the slice's ``dropped_last`` at t+6 and ``filtered`` at
+  t+7, so a snapshot loaded at t+7 does not count it: ``capture with beats
+  taken just after ring_capture: status slice 3 filtered reads 1, expected
+  2`` at 1.0 ns (debug print: last acceptance at edge 32775, capture driven
+  at 32779), and ``forwarded reads 7, expected 8`` as well at 1.15 ns (at
+  1.13 ns a debug print showed the capture driven 1 edge after the last
+  acceptance). In the closed design some of
+  those records are written, and the wait for their writes (9 edges) covered
+  the rest. The interface page now states the counters' own delay (status
+  image: a snapshot loaded at edge t+8 or later counts a record accepted at
+  t that did not wait), and the bench drives the capture at least 5 edges
+  after the last acceptance and checks that it did. The late beats of the
+  case are still taken 2 and 3 edges after ``ring_capture`` and must still
+  be missing from the image. The runs print the distance as a note; in the
+  sweep it is 9 edges and more, so the t+8 bound itself is read from the
+  RTL: no run loads a snapshot at exactly t+8.
+
+The fixes are in ``tb/windlass_sre_tb.sv`` alone. Release 1.0's and release
+1.1's patches touch none of the changed lines and still apply with no fuzz, so
+all three designs run the fixed bench. No check was removed, and every run
+keeps its cycle-exact checks. With the fixed bench all 540 runs pass (run
+record *Core-period sweep*, section *The fixed bench*).
+
+Sign-off's coverage and mutant checks do not move with the fix. On the tree of
+commit 0b8d718 (``--only lock,design,bench,coverage,mutants``) every one of
+the 51 mutants of ``windlass_sre``, ``windlass_sre-eco`` and
+``windlass_sre-metal`` and the 50 of ``sre_slice-metal`` got the same
+verdict as in the whole runs of commit 6a91d49, and the one uncovered branch
+at the top is the same.
+
+**Bench time.** Sign-off's bench check, which runs at 1.25 ns, measured 31.4,
+35.4 and 39.8 s of simulation for the twelve runs of the closed top, release
+1.0 and release 1.1 in those runs, with four sign-off runs side by side on the
+machine. In the whole runs of the clean checkout of commit 0b8d718 it took
+from 28.7 s (``sre_front``) to 45.7 s (``sre_slice``), with the run's other
+checks side by side. At 1.0 ns the same simulated time holds 25% more core cycles, and
+the runs take more than 40 s (the sweep's per-period totals are in the run
+record). They are not brought under 40 s, because the simulated time is
+not idle: at 1.0 ns release 1.1's twelve runs simulate 596 us, of which
+25,345 ring cycles, 507 us or 85%, drive the ring (84 full passes, each 258
+cycles, plus the ring resets and the updates alone), and every pass carries a
+status check or a settings write that a check needs. The rest holds the
+traffic, 33 us of it the 33,000-beat restore of the dropped count. The
+cycle-by-cycle waits of the bench add up to a few microseconds. Even with
+every cycle outside the ring taken out, the runs would keep about 85% of
+their time, and shortening the ring passes would mean dropping status
+reads and the checks on them. A profile of the release 1.1
+``credit_hold`` run at 1.0 ns puts 46% of the time in the simulator's
+scheduling of the design's clock and gate events and most of the rest in the
+slices' logic, not in the bench's classes.

@@ -3,17 +3,110 @@ Clean-checkout build and sign-off
 
 Every result of the project was rebuilt from committed files in a fresh
 clone with an empty ``build/`` folder of its own under ``/var/cache``, with
-the make commands that the README names. Three such runs are recorded
+the make commands that the README names. Four such runs are recorded
 here, the newest first; before the first, ``make signoff`` had only run in
 parts on kept builds.
+
+The fixed bench, with both releases, in one clone
+-------------------------------------------------
+
+Clone of commit 0b8d718 (the bench that holds at any core period) with an
+empty ``build/`` of its own under ``/var/cache``: ``make signoff
+SIGNOFF_JOBS=14``, then ``make release SIGNOFF_JOBS=14`` (release 1.1),
+``make release-1.0 SIGNOFF_JOBS=14`` and ``make handoff`` on the same build.
+This is the run that the README's figures name.
+
+.. code-block:: text
+
+   === 2026-12-23T18:06:28Z start 0b8d718
+   PASS fingerprint sre_slice: 160198 instances of build/sre_slice-eco/final/final.def match fingerprints/1.0/sre_slice.txt
+   SIGNOFF PASS sre_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS sre_front: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS windlass_sre: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+   SIGNOFF PASS sre_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS windlass_sre-eco: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS sre_slice-metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS windlass_sre-metal: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF_MODE=func PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 FLAT_REPORT_DIR=build/checks/flat_timing \
+   SIGNOFF_MODE=shift PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 FLAT_REPORT_DIR=build/checks/flat_timing \
+   SIGNOFF_MODE=func PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 FLAT_REPORT_DIR=build/checks-eco/flat_timing \
+   SIGNOFF_MODE=shift PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 FLAT_REPORT_DIR=build/checks-eco/flat_timing \
+   SIGNOFF_MODE=func PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 FLAT_REPORT_DIR=build/checks-metal/flat_timing \
+   SIGNOFF_MODE=shift PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 FLAT_REPORT_DIR=build/checks-metal/flat_timing \
+   PASS fingerprint sre_slice: 160198 instances of build/sre_slice-eco/final/final.def match fingerprints/1.0/sre_slice.txt
+   PASS fingerprint sre_front: 50384 instances of build/sre_front/final/final.def match fingerprints/1.0/sre_front.txt
+   PASS fingerprint windlass_sre: 859029 instances of build/windlass_sre/final/final.def match fingerprints/1.0/windlass_sre.txt
+   core-period sweep: 540 runs, 540 passed, 0 failed, 188 s with 12 jobs
+   === 2026-12-23T21:10:02Z make signoff rc=0
+   SIGNOFF PASS sre_slice-metal: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS sre_front: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS windlass_sre-metal: 31 passed; not applicable: frozen, antenna, rebuilt
+   === 2026-12-23T22:00:29Z make release rc=0
+   SIGNOFF PASS sre_slice-eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS sre_front: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS windlass_sre-eco: 31 passed; not applicable: frozen, antenna, rebuilt
+   === 2026-12-23T22:44:17Z make release-1.0 rc=0
+   === 2026-12-23T22:45:20Z make handoff rc=0
+
+   lock-only runs after the third whole run, 2026-12-23T18:58Z:
+   signoff 1.6d: sre_slice (block, asap7); logs in build/lock-check/sre_slice
+   PASS  lock         2 of 2 items passed, 0 s
+   signoff 1.6d: sre_front (block, asap7); logs in build/lock-check/sre_front
+   PASS  lock         2 of 2 items passed, 0 s
+   signoff 1.6d: windlass_sre (block, asap7); logs in build/lock-check/windlass_sre
+   PASS  lock         2 of 2 items passed, 0 s
+
+* ``make layout`` inside ``make signoff`` rebuilt the closed design, release
+  1.0 and release 1.1 in about 11 minutes. The metal stage again used a NOR2
+  and a NAND2 as an inverter on the feedback net ``_04823_`` with the load
+  pulse ``_12521_``, checked over 8,848 end points.
+* The seven whole runs took about 2 h 5 min at 14 jobs, and every one passed.
+  ``--record`` rewrote ``runs/signoff.csv`` unchanged, so every recorded
+  figure of the seven configurations equals the one committed, to the last
+  digit: setup / hold +30.4 / +7.1, +62.4 / +8.3 and +161.4 / +12.9 ps
+  (slice, front end, top, closed design), +26.4 / +6.0 and +161.4 /
+  +12.8 ps (release 1.0), +26.4 / +6.0 and +161.4 / +12.6 ps (release 1.1),
+  the top's drop 2.47% (VSS) and power 297.6 mW. Bench figures 1000 records
+  per 1000 cycles and 9 cycles at every level.
+* **Not compared in the three closed whole runs: the lock.** ``sre_slice``,
+  ``sre_front`` and ``windlass_sre`` started before the clone had the lock
+  to compare with, so sign-off's ``lock`` check reported itself not
+  applicable (28, 28 and 29 passed, one fewer than in the run of 6a91d49).
+  The lock was in place from the fourth run on. A lock-only run of each of
+  the three levels on the same clone, right after (``signoff run
+  signoff/LEVEL.toml --only lock``), passed 2 of 2 at each, and every
+  release run below compared the lock and passed it.
+* ``sre_slice-metal`` against release 1.0's final slice DEF: frozen 5 of 5,
+  0 cells added, removed, moved and resized, 6 nets rerouted, goals 7 of 7.
+* The own checks that ``make signoff`` runs all passed, in about 45 minutes
+  with the sweep: ``make checks``, ``make checks-eco``, ``make
+  checks-metal``, ``make check-fingerprint`` and ``make check-periods``.
+  Their figures equal those of the 6a91d49 run: flat timing setup +112 ps
+  (closed) and +74 ps (releases 1.0 and 1.1) at SS, hold +7 ps at FF, 0
+  unconstrained endpoints; port registers at most 16.7 ps from the mean;
+  summed drop at most 2.886%; compare-path slack +172.5 / +108.1 / +228.2 ps
+  (closed), +97.0 / +186.1 / +329.7 ps (release 1.0) and +97.0 / +186.0 /
+  +329.7 ps (release 1.1). The core-period sweep passed 540 of 540 runs
+  (record :doc:`period_sweep`, section *The fixed bench*).
+* ``make release`` gave SIGNOFF PASS with nothing open at all three levels
+  of release 1.1 in 50 minutes. Each ``record`` check compared 18 of 18
+  figures with this build's whole runs; the top's ``levels`` passed 2 of 2
+  and its ``faults`` 3 of 3.
+* ``make release-1.0`` gave SIGNOFF PASS with nothing open at all three
+  levels of release 1.0 in 44 minutes, each ``record`` check 18 of 18, the
+  top's ``levels`` 2 of 2 and its ``faults`` 1 of 1. Release 1.0's release
+  pass before this was from the clean checkout of a622535.
+* ``make handoff`` wrote release 1.1's views, its manifest naming commit
+  0b8d718.
+
 
 All seven configurations in one clone
 -------------------------------------
 
 Clone of commit 6a91d49 with an empty ``build/`` of its own under
 ``/var/cache``: ``make signoff SIGNOFF_JOBS=14``, then ``make release
-SIGNOFF_JOBS=14`` (release 1.1) and ``make handoff`` on the same build. This
-is the run that the README's figures name.
+SIGNOFF_JOBS=14`` (release 1.1) and ``make handoff`` on the same build. The
+README's figures named this run until the one above.
 
 .. code-block:: text
 

@@ -125,3 +125,67 @@ changed, ``make check-periods SWEEP_JOBS=14``, 2026-12-23. The sweep fails:
    FAIL  release-1.1  test=ring_reset  1.00 ns: BENCH FAIL 56436500: restore across a ring reset: frz_done did not rise within 40000 cycles, with 0 writes missing and 0 0 0 0 credits owed
    FAIL  release-1.1  test=ring_reset  1.013 ns: BENCH FAIL 56917410: restore across a ring reset: frz_done did not rise within 40000 cycles, with 0 writes missing and 0 0 0 0 credits owed
    FAIL  release-1.1  test=ring_reset  1.05 ns: BENCH FAIL 58457175: restore across a ring reset: frz_done did not rise within 40000 cycles, with 0 writes missing and 0 0 0 0 credits owed
+
+The fixed bench
+---------------
+
+Clone of commit 0b8d718, with an empty ``build/`` of its own, inside ``make
+signoff SIGNOFF_JOBS=14`` (``make check-periods`` at its default of 12 jobs,
+after the seven whole runs and the other own checks had finished), 2026-12-23.
+All 540 runs pass. The seconds are the twelve runs' simulation times added
+up, with 12 runs side by side on the machine, so they are higher than one run
+alone would take. The capture window case's note gives the snapshot's
+distance from the last counted acceptance: 9 edges at the least, at 0.937
+and 0.95 ns.
+
+.. code-block:: text
+
+   core-period sweep: 540 runs, 540 passed, 0 failed, 188 s with 12 jobs
+
+   closed: run against core period (ns); . passes, F fails
+                         0.90   0.95   1.00   1.05   1.10   1.15   1.20   1.25   1.30   1.35   1.40  0.937  1.013  1.237  1.333
+   test=workload            .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=latency             .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=merge               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=journal             .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=drain               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=storm               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=core_reset          .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=ring_reset          .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=abort               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=credit_hold         .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=random,seed=1       .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=random,seed=2       .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   seconds, all runs       55     53     49     51     49     45     45     46     43     42     38     56     53     42     39
+
+   release-1.0: run against core period (ns); . passes, F fails
+                         0.90   0.95   1.00   1.05   1.10   1.15   1.20   1.25   1.30   1.35   1.40  0.937  1.013  1.237  1.333
+   test=workload            .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=latency             .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=merge               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=journal             .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=drain               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=storm               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=core_reset          .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=ring_reset          .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=abort               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=credit_hold         .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=random,seed=1       .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=random,seed=2       .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   seconds, all runs       50     56     50     49     51     48     47     47     43     43     41     57     54     42     46
+
+   release-1.1: run against core period (ns); . passes, F fails
+                         0.90   0.95   1.00   1.05   1.10   1.15   1.20   1.25   1.30   1.35   1.40  0.937  1.013  1.237  1.333
+   test=workload            .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=latency             .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=merge               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=journal             .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=drain               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=storm               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=core_reset          .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=ring_reset          .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=abort               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=credit_hold         .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=random,seed=1       .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=random,seed=2       .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   seconds, all runs       62     64     57     57     53     52     54     50     48     47     45     64     57     50     46

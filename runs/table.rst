@@ -358,9 +358,80 @@ Area is the standard-cell area without macros.
      - 0
      - 413
      - 6a91d49
+   * - clean checkout, ``make signoff`` with the fixed bench
+     - ``sre_slice``
+     - GDS, SIGNOFF PASS
+     - +0.030
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 4,148
+     - 0b8d718
+   * - clean checkout, ``make signoff`` with the fixed bench
+     - ``sre_front``
+     - GDS, SIGNOFF PASS, release PASS
+     - +0.062
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 888
+     - 0b8d718
+   * - clean checkout, ``make signoff`` with the fixed bench
+     - ``windlass_sre``
+     - GDS, SIGNOFF PASS
+     - +0.161
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 413
+     - 0b8d718
+   * - clean checkout, ``make signoff`` with the fixed bench
+     - ``sre_slice-eco``
+     - GDS, SIGNOFF PASS, release PASS
+     - +0.026
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 4,158
+     - 0b8d718
+   * - clean checkout, ``make signoff`` with the fixed bench
+     - ``windlass_sre-eco``
+     - GDS, SIGNOFF PASS, release PASS
+     - +0.161
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 413
+     - 0b8d718
+   * - clean checkout, ``make signoff`` with the fixed bench
+     - ``sre_slice-metal``
+     - GDS, SIGNOFF PASS, release PASS
+     - +0.026
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 4,158
+     - 0b8d718
+   * - clean checkout, ``make signoff`` with the fixed bench
+     - ``windlass_sre-metal``
+     - GDS, SIGNOFF PASS, release PASS
+     - +0.161
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 413
+     - 0b8d718
 
 Records:
 * :doc:`clean_build`
+* :doc:`period_sweep`
 * :doc:`flat_timing`
 * :doc:`metal_slice`
 * :doc:`metal_credit_base`

@@ -23,22 +23,25 @@ at `sre_slice-eco`, `sre_front` and `windlass_sre-eco` (release 1.0).
 Nothing is open in `signoff/pending`. The closed design before the ECOs
 stays buildable and signed off: SIGNOFF PASS at `sre_slice`, `sre_front`
 and `windlass_sre`.** Every figure below is from a build from a clean
-checkout of commit 6a91d49: `make signoff` over all seven configurations
-with the own checks, `make release` (release 1.1) and `make handoff` (run
-record `runs/clean_build.rst`). Release 1.1 is signed off at that commit.
-The commits after it change only the make rules of the GDS steps and the
-dates of the layout pictures, whose clean rebuild gives the same final DEFs
-(same record), and docs and records. Release 1.0's release runs are from
-the clean checkout of commit a622535 (same record), and release 1.0's
-configurations, sources and scripts have not changed since. The RTL, `BANK_QUEUE_DEPTH` (32)
+checkout of commit 0b8d718: `make signoff` over all seven configurations
+with the own checks and the core-period sweep, `make release` (release 1.1),
+`make release-1.0` and `make handoff` (run record `runs/clean_build.rst`).
+Both releases are signed off at that commit. It changed the testbench, which
+now holds at any core period (`doc/verification.rst`, *Core-period sweep*);
+the RTL, netlists and layouts did not change, and the base-layer
+fingerprints match. In that build the three closed levels' whole runs left
+sign-off's `lock` check not applicable, because the clone had no lock to
+compare with when they started; a lock-only run of each level right after passed, and the release runs
+compared the lock in full. The commits after 0b8d718 change docs and
+records only. The RTL, `BANK_QUEUE_DEPTH` (32)
 and the partition outlines are frozen (see *RTL freeze* in `doc/plan.rst`),
 and every outline is a goal of the locked limits.
 
 ## Targets and results
 
 Sign-off figures are from the whole sign-off of each configuration in the
-clean-checkout build of commit 6a91d49 (run table rows *clean checkout,
-`make signoff` over seven configurations* in `runs/table.rst`; record
+clean-checkout build of commit 0b8d718 (run table rows *clean checkout,
+`make signoff` with the fixed bench* in `runs/table.rst`; record
 `runs/clean_build.rst`). Release 1.1 has release
 1.0's figures wherever its column says "the same".
 
@@ -64,6 +67,7 @@ clean-checkout build of commit 6a91d49 (run table rows *clean checkout,
 | Flat timing across the hierarchy | clean in both modes and corners, every endpoint constrained | setup +112 ps at SS, hold +7 ps at FF | setup +74 ps at SS, hold +7 ps at FF | setup +74 ps at SS, hold +7 ps at FF, 0 unconstrained endpoints | `make check-flat-timing`, `make checks-eco`, `make checks-metal` |
 | Scan shift through every chain, reset from X | pass | pass (12 chains at the top, longest 6,835 flops) | pass, through the ECO slice's final netlist and on the ECO RTL | pass, through the metal slice's final netlist and on release 1.1's RTL | `make check-scan`, `make check-reset-x` |
 | Faults (own checks and review findings) | each fails its check | slice 3, front end 4, top 15, all caught | slice 1, top 1, all caught | slice 3, top 3, all caught | sign-off `faults` |
+| Bench at any core period | the twelve runs pass at any ratio and phase to the 20 ns ring | 540 of 540 runs pass over the three designs at 15 periods from 0.90 to 1.40 ns (57 failed on the bench before commit 0b8d718) | the same sweep | the same sweep | `make check-periods`, `runs/period_sweep.rst` |
 | Sign-off | SIGNOFF PASS at every level | PASS at all three levels | PASS, and release PASS at `sre_slice-eco`, `sre_front`, `windlass_sre-eco` | PASS at `sre_slice-metal` and `windlass_sre-metal`, and release PASS at `sre_slice-metal`, `sre_front`, `windlass_sre-metal` | `make signoff`, `make release-1.0`, `make release` |
 
 The SRAM views are typical only and carry a 10% derate; every figure that
@@ -131,13 +135,25 @@ top's database as it is, with the metal slice's views and GDS.
   register-file current over the front end with the bumps fed as points on
   their pads. The summed drop with a partition is at most 2.886% of 3%.
 
+## Open items
+
+* The bench's twelve runs take more than the 40 s that sign-off advises:
+  28.7 to 45.7 s at 1.25 ns in the whole runs of the 0b8d718 build, and
+  more at 1.0 ns, where the same simulated time holds 25% more core cycles.
+  At 1.0 ns, 85% of release 1.1's simulated time drives the ring, each pass
+  carrying a check, so it was not shortened (`doc/verification.rst`,
+  *Core-period sweep*).
+* The interface page's bound that a snapshot loaded at edge t+8 counts a
+  record accepted at edge t is read from the RTL. The bench waits for it,
+  but no run loads a snapshot at exactly t+8 (the nearest is t+9).
+
 ## Rebuilding each release
 
 `make layout` lays out the closed design, then release 1.0 (the ECO slice on
 the closed slice) and release 1.1 (the metal-only slice on release 1.0's),
 with the top's GDS for each. `make signoff` runs all seven configurations
-(closed, `-eco`, `-metal`), the own checks on all three designs and the
-fingerprint check. `make release` runs the release bars on release 1.1's
+(closed, `-eco`, `-metal`), the own checks on all three designs, the
+fingerprint check and the core-period sweep of the bench. `make release` runs the release bars on release 1.1's
 levels and `make release-1.0` on release 1.0's. `make handoff` writes release
 1.1's views into `build/handoff`, and `make handoff
 HANDOFF_SLICE=build/sre_slice-eco` release 1.0's.
@@ -154,7 +170,7 @@ and the early sign-off of every level). Other targets:
 | `make synth` | synthesis of every level |
 | `make place` | floorplan and placement of every level, partitions first |
 | `make layout` | every level to GDS with the partitions' views and the pictures, then release 1.0's ECO slice and release 1.1's metal-only slice, each with the top's GDS |
-| `make signoff` | the whole sign-off of all seven configurations in turn, then the own checks on the closed design and on releases 1.0 and 1.1, and the fingerprint check |
+| `make signoff` | the whole sign-off of all seven configurations in turn, then the own checks on the closed design and on releases 1.0 and 1.1, the fingerprint check and the core-period sweep |
 | `make release`, `make release-1.0` | sign-off's release run on release 1.1's levels (`sre_slice-metal`, `sre_front`, `windlass_sre-metal`) or release 1.0's (`sre_slice-eco`, `sre_front`, `windlass_sre-eco`) |
 | `make handoff` | the views of release 1.1 into `build/handoff` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode); `HANDOFF_SLICE` names another slice |
 | `make checks`, `make checks-eco`, `make checks-metal` | the own checks: scan shift, four-state reset, SLVT and utilization, port register clocks, flat timing, summed drop, compare-path slack |
@@ -162,6 +178,7 @@ and the early sign-off of every level). Other targets:
 | `make check-fingerprint`, `make write-fingerprints` | release 1.0's base layers against their committed fingerprints, or the fingerprints written anew |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
 | `make bench`, `make bench-verilator` | the twelve testbench runs in either simulator, with the internal checks |
+| `make check-periods` | the core-period sweep: the twelve runs of the closed design, release 1.0 and release 1.1 at core periods from 0.90 to 1.40 ns and four that drift against the ring, 540 runs (about 6 minutes, outside CI) |
 | `make equiv-LEVEL`, `make equiv-LEVEL-placed`, `make equiv-sre_slice-eco`, `make equiv-sre_slice-metal` | equivalence of a netlist with the RTL |
 | `make model` | the protocol models (outside CI) |
 | `make signoff-early` | the sign-off command's early run on every placed level |
