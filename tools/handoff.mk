@@ -33,7 +33,7 @@ handoff_order = $(foreach level,$(PNR_PARTITIONS),$(call handoff_partition_order
 # One session of the router on a level's final database, with the step set
 # by $(2) and the log named by $(3).
 handoff_run = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow NUM_CORES=$(PNR_THREADS) \
-  RESULTS_DIR=$(call handoff_source,$(1)) SDC_FILE=constraints/$(1).sdc BLOCK_VIEWS= \
+  RESULTS_DIR=$(call handoff_source,$(1)) SDC_FILE=$(call sdc_of,$(1)) BLOCK_VIEWS= \
   HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_WORK=$(HANDOFF_LOGS) \
   HANDOFF_VIEWS="$(if $(filter windlass_sre,$(1)),sre_slice $(HANDOFF_SLICE) sre_front $(HANDOFF_FRONT))" $(2) \
   $(PNR) -exit -no_splash -threads $(PNR_THREADS) flow/lib/handoff.tcl \

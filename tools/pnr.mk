@@ -19,7 +19,8 @@ sdc_of     = $(or $(SDC_$(1)),constraints/$(1).sdc)
 
 pnr_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow NUM_CORES=$(PNR_THREADS) \
   RESULTS_DIR=$(BUILD)/$(1) NETLIST=$(call netlist_of,$(1)) SDC_FILE=$(call sdc_of,$(1)) \
-  BLOCK_VIEWS="$(if $(filter windlass_sre,$(1)),$(addprefix $(BUILD)/,$(PNR_PARTITIONS)))"
+  BLOCK_VIEWS="$(if $(filter windlass_sre,$(1)),$(addprefix $(BUILD)/,$(PNR_PARTITIONS)))" \
+  $(if $(FLOW_GRADE),FLOW_GRADE=$(FLOW_GRADE))
 
 pnr_run = $(call pnr_env,$(1)) $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(2) \
   > $(BUILD)/$(1)/$(3).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(3).log; exit 1; }
