@@ -4,7 +4,8 @@ LEVELS := sre_slice sre_front windlass_sre
 # unchanged get back the dates of the last build.
 $(shell mkdir -p build && python3 scripts/restore_mtimes.py)
 
-.PHONY: all ci model bench synth place layout signoff release release-1.0 signoff-early signoff-quick check-floorplan handoff clean
+.PHONY: all ci model bench synth place layout layout-1ghz signoff release release-1.0 release-2.0 signoff-early signoff-quick \
+  check-floorplan handoff handoff-2.0 clean
 
 all: place
 
@@ -19,6 +20,7 @@ include tools/checks.mk
 include checks/checks.mk
 include checks/periods.mk
 include eco/eco.mk
+include tools/grade.mk
 
 synth: $(addprefix synth-,$(LEVELS))
 
@@ -37,6 +39,13 @@ layout:
 	$(MAKE) metal-sources
 	$(MAKE) gds-windlass_sre-metal synth-sre_slice-metal runs/sre_slice-metal_routed.png
 
+# LAYOUT OF THE 1 GHZ GRADE
+# Release 2.0: every level laid out again at 1.0 ns in build/1ghz, the
+# partitions first, then the top with their views, and the pictures.
+layout-1ghz:
+	$(MAKE) gds-windlass_sre-1ghz
+	$(MAKE) pictures-1ghz
+
 # SIGN-OFF
 # The whole sign-off of each configuration, one after another, with its
 # figures written to runs/signoff.csv, then the project's own checks on the
@@ -47,9 +56,10 @@ layout:
 # check-targets reads the placed DEFs. Every run and check goes ahead; the
 # target fails if any of them failed.
 SIGNOFF_JOBS   ?= 8
-CONFIGURATIONS := $(LEVELS) sre_slice-eco windlass_sre-eco sre_slice-metal windlass_sre-metal
+CONFIGURATIONS := $(LEVELS) sre_slice-eco windlass_sre-eco sre_slice-metal windlass_sre-metal \
+                  sre_slice-1ghz sre_front-1ghz windlass_sre-1ghz
 
-signoff: layout
+signoff: layout layout-1ghz
 	@status=0; \
 	for configuration in $(CONFIGURATIONS); do \
 	  signoff run signoff/$$configuration.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/$$configuration || status=1; \
@@ -72,6 +82,15 @@ RELEASE_1.0_CONFIGURATIONS := sre_slice-eco sre_front windlass_sre-eco
 release: layout
 	@status=0; \
 	for configuration in $(RELEASE_CONFIGURATIONS); do \
+	  signoff run signoff/$$configuration.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$$configuration || status=1; \
+	done; \
+	exit $$status
+
+RELEASE_2.0_CONFIGURATIONS := sre_slice-1ghz sre_front-1ghz windlass_sre-1ghz
+
+release-2.0: layout-1ghz
+	@status=0; \
+	for configuration in $(RELEASE_2.0_CONFIGURATIONS); do \
 	  signoff run signoff/$$configuration.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$$configuration || status=1; \
 	done; \
 	exit $$status

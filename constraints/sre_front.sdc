@@ -1,5 +1,14 @@
 source /opt/signoff/sdc.tcl
 
+# CORE PERIOD
+# A speed grade's constraints file, read ahead of this one, sets the core
+# period in ps; without it the period is 1250 ps. The clock, every port budget
+# of function mode and every exception that counts core cycles follow from it
+# (see Partition budgets).
+if {![info exists core_period]} {
+  set core_period 1250
+}
+
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -10,7 +19,7 @@ if {$mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
   create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 } else {
-  create_clock -name clk -period 1250 [get_ports clk]
+  create_clock -name clk -period $core_period [get_ports clk]
   create_clock -name ring_clk -period 20000 [get_ports ring_clk]
 }
 set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
@@ -48,15 +57,19 @@ if {$mode eq "shift"} {
   set scan_in 5000
   set scan_out 6000
 } else {
-  set link_in 975
-  set link_out 975
-  set reset_in 750
-  set journal_in 600
-  set journal_out 600
+  # Each end of a link keeps a fixed share and the top's wire the rest of
+  # the cycle. A port that passes through the top takes the top's budget, a
+  # share of the period, and the top's wire.
+  set link_share 275
+  set link_in [expr {$core_period - $link_share}]
+  set link_out [expr {$core_period - $link_share}]
+  set reset_in [expr {round(0.40 * $core_period) + 250}]
+  set journal_in [expr {round(0.40 * $core_period) + 100}]
+  set journal_out $journal_in
   set ring_in 10000
   set ring_out 12000
-  set scan_in 750
-  set scan_out 750
+  set scan_in $reset_in
+  set scan_out $reset_in
 }
 # Each link's source holds its outputs 20 ps past its mean clock arrival,
 # so that the destination counts on 20 ps of hold at its inputs (see Hold
@@ -120,15 +133,17 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[1]}]
 # The status snapshot holds still from a few core cycles after ring_capture
 # rises until the next capture, and the ring shift register loads it a ring
 # cycle later. The bound keeps that load within one core cycle.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # The core samples ring_capture through its capture synchroniser. The pin
-# settles within the ring budget of 10 ns, so nine core cycles leave one for
-# the path inside.
+# settles within the ring budget of 10 ns, so the path gets the whole core
+# cycles that cover those 10 ns and one more for the path inside: nine at
+# 1250 ps, eleven at 1000 ps.
+set capture_cycles [expr {int(ceil(10000.0 / $core_period)) + 1}]
 # ring_capture is asynchronous to clk, so hold into the synchroniser is not
 # timed, in either mode, as at every crossing.
 set_false_path -hold -from [get_ports ring_capture] -to [get_clocks clk]
 if {$mode eq "func"} {
-  set_multicycle_path 9 -setup -from [get_ports ring_capture] -to [get_clocks clk]
+  set_multicycle_path $capture_cycles -setup -from [get_ports ring_capture] -to [get_clocks clk]
 }

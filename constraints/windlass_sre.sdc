@@ -1,5 +1,14 @@
 source /opt/signoff/sdc.tcl
 
+# CORE PERIOD
+# A speed grade's constraints file, read ahead of this one, sets the core
+# period in ps; without it the period is 1250 ps. The clock, every port budget
+# of function mode and every exception that counts core cycles follow from it
+# (see Partition budgets).
+if {![info exists core_period]} {
+  set core_period 1250
+}
+
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -10,7 +19,7 @@ if {$mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
   create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 } else {
-  create_clock -name clk -period 1250 [get_ports clk]
+  create_clock -name clk -period $core_period [get_ports clk]
   create_clock -name ring_clk -period 20000 [get_ports ring_clk]
 }
 set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
@@ -42,12 +51,15 @@ if {$mode eq "shift"} {
   set ring_budget 4000
   set scan_budget 4000
 } else {
-  set reset_budget 500
-  set journal_budget 500
-  set model_budget 625
-  set freeze_budget 450
+  # The chip's shares of the period: 40% for the journal, the reset, the
+  # scan ports and the other core ports, 50% for the model writes and 36%
+  # for the freeze handshake and status.
+  set reset_budget [expr {round(0.40 * $core_period)}]
+  set journal_budget [expr {round(0.40 * $core_period)}]
+  set model_budget [expr {round(0.50 * $core_period)}]
+  set freeze_budget [expr {round(0.36 * $core_period)}]
   set ring_budget 8000
-  set scan_budget 500
+  set scan_budget [expr {round(0.40 * $core_period)}]
 }
 # The layout flow times both corners in one session. There, setup counts
 # from the register nearest the slow corner's mean arrival and hold from the
@@ -115,21 +127,24 @@ set_output_delay {*}$ring -min 0 $ring_scan_out
 # update register, because a bound from the whole clock would take in
 # ring_capture's port budget and the partitions' paths on clk.
 set settings [get_cells u_settings.update_*]
-set_max_delay 1250 -ignore_clock_latency -from $settings -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $settings -to [get_clocks clk]
 set_false_path -hold -from $settings -to [get_clocks clk]
 
 # The status snapshot holds still from a few core cycles after ring_capture
 # rises until the next capture, and the ring shift register loads it a ring
 # cycle later. The bound keeps that load within one core cycle.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # The core samples ring_capture through the capture synchronisers of every
-# level. The pin settles within the ring budget of 8 ns, so nine core cycles
-# leave 3.25 ns for the top's wires and the partition's own share.
+# level. A partition's pin settles within its ring budget of 10 ns, so every
+# level gives the path the whole core cycles that cover those 10 ns and one
+# more: nine at 1250 ps (3.25 ns beyond the top's 8 ns for its wires and the
+# partition's share), eleven at 1000 ps (3 ns).
+set capture_cycles [expr {int(ceil(10000.0 / $core_period)) + 1}]
 # ring_capture is asynchronous to clk, so hold into the synchroniser is not
 # timed, in either mode, as at every crossing.
 set_false_path -hold -from [get_ports ring_capture] -to [get_clocks clk]
 if {$mode eq "func"} {
-  set_multicycle_path 9 -setup -from [get_ports ring_capture] -to [get_clocks clk]
+  set_multicycle_path $capture_cycles -setup -from [get_ports ring_capture] -to [get_clocks clk]
 }

@@ -97,3 +97,32 @@ bench-metal: metal-sources
 bench-metal-base: eco-sources metal-sources
 	$(MAKE) bench SIM_DIR=build/bench-metal-base BENCH_RUNS=test=credit_hold \
 	  SIM_FILES="$(foreach file,$(eco_sim_files),$(if $(filter rtl/%,$(file)),$(ECO_SRC)/$(file),$(METAL_SRC)/$(file)))"
+
+# THE 1 GHZ SPEED GRADE'S SOURCES
+# Release 2.0 is release 1.1's function laid out again at 1.0 ns. Its RTL is
+# a copy under build/1ghz/src with release 1.1's three patches and then the
+# grade's own series, eco/1ghz/*.patch in the order of their names. The
+# grade's patches touch rtl/ alone: the testbench stays release 1.1's, which
+# the grade's configurations read from build/metal/src.
+GRADE_SRC     := build/1ghz/src
+GRADE_STAGE   := build/1ghz/stage
+GRADE_PATCHES := $(sort $(wildcard eco/1ghz/*.patch))
+
+.PHONY: grade-sources
+
+grade-sources: metal-sources
+	rm -rf $(GRADE_STAGE)
+	mkdir -p $(GRADE_STAGE) $(GRADE_SRC)
+	cp -r rtl tb macros $(GRADE_STAGE)/
+	for patch_file in $(METAL_PATCHES) $(GRADE_PATCHES); do \
+	  echo "applying $$patch_file"; \
+	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -r - -d $(GRADE_STAGE) < $$patch_file || exit 1; \
+	done
+	for patch_file in $(GRADE_PATCHES); do \
+	  if grep -E '^(\+\+\+|---) ' $$patch_file | grep -v -E '^(\+\+\+|---) (a|b)/rtl/|/dev/null' ; then \
+	    echo "$$patch_file touches more than rtl/"; exit 1; \
+	  fi; \
+	done
+	diff -r $(GRADE_STAGE)/tb $(METAL_SRC)/tb
+	rsync -rc --delete $(GRADE_STAGE)/ $(GRADE_SRC)/
+	rm -rf $(GRADE_STAGE)

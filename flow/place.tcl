@@ -27,13 +27,18 @@ global_placement -incremental -timing_driven -density $place_density
 
 # SPARE CELLS
 # Tied inputs, kept from repair by dont_touch, and placed in a cluster at
-# the centre of the registers that the later change will touch.
-if {[info exists spare_cells]} {
+# the centre of the registers that a later change will touch: one cluster
+# (spare_anchor, spare_cells), or one for each region (spare_regions, each
+# with the mix spare_mix, and the region's name in the cells' names).
+proc place_spare_cluster {prefix anchor_pattern cells} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set anchor_x 0
   set anchor_y 0
-  set anchors [get_cells $spare_anchor]
+  set anchors [get_cells $anchor_pattern]
+  if {[llength $anchors] == 0} {
+    error "spares: no register matches $anchor_pattern"
+  }
   foreach cell $anchors {
     lassign [[sta::sta_to_db_inst $cell] getLocation] x y
     incr anchor_x $x
@@ -44,20 +49,20 @@ if {[info exists spare_cells]} {
   set spares {}
   set tie_nets {}
   set index 0
-  foreach {master count} $spare_cells {
+  foreach {master count} $cells {
     for {set copy 0} {$copy < $count} {incr copy} {
       set row [expr {$index / 8}]
       set x [expr {$anchor_x + 1.08 * ($index % 8 - 4)}]
       set y [expr {$anchor_y + 0.27 * ($row - 5)}]
       if {$index % 8 == 0} {
-        set tie_name spare_tie_$row
+        set tie_name spare_tie_${prefix}$row
         place_inst -name $tie_name -cell TIELOx1_ASAP7_75t_R -location [list [expr {$x - 1.08}] $y]
         set tie_net [odb::dbNet_create $block ${tie_name}_low]
         [[$block findInst $tie_name] findITerm L] connect $tie_net
         lappend spares $tie_name
         lappend tie_nets ${tie_name}_low
       }
-      set name spare_[incr index]
+      set name spare_${prefix}[incr index]
       place_inst -name $name -cell $master -location [list $x $y]
       foreach iterm [[$block findInst $name] getITerms] {
         if {[$iterm isInputSignal]} {
@@ -70,7 +75,15 @@ if {[info exists spare_cells]} {
   set_dont_touch $spares
   set_dont_touch $tie_nets
   global_connect
-  puts "spares: $index cells at ([format %.1f $anchor_x], [format %.1f $anchor_y])"
+  puts "spares: [expr {$prefix eq {} ? {} : "[string trimright $prefix _] "}]$index cells at ([format %.1f $anchor_x], [format %.1f $anchor_y])"
+}
+if {[info exists spare_cells]} {
+  place_spare_cluster {} $spare_anchor $spare_cells
+}
+if {[info exists spare_regions]} {
+  foreach {region anchor_pattern} $spare_regions {
+    place_spare_cluster ${region}_ $anchor_pattern $spare_mix
+  }
 }
 
 # DESIGN RULES

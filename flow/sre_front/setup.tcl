@@ -19,6 +19,11 @@ set end_pin_layer M5                     ;# north and south edges
 set scan_chains {0 clk 1 ring_clk}
 set scan_max_fanout 24
 
+# POWER GRID
+set strap_pitch 5.4                      ;# um, M5 and M6 supply straps
+set file_straps 7                        ;# M5 straps over each register file
+set file_strap_pitch 0.81                ;# um
+
 # PLACEMENT
 set place_density 0.62
 
@@ -42,3 +47,9 @@ set route_repair_design 1
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# SPEED GRADE
+# A grade's settings follow the level's own.
+if {[info exists ::env(FLOW_GRADE)]} {
+  source [file join $::env(FLOW_DIR) $design grade-$::env(FLOW_GRADE).tcl]
+}

@@ -104,7 +104,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $m7_strap_pitch -offset 2.0
 # M8 and M9 are thin for their width. With straps of 1.6 um every 21.6 um
 # the drop at the top was 4.4%, against its 2.5%, so they take the widest
 # strap the grid allows (2 um) at half that pitch.

@@ -27,6 +27,9 @@ set end_pin_layer M5                     ;# north and south edges
 set scan_chains {10 clk 11 ring_clk}
 set scan_max_fanout 24
 
+# POWER GRID
+set m7_strap_pitch 10.8                  ;# um
+
 # PLACEMENT
 set place_density 0.55
 
@@ -54,3 +57,9 @@ set route_repair_design 0
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# SPEED GRADE
+# A grade's settings follow the level's own.
+if {[info exists ::env(FLOW_GRADE)]} {
+  source [file join $::env(FLOW_DIR) $design grade-$::env(FLOW_GRADE).tcl]
+}

@@ -1,0 +1,122 @@
+include = ["signoff/sre_slice-1ghz.limits.toml"]
+name = "sre_slice-1ghz"
+design = "designs/sre_slice-1ghz.json"
+
+[vars]
+def = "build/1ghz/sre_slice/final/final.def"
+
+[files]
+synth = "build/1ghz/sre_slice/synth/synth.v"
+def = "$def"
+gds = "build/1ghz/sre_slice/final/sre_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade-1ghz.sdc", "constraints/sre_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade-1ghz.sdc", "constraints/sre_slice.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# Used by the front end, which the bench simulates around this slice.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+# The register files' power is the grade's locked figure.
+[power]
+
+# PORT BUDGETS
+# Shares of the top's budgets at the grade's 1.0 ns, as derived in Partition
+# budgets and written in the constraints, which compute them from the period.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "dist_*"
+modes = ["func"]
+input_ns = [0.02, 0.725]
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.02, 0.725]
+
+[[timing.port]]
+name = "cr_*"
+modes = ["func"]
+output_ns = [0.0, 0.725]
+
+[[timing.port]]
+name = "st_*"
+modes = ["func"]
+output_ns = [0.0, 0.725]
+
+[[timing.port]]
+name = "mw_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "dist_*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_capture"]
+to = ["u_status.u_snapshot.u_capture_sync.meta*"]
+reason = "the status snapshot samples ring_capture through its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["u_status.u_snapshot.snapshot*"]
+reason = "the snapshot is loaded within four core cycles of ring_capture rising and then holds until the next capture, while the ring shift register loads it at the next ring_clk edge, 20 ns after the edge that raised ring_capture"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after placement"
