@@ -226,3 +226,239 @@ All times are in ps, in function mode unless marked.
 For ``jin_*``, ``mw_*``, ``rst_n`` and the scan ports, S or D on the outside
 of the top is the top's own port budget, and the partition keeps the rest of
 the cycle.
+
+The 1 GHz speed grade
+---------------------
+
+Release 2.0 runs the same design at 1,000 ps. Each end of a path keeps the
+same absolute time as at 1,250 ps, so the grade's split is made from what
+release 1.1's routed layouts use, not from the early estimates. The grade
+keeps every cycle count, so no register stage can be added on a link.
+
+Measured shares
+~~~~~~~~~~~~~~~
+
+We measured every link on release 1.1's layouts at SS: each partition alone
+with its own extraction and 800 MHz constraints, and the top with the
+partitions' SS views and its own extraction (``runs/link_budgets_1ghz.rst``).
+A partition's share is the cycle less its port delay and its slack, so it
+includes the 30 ps setup uncertainty. The top's share W is its path from the
+launching pin or register to the receiving one, plus the offset between the
+two ends' mean clock arrivals. Where the top's own controller or settings
+register is an end, its share is listed as S or D. The worst figure of each
+share is taken, even where they lie on different pins. All times are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 10 10 10 14
+
+   * - Link
+     - S
+     - W
+     - D
+     - Sum
+     - Longest (um)
+   * - ``dist_valid``
+     - 195.6
+     - 140.1
+     - 249.5
+     - 585.2
+     - 167
+   * - ``dist_data``
+     - 203.5
+     - 331.1
+     - 215.6
+     - 750.2
+     - 198
+   * - ``dist_hdr``
+     - 217.0
+     - 298.7
+     - 185.2
+     - 700.9
+     - 171
+   * - ``cr_*``
+     - 185.9
+     - 139.3
+     - 153.3
+     - 478.5
+     - 203
+   * - ``ctl_*`` to the slices
+     - 148.7
+     - 342.0
+     - 195.9
+     - 686.6
+     - 193
+   * - ``st_*`` from the slices
+     - 168.1
+     - 173.4
+     - 59.3
+     - 400.7
+     - 173
+   * - ``jin_valid``
+     - 400
+     - 40.7
+     - 528.3
+     - 969.0
+     - 2
+   * - ``jin_data``, ``jin_hdr``
+     - 400
+     - 126.8
+     - 454.7
+     - 981.5
+     - 2
+   * - ``mwN_*`` writes
+     - 347.9
+     - 91.7
+     - 500
+     - 939.6
+     - 2
+   * - ``mwN_credit``
+     - 500
+     - 128.8
+     - 228.8
+     - 857.6
+     - 2
+   * - ``rst_n``
+     - 400
+     - 263.2
+     - 250.1
+     - 913.3
+     - 279
+   * - ``scan_out``, chain 0
+     - 201.2
+     - 257.7
+     - 400
+     - 858.9
+     - 312
+
+The slice's ``dist_valid`` end (249.5 ps, into the input clock gate) and the
+front end's ``dist_*`` end (217.0 ps at ``dist_hdr[1]``) agree with the
+plan's 249 and 213 ps. The ``ctl_*`` and ``st_*`` figures to slice 0 are
+below those to slices 3 and 2, because the routed top places the controller's
+and the settings' registers in the spine beside the north end of the front
+end (y from 240 to 280 um), not in the north strip. The longest of those
+links is 193 um. The top's longer links are buffered broadcast nets and take
+about 1.7 to 1.8 ps/um. Almost all of the top's time on ``jin_*`` and
+``mwN_credit`` is hold buffering, since their wires are 2 um long.
+
+Split at 1,000 ps
+~~~~~~~~~~~~~~~~~
+
+The links between partitions keep 275 ps at each end, so the top's wire
+gets 450 ps. Every link fits with room. The worst top share is 342.0 ps, and
+the 108 ps left covers the grade's new top layout. The tightest end is the
+slice's ``dist_valid`` input, with 25.5 ps, as at 800 MHz. Its share is not
+widened, because most of it is the input clock gate's early clock, which the
+grade's cell and clock work must bring in.
+
+On the ports that pass through, the derivation of release 1.1 (reset and
+scan at 40% + 250 ps, journal at 40% + 100 ps, model ports at 50% + 100 ps)
+misses in five places at 1,000 ps:
+
+* ``jin_valid``: the front end needs 528.3 ps from its pin to
+  ``u_ingress.jin_ready`` and gets 500, 28.3 ps short.
+* ``jin_data`` and ``jin_hdr``: the top takes 126.8 ps against 100.
+* ``mwN_credit``: the top takes 128.8 ps against 100.
+* ``rst_n``: the top takes 263.2 ps against 250.
+* ``scan_out`` of chain 0: the top takes 257.7 ps against 250.
+
+Each fits within the cycle, so each is fixed by moving the split and no
+duplicate register is needed. The journal has only 18.5 ps to spare over
+the whole cycle, which makes the front end's ingress path to ``jin_ready``
+the grade's tightest port path. The grade's split is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 10 10 14 14
+
+   * - Link
+     - S
+     - W
+     - D
+     - Input delay
+     - Output delay
+   * - ``dist_*``, ``cr_*``
+     - 275
+     - 450
+     - 275
+     - 725
+     - 725
+   * - ``ctl_*``, ``st_*``
+     - 275
+     - 450
+     - 275
+     - 725
+     - 725
+   * - ``jin_valid``
+     - 400
+     - 50
+     - 550
+     - 450
+     -
+   * - ``jin_data``, ``jin_hdr``
+     - 400
+     - 130
+     - 470
+     - 530
+     -
+   * - ``jin_ready``
+     - 500
+     - 100
+     - 400
+     -
+     - 500
+   * - ``mwN_*`` writes
+     - 400
+     - 100
+     - 500
+     -
+     - 600
+   * - ``mwN_credit``
+     - 500
+     - 150
+     - 350
+     - 650
+     -
+   * - ``rst_n``, ``scan_*``
+     - 400
+     - 300
+     - 300
+     - 700
+     - 700
+   * - ``ring_*``
+     - 8,000
+     - 2,000
+     - 10,000
+     - 10,000
+     - 12,000
+
+The hold shares, the shift mode and the model writes' hold are those of
+release 1.1. The ``ring_capture`` path is held to 11 core cycles (11 ns),
+which covers the 10 ns at a partition's pin.
+
+A link that cannot fit gets a duplicate of its source or destination
+register near its far end, which keeps the cycle count. None does on
+release 1.1's top. The ``ctl_*`` links are the ones to watch. If the grade's
+top places the controller in the north strip, slice 0's ``ctl_*`` pins lie
+about 320 um away, and at 1.8 ps/um the top's wire would take about 580 ps.
+With the controller register's own 149 ps that is about 730 ps against the
+725 ps input delay. The ``ctl_*`` registers for slices 0 and 1 are then
+duplicated in the spine south of the front end.
+
+Measuring the links
+~~~~~~~~~~~~~~~~~~~
+
+``checks/link_budgets.tcl`` takes the final layouts in ``build/`` and writes
+``runs/link_budgets_1ghz.rst``. It times each partition alone and then the
+top, in three sessions of about four minutes in all. It is run from the
+repository's root:
+
+.. code-block:: sh
+
+   PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -no_init -exit checks/link_budgets.tcl
+
+It reads the same files as the layout flow's final stage, with one
+extraction. Sign-off's own extractions were not used, so its slack can
+differ from these figures by a few ps. Fourteen ``jin_hdr`` pins (63 to 50)
+have no timed path, because the front end ignores the header's reserved
+bits.

@@ -316,12 +316,15 @@ fixed in the plan. The bench results are those of ``make bench-metal`` and
        DEF with one filler moved by one site, the change of the fault
        ``fingerprint_filler_moved``.
 
-The bench at any core period
-----------------------------
+The 1 GHz speed grade
+---------------------
 
 The plan's section on the 1 GHz speed grade was reviewed before its work
-started. One finding concerns what is already released: the bench had run at
-one clock ratio only. The grade itself has not started.
+started, by one reader with the requirements, the plan and release 1.1 as
+it landed, testbench and constraints included. Its findings were fixed in
+the plan. SG-5 concerns what is already released: the bench had run at one
+clock ratio only. The grade's own results are still to come, so the other
+rows name the runs that will show them.
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +335,56 @@ one clock ratio only. The grade itself has not started.
      - Severity
      - Fix
      - Covered by
+   * - SG-1
+     - The plan allowed register stages within the latency room, but the
+       locked bench is cycle-exact. A stage on ``dist_*`` in the spine makes
+       an isolated record take 10 cycles, so the latency run fails, and it
+       moves the record accepted 5 edges before an abort past the abort, so
+       the abort run reads its slice's ``applied`` one low.
+     - serious
+     - The grade keeps every cycle count of release 1.1 and adds no register
+       stage. RTL changes only move logic across existing registers or
+       re-encode it. Closure comes first from the cells and from useful skew.
+     - the locked bench's twelve runs on the grade's RTL and netlists, in
+       sign-off at each of the grade's levels
+   * - SG-2
+     - The link split rested on the early estimates (100 ps at each end,
+       350 ps of wire). The routed design needs about 249 ps at the slice's
+       ``dist_valid`` input and 213 ps at the front end's outputs, so a
+       1:2:1 split of the rest fails the slice's clock gate check by 36 ps,
+       and the ``ctl_*`` links to slice 0 (about 290 um from the north strip)
+       would need about 565 ps.
+     - serious
+     - The split is made from measured shares and from the top's measured
+       time on every link. A link that cannot fit gets a duplicate register
+       near its far end (:doc:`budgets`, *The 1 GHz speed grade*). The
+       measurement on release 1.1 reads 249.5 and 217.0 ps at the ends and
+       at most 342.0 ps on the top, and every link between partitions fits
+       275 / 450 / 275 ps. Five pass-through ports get a new split.
+     - ``runs/link_budgets_1ghz.rst``, then sign-off's ``slack`` at the
+       three levels of the grade and the flat timing across them
+   * - SG-3
+     - The ``ring_capture`` multicycle of 9 cycles covers 11.25 ns at
+       1.25 ns but only 9 ns at 1.0 ns, less than the ring's 10 ns input
+       delay, so every level fails setup on ``ring_capture`` by about 1 ns.
+     - minor
+     - The multicycle is derived from the period (11 cycles at 1.0 ns), and
+       every exception that counts core cycles follows the period. The
+       snapshot still loads within about 15 ns, inside the 20 ns capture
+       cycle.
+     - sign-off's ``slack`` and ``exceptions`` at the grade's levels, and
+       the credit run's capture sweep at 1.0 ns
+   * - SG-4
+     - If the model memory's 24-cycle credit return were amended to its
+       30 ns at 1 GHz, eight credits over a 32-cycle turnaround carry
+       exactly a slice's 0.25 writes a cycle with no margin. The bench draws
+       returns from 1 to 24 cycles, so it would not see it.
+     - serious if amended
+     - The model memory must return each credit within 24 cycles of the
+       1 GHz clock (24 ns), a requirement that the chip takes on. Credits and
+       the bench stay as they are.
+     - the workload run at the grade's period, and the integration notes
+       (*The 1 GHz grade*)
    * - SG-5
      - The ring is asynchronous to the core, but every bench run used a
        1.25 ns core clock. Release 1.1's bench at 1.0 ns fails

@@ -247,6 +247,8 @@ Protocol partners
   clocks are frozen. Lowering it early aborts the restore.
 * The model memory must take a write in every cycle and return each credit
   within 24 cycles of its write, so that one record a cycle is sustained.
+* At the 1 GHz grade the model memory must return each credit within 24
+  cycles of the 1 GHz clock, that is within 24 ns (see The 1 GHz grade).
 * The ring master must assert at most one of ``ring_capture``,
   ``ring_shift`` and ``ring_update`` at a time and shift the whole 256-bit
   ring between a capture and an update.
@@ -508,6 +510,26 @@ signoff`` over all seven configurations in that build (run record
    * - inverter
      - 0
      - 0
+
+The 1 GHz grade
+---------------
+
+Release 2.0 is a 1 GHz speed grade of release 1.1, with the same ports,
+behaviour and cycle counts, the same outline and the same pin sides and
+order. It is laid out again at every level and is not yet signed off. Its
+clock and port budgets are in the Interface page (*The 1 GHz grade*).
+
+The grade puts one requirement on the chip. The model memory behind each
+write port must return each credit within 24 cycles of the 1 GHz clock,
+that is within 24 ns of the write, where release 1.1 allows 30 ns. Each
+slice holds eight credits and needs 0.25 writes a cycle, so a 24-cycle
+return leaves a 26-cycle turnaround with room. A memory that kept its
+30 ns would take 30 cycles, and eight credits over the 32-cycle turnaround
+would carry exactly 0.25 writes a cycle with no margin, so the queues would
+grow with any disturbance. The testbench draws returns from 1 to 24 cycles
+and will not see a slower memory, so the chip's own verification must check
+this bound. The grade's workload run at 1.0 ns will show the rate with
+returns inside it.
 
 Thin margins
 ------------

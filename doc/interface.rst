@@ -785,3 +785,61 @@ Where requests meet on one resource, the outcome is as follows.
   core a few cycles later and takes effect after the acknowledge.
 * Status captured while a restore runs: each bit holds a value that it had in
   the capture window.
+
+The 1 GHz grade (release 2.0)
+-----------------------------
+
+Release 2.0 behaves as release 1.1 at every port and in the ring, with a
+faster core clock. Every cycle count on this page holds unchanged: a record
+is written 9 cycles after it is accepted (the bound is 13), one beat is
+accepted in every cycle with pages spread uniformly, and the abort, credit
+and status timing count the same cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - ``clk``, function mode
+     - 1.25 ns
+     - 1.0 ns
+   * - ``clk`` and ``ring_clk``, shift mode
+     - 10 ns
+     - 10 ns
+   * - ``ring_clk``, function mode
+     - 20 ns
+     - 20 ns
+   * - ``jin_*`` budget
+     - 500 ps
+     - 400 ps
+   * - ``mwN_*`` budget
+     - 625 ps
+     - 500 ps
+   * - ``frz_*`` budget
+     - 450 ps
+     - 360 ps
+   * - ``rst_n`` and ``scan_*`` budget, function mode
+     - 500 ps
+     - 400 ps
+   * - ``ring_*`` budget
+     - 8 ns
+     - 8 ns
+   * - every port, shift mode
+     - 4 ns
+     - 4 ns
+   * - credit return, ``mwN_credit``
+     - 24 cycles (30 ns)
+     - 24 cycles (24 ns)
+
+Every budget counts from the mean clock arrival at the top's own registers,
+with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load, as before. The grade
+is timed at SS (0.63 V, 100 C) and FF in both modes, with a setup
+uncertainty of 30 ps, a hold uncertainty of 8 ps and 5% OCV.
+
+The model memory must return each credit within 24 cycles of the 1 GHz
+clock, that is within 24 ns of its write. Eight credits then cover a slice's
+0.25 writes a cycle over a 26-cycle turnaround. A memory that kept the
+30 ns of release 1.1 would take 30 cycles, and eight credits over 32 cycles
+would carry exactly the rate with nothing to spare.

@@ -501,7 +501,7 @@ Margins
      - at least 100 ps
      - room for the modulo-65,536 compare of the later ECO
    * - Partition link split
-     - 275 / 700 / 275 ps
+     - 275 / 700 / 275 ps (1 GHz grade: 275 / 450 / 275 ps)
      - derived in :doc:`budgets`
    * - Typical-only macro derate
      - 10%
@@ -542,3 +542,68 @@ Utilization counts cells, taps and macros over the core. The figures come
 from the run *final, port references per corner, whole sign-off* in the
 run table;
 the clock trees and hold repair add the difference between the two columns.
+
+The 1 GHz speed grade
+---------------------
+
+The chip's next version pairs each engine with an HBM3E pseudo-channel of
+32 GB/s, so the engine must take one 32-byte record a cycle at 1.0 GHz.
+Release 2.0 is that speed grade: release 1.1's function, testbench and
+outlines, with every level synthesized and laid out again at a 1.0 ns clock.
+It is a new tape-out of all layers. Release 1.1 stays buildable and signed
+off beside it.
+
+Targets
+~~~~~~~
+
+* ``clk`` at 1.0 ns at SS (0.63 V, 100 C), with a setup uncertainty of
+  30 ps, a hold uncertainty of 8 ps and 5% OCV, in both modes at SS and FF.
+  Shift stays at 100 MHz and ``ring_clk`` at 50 MHz.
+* The top's port budgets keep their share of the period: ``jin_*`` 400 ps,
+  ``mwN_*`` 500 ps, ``frz_*`` 360 ps, other core ports 400 ps, the ring
+  8 ns and every port in shift mode 4 ns, against the mean clock arrival.
+* Every cycle count of release 1.1 stays: latency 9 cycles (the bound is 13),
+  one record a cycle with pages spread uniformly, the abort window and the
+  credit and status timing.
+* The model memory returns each credit within 24 cycles of the 1 GHz clock
+  (24 ns). The chip takes this on (:doc:`integration`).
+* SLVT at most 32% of cells. Static drop at most 3% per rail, 2.5% at the
+  top and 0.5% in each partition, with each register file at 3.75 mW.
+* Outlines, the top's pin sides and its pin order are release 1.1's. A
+  partition's pins may move where a path report calls for it.
+
+Closing the period
+~~~~~~~~~~~~~~~~~~
+
+No register stage is added, because the testbench checks every cycle count.
+About 140 to 180 ps must come out of the slice's ports, its decision to
+queue-pointer path, the stored compare and the front end's FIFO read. We
+take it in this order, judging each step at placement:
+
+#. Cells. Synthesis maps the critical logic to LVT and SLVT (release 1.1's
+   slice logic is 97% RVT), with the SLVT share measured at every placement.
+#. Clocks. Useful skew where a path report shows room on the other side of a
+   register, with the skew written down and the port registers kept within
+   the budgets' reach of the mean arrival.
+#. RTL, only where cells and clocks cannot close a placed path, and only by
+   changes that keep every port's behaviour in every cycle: logic moved
+   across existing registers, one-hot or precomputed encodings, duplicated
+   registers. The newest-wins loop stays one cycle with only the select and
+   the write enable on it.
+
+Links between the levels get 1,000 ps, split from what release 1.1's routed
+layouts use. :doc:`budgets` gives the measured shares and the split. A link
+that cannot fit gets a duplicate of its source or destination register near
+its far end, which keeps the cycle count. The ``ring_capture`` multicycle
+becomes 11 cycles, and every exception that counts core cycles follows from
+the period.
+
+Power rises by about 25% with the clock, so the grids are strengthened
+where the 800 MHz drop maps peak before the first 1 GHz analysis: bump pitch
+and M8 and M9 straps over the front end, and M5 and M6 straps in both
+partitions. Spare cells, inverters included, are placed at every level and
+spread by region, for later metal-only changes.
+
+Sign-off names the grade's levels ``sre_slice-1ghz``, ``sre_front-1ghz``
+and ``windlass_sre-1ghz``, each with its own limits, design file, build
+folder and make targets, and with release 1.1's twelve bench runs.
