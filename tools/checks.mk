@@ -6,15 +6,17 @@ CHECK_WALL_S    ?= 900
 CHECK_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
 SCAN_LEVELS     := sre_slice sre_front windlass_sre
 SCAN_STAGE      ?= place/placed
+CHECKS_BUILD    ?= build
 
 # The top's netlist holds the partitions as black boxes, so their placed
 # netlists are linked under it and bits 0 to 9 are shifted through them.
 SCAN_BLOCKS_windlass_sre := sre_front sre_slice
 
-# SCAN_STAGE=final/final takes the final netlists, SCAN_NETLIST another
-# netlist of the level alone and SCAN_BLOCK_NAME another netlist of a block.
-scan_netlist = $(or $(SCAN_NETLIST),build/$(1)/$(SCAN_STAGE).v)
-scan_block   = $(or $(SCAN_BLOCK_$(1)),build/$(1)/$(SCAN_STAGE).v)
+# SCAN_STAGE=final/final takes the final netlists, CHECKS_BUILD another
+# build folder (build/1ghz for the speed grade), SCAN_NETLIST another netlist
+# of the level alone and SCAN_BLOCK_NAME another netlist of a block.
+scan_netlist = $(or $(SCAN_NETLIST),$(CHECKS_BUILD)/$(1)/$(SCAN_STAGE).v)
+scan_block   = $(or $(SCAN_BLOCK_$(1)),$(CHECKS_BUILD)/$(1)/$(SCAN_STAGE).v)
 
 # CHECKS_DESIGN names the design whose RTL the reset check simulates.
 CHECKS_DESIGN   ?= windlass_sre
@@ -49,7 +51,9 @@ $(addprefix check-scan-,$(SCAN_LEVELS)): check-scan-%:
 	  $(call checks_judge,$(CHECKS_DIR)/scan/$*/sim.log,$$status,SCAN)
 
 # RESET FROM UNKNOWN STATE
-# RESET_X_PATCH applies a change to the copy of the RTL that is simulated.
+# RESET_X_PATCH applies a change to the copy of the RTL that is simulated,
+# and RESET_X_PERIOD_NS sets another core period.
+RESET_X_PERIOD_NS ?= 1.25
 check-reset-x:
 	rm -rf $(CHECKS_DIR)/reset_x
 	mkdir -p $(CHECKS_DIR)/reset_x
@@ -58,5 +62,5 @@ check-reset-x:
 	printf '%s\n' $(addprefix $(CHECKS_DIR)/reset_x/,$(checks_rtl_files)) macros/fakeregfile_128x64.sv \
 	  macros/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tests/reset_x_tb.sv > $(CHECKS_DIR)/reset_x/files.f
 	timeout $(CHECK_WALL_S) $(POPPY) sim -f $(CHECKS_DIR)/reset_x/files.f --top reset_x_tb --seed 1 --timescale 1ns/1ps \
-	  --threads $(CHECK_THREADS) > $(CHECKS_DIR)/reset_x/sim.log 2>&1; status=$$?; \
+	  --threads $(CHECK_THREADS) +period_ns=$(RESET_X_PERIOD_NS) > $(CHECKS_DIR)/reset_x/sim.log 2>&1; status=$$?; \
 	  $(call checks_judge,$(CHECKS_DIR)/reset_x/sim.log,$$status,RESET X)

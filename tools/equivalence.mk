@@ -51,7 +51,8 @@ define eqcheck_job
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(3)/job.yaml
 	cd $(3) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
-	  tail -2 run.log; echo "eqcheck $(notdir $(3)): exit $$status"; exit $$status
+	  tail -2 run.log; echo "eqcheck $(notdir $(3)): exit $$status"; \
+	  if [ $$status -eq 0 ]; then echo "PASS equivalence $(1)"; else echo "FAIL equivalence $(1)"; fi; exit $$status
 endef
 
 .PHONY: $(addprefix equiv-,$(EQCHECK_LEVELS)) $(addsuffix -placed,$(addprefix equiv-,$(EQCHECK_LEVELS)))
@@ -97,3 +98,29 @@ SYNTH_BLACKBOXES_sre_slice-metal :=
 .PHONY: equiv-sre_slice-metal
 equiv-sre_slice-metal: $$(or $$(NETLIST),build/sre_slice-metal/final/final.v) build/sre_slice-eco/synth/synth.v
 	$(call eqcheck_job,sre_slice-metal,$(or $(NETLIST),build/sre_slice-metal/final/final.v),$(realpath build)/sre_slice-metal/equivalence)
+
+# THE 1 GHZ SPEED GRADE
+# Each level's final netlist of the grade against the grade's RTL, with the
+# hints of the grade's synthesis. NETLIST= proves another netlist, such as
+# the grade's synthesized or placed one. The grade's build folder is only
+# read here, so nothing under it is a prerequisite, and a missing netlist or
+# hint folder fails in the job itself. The clock gate copies of the clock
+# tree stage are merged as in the ECO slice.
+EQCHECK_GRADE_LEVELS := $(addsuffix -1ghz,$(EQCHECK_LEVELS))
+
+$(foreach level,$(EQCHECK_LEVELS),$(eval EQCHECK_TOP_$(level)-1ghz := $(level)))
+$(foreach level,$(EQCHECK_LEVELS),$(eval EQCHECK_MERGE_$(level)-1ghz := ICGx.*))
+$(foreach level,$(EQCHECK_LEVELS),$(eval EQCHECK_FILES_$(level)-1ghz = $$(call grade_design_files,$(level))))
+$(foreach level,$(EQCHECK_LEVELS),$(eval EQCHECK_STAGES_$(level)-1ghz := build/1ghz/$(level)/synth/stages))
+$(foreach level,$(EQCHECK_LEVELS),$(eval SYNTH_MACROS_$(level)-1ghz := $(SYNTH_MACROS_$(level))))
+$(foreach level,$(EQCHECK_LEVELS),$(eval SYNTH_BLACKBOXES_$(level)-1ghz := $(SYNTH_BLACKBOXES_$(level))))
+
+.PHONY: equiv-1ghz $(addprefix equiv-,$(EQCHECK_GRADE_LEVELS))
+equiv-1ghz:
+	status=0; \
+	for level in $(EQCHECK_GRADE_LEVELS); do $(MAKE) --no-print-directory equiv-$$level || status=1; done; \
+	exit $$status
+
+$(addprefix equiv-,$(EQCHECK_GRADE_LEVELS)): equiv-%-1ghz:
+	test -s $(or $(NETLIST),build/1ghz/$*/final/final.v)
+	$(call eqcheck_job,$*-1ghz,$(or $(NETLIST),build/1ghz/$*/final/final.v),$(realpath build)/checks-1ghz/equivalence/$*-1ghz)
