@@ -9,7 +9,7 @@ set name [file tail [file dirname [file dirname $netlist]]]
 
 # INPUTS
 set missing {}
-foreach file [list $netlist $spef $constraints] {
+foreach file [list $netlist $spef {*}$constraints] {
   if {![file readable $file]} {
     lappend missing $file
   }
@@ -40,10 +40,14 @@ set failed [catch {
   # so they are read again once the parasitics are in, as the flow does.
   set ::env(SIGNOFF_MODE) func
   set clock_tree_built 1
-  read_sdc $constraints
+  foreach file $constraints {
+    read_sdc $file
+  }
   set_propagated_clock [all_clocks]
   read_spef $spef
-  read_sdc $constraints
+  foreach file $constraints {
+    read_sdc $file
+  }
   set_propagated_clock [all_clocks]
 
   # PATH ENDS
@@ -84,8 +88,8 @@ if {$failed} {
   puts "FAIL compare slack $name: $error"
   exit 1
 }
-puts [format "compare slack %s: %d read data pins, %d consumers of applied (%d write enables)" \
-  $name [llength $read_data] [llength $consumers] $write_enables]
+puts [format "compare slack %s: clk period %.0f ps, %d read data pins, %d consumers of applied (%d write enables)" \
+  $name [get_property [get_clocks clk] period] [llength $read_data] [llength $consumers] $write_enables]
 
 # SLACK
 set failures 0

@@ -17,13 +17,17 @@ set report_dir build/checks/flat_timing
 if {[info exists ::env(FLAT_REPORT_DIR)]} {
   set report_dir $::env(FLAT_REPORT_DIR)
 }
+set constraints [list constraints/windlass_sre.sdc]
+if {[info exists ::env(FLAT_SDC)]} {
+  set constraints $::env(FLAT_SDC)
+}
 set platform $::env(PLATFORM_DIR)
 
 # INPUTS
 set levels {windlass_sre sre_front sre_slice}
 set partitions {u_front sre_front u_slice0 sre_slice u_slice1 sre_slice u_slice2 sre_slice u_slice3 sre_slice}
 set spef_corners {ss SS ff FF}
-set needed [list constraints/windlass_sre.sdc]
+set needed $constraints
 foreach level $levels {
   set netlist($level) [string map [list LEVEL $level] $netlist_path]
   lappend needed $netlist($level)
@@ -91,9 +95,12 @@ set failed [catch {
 
   # CONSTRAINTS
   # The top's constraints time the whole design. The register files get the
-  # partitions' 10% derate here as well.
+  # partitions' 10% derate here as well. A speed grade's period file comes
+  # first in the list.
   set clock_tree_built 1
-  read_sdc constraints/windlass_sre.sdc
+  foreach file $constraints {
+    read_sdc $file
+  }
   set_propagated_clock [all_clocks]
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
@@ -148,10 +155,21 @@ foreach corner [dict keys $spef_corners] {
   }
 }
 
+# CORE PERIOD
+# FLAT_CORE_PERIOD_PS names the period that function mode must time, so that
+# a period file read after the top's constraints, or not at all, fails.
+set results {}
+set period [get_property [get_clocks clk] period]
+puts [format "flat timing %s: clk period %.0f ps" $mode $period]
+if {$mode eq "func" && [info exists ::env(FLAT_CORE_PERIOD_PS)]} {
+  set expected $::env(FLAT_CORE_PERIOD_PS)
+  lappend results [expr {abs($period - $expected) < 0.5 ? "PASS" : "FAIL"}] \
+    [format "period %s: clk at %.0f ps (expected %.0f)" $mode $period $expected]
+}
+
 # ENDPOINTS
 # A clock that stops at a gate or a tie leaves its registers out of every
 # path search below, so each endpoint must be constrained.
-set results {}
 set clean [with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}]
 set stream [open $report_dir/${mode}_unconstrained.rpt w]
 puts $stream $unconstrained

@@ -15,9 +15,9 @@ class DropError(Exception):
     pass
 
 
-def drops(folder, level):
+def drops(folder, level, suffix):
     """{rail: (percent, millivolts)} from the ir check of a level's sign-off report."""
-    path = os.path.join(folder, level, "report.json")
+    path = os.path.join(folder, level + suffix, "report.json")
     if not os.path.isfile(path):
         raise DropError(f"no sign-off report {path}")
     try:
@@ -45,11 +45,12 @@ def drops(folder, level):
 def main():
     parser = argparse.ArgumentParser(description="Add the static drop of the top and of each partition on every rail.")
     parser.add_argument("--reports", default="build/signoff", help="folder with LEVEL/report.json of each level")
+    parser.add_argument("--suffix", default="", help="added to each level's folder name, such as -1ghz")
     arguments = parser.parse_args()
 
     try:
-        top = drops(arguments.reports, TOP)
-        inner = {level: drops(arguments.reports, level) for level in PARTITIONS}
+        top = drops(arguments.reports, TOP, arguments.suffix)
+        inner = {level: drops(arguments.reports, level, arguments.suffix) for level in PARTITIONS}
         for level, rails in inner.items():
             if set(rails) != set(top):
                 raise DropError(f"{level} has rails {sorted(rails)}, the top {sorted(top)}")

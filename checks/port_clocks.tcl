@@ -5,13 +5,16 @@ set netlist $::env(PORT_NETLIST)
 set spef $::env(PORT_SPEF)
 set report_dir $::env(PORT_REPORT_DIR)
 set platform $::env(PLATFORM_DIR)
-set constraints constraints/$level.sdc
+set constraints [list constraints/$level.sdc]
+if {[info exists ::env(PORT_SDC)]} {
+  set constraints [string map [list LEVEL $level] $::env(PORT_SDC)]
+}
 set name "$level [string tolower $corner]"
 set limit 60.0
 
 # INPUTS
 set missing {}
-foreach file [list $netlist $spef $constraints] {
+foreach file [list $netlist $spef {*}$constraints] {
   if {![file readable $file]} {
     lappend missing $file
   }
@@ -43,7 +46,9 @@ set failed [catch {
   # CONSTRAINTS AND PARASITICS
   # The SDC sets the port loads, so the parasitics are read after it.
   set clock_tree_built 1
-  read_sdc $constraints
+  foreach file $constraints {
+    read_sdc $file
+  }
   set_propagated_clock [all_clocks]
   read_spef $spef
 

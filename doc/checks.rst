@@ -47,6 +47,9 @@ fails as well.
    * - ``checks``
      - all of the above
      -
+   * - ``checks-1ghz``, ``check-NAME-1ghz``, ``equiv-LEVEL-1ghz``
+     - the same scripts, for the 1 GHz grade
+     - see *The 1 GHz speed grade* below
 
 Results go to ``build/checks/``. The two simulations take under a minute
 together, the targets a few seconds and the flat timing about seven minutes
@@ -165,8 +168,8 @@ Reset from unknown state
 with no initial values, so every register starts unknown. Both resets are
 low from the start and each is released after 4 rising edges of its own
 clock, the minimum in the Resets section of :doc:`interface`. ``clk`` runs at
-1.25 ns and ``ring_clk`` at 20 ns, offset so that no edge of one meets an edge
-of the other. The journal, model memory, clock controller, ring and scan
+1.25 ns (``+period_ns``, set by ``RESET_X_PERIOD_NS``) and ``ring_clk`` at
+20 ns, offset so that no edge of one meets an edge of the other. The journal, model memory, clock controller, ring and scan
 inputs are held at their idle values (all 0).
 
 From the first falling ``clk`` edge after an edge that saw the core reset,
@@ -259,8 +262,11 @@ extracted parasitics, those of the partitions with ``-path`` for each
 instance (``u_front``, ``u_slice0`` to ``u_slice3``). The inputs are those of
 the sign-off runs by default. With ``FLAT_INPUTS=flow`` they are the final
 netlists and the one extraction of the layout flow, which then serves both
-corners. The top's constraints are read with the clocks propagated, and the
-register files get the same 10% derate as in the partitions. Setup and hold
+corners. The top's constraints (``FLAT_SDC``, a list read in order) are read
+with the clocks propagated, and the register files get the same 10% derate
+as in the partitions. The log gives the period of ``clk``, and with
+``FLAT_CORE_PERIOD_PS`` the function mode fails unless ``clk`` has that
+period. Setup and hold
 are reported at SS with the slow parasitics and at FF with the fast ones. The
 20 worst paths of each check are left in ``build/checks/flat_timing/``.
 
@@ -558,6 +564,109 @@ with the top at 2.4% and the slice at 0.71%. The top's fault
 ``ir_sum_over`` put in its place::
 
     FAIL VSS top + sre_slice: 2.400% + 0.710% = 3.110% (21.8 mV, at most 3%)
+
+The 1 GHz speed grade
+---------------------
+
+Release 2.0 is built under ``build/1ghz`` from its own sources
+(``build/1ghz/src``), and its sign-off runs are the configurations
+``LEVEL-1ghz``. ``make checks-1ghz`` makes the grade's sources and then runs
+every check above on the grade, with results in ``build/checks-1ghz``. Each
+check also has a target of its own, named after the closed design's with
+``-1ghz`` added (``check-scan-sre_slice-1ghz``,
+``check-flat-timing-func-1ghz``). These read the grade's build as it is and
+make nothing in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Inputs of the grade
+   * - scan shift
+     - ``build/1ghz/LEVEL/final/final.v`` (``GRADE_SCAN_STAGE`` names another
+       stage), the partitions' netlists linked under the top's
+   * - reset from unknown state
+     - the RTL of ``designs/windlass_sre-1ghz.json`` at a 1.0 ns ``clk``
+   * - targets
+     - ``build/1ghz/LEVEL/place/placed.def`` and the grade's partition views
+   * - flat timing
+     - the ``LEVEL-1ghz`` sign-off runs (``FLAT_INPUTS=flow``: the grade's
+       final netlists and extraction), ``constraints/grade-1ghz.sdc`` ahead
+       of the top's constraints, with ``clk`` held to 1,000 ps
+   * - port register clocks
+     - as the flat timing, with the period file ahead of each level's
+       constraints
+   * - summed drop
+     - ``build/signoff/LEVEL-1ghz/report.json``
+   * - compare-path slack
+     - ``build/1ghz/sre_slice/final/final.v`` and ``final.spef``, with the
+       period file ahead of the slice's constraints
+   * - equivalence (``equiv-1ghz``, ``equiv-LEVEL-1ghz``)
+     - ``build/1ghz/LEVEL/final/final.v`` (or ``NETLIST=``) against the
+       grade's RTL, with the hints of the grade's synthesis
+
+The bounds are the closed design's. The period file only sets
+``core_period``, and every level's constraints create ``clk`` from it when
+they are read. Read after them, it would leave the clock at 1,250 ps with no
+error, so the flat timing holds function mode to the grade's period. The
+grade's drop is shared as before (2.5% at the top and 0.5% in each
+partition), and the sum must stay within 3%.
+
+We ran every target on the grade's first complete layout, with the layout
+flow's final netlists and extraction in place of sign-off runs
+(``FLAT_INPUTS=flow``), since no sign-off run of the grade had ended. All
+passed but the summed drop, which fails because no report exists yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - pass at every level, 2 chains in each partition and 12 at the top
+   * - reset from unknown state
+     - pass, 480 core and 23 ring samples at 1.0 ns
+   * - targets
+     - pass, SLVT 4.54% of 19,435 cells in the slice and 4.20% of 84,763 in
+       the whole design, utilization 53.71% and 52.28% at placement
+   * - flat timing, function mode at 1,000 ps
+     - setup +45 ps at SS and +307 ps at FF, hold +24 ps and +7 ps, no
+       unconstrained endpoint
+   * - flat timing, shift mode
+     - setup +485 ps and +750 ps, hold +24 ps and +7 ps
+   * - port register clocks
+     - farthest register 13.6 ps (slice), 14.9 ps (front end) and 1.4 ps
+       (top) from the mean at SS
+   * - compare-path slack
+     - stored +104.5 ps, filter +172.3 ps, forward +158.8 ps
+   * - equivalence
+     - every level's final netlist proved equal to the grade's RTL
+   * - summed drop
+     - fails, no ``windlass_sre-1ghz`` report (made-up reports in
+       ``tests/cases/ir_sum_grade`` pass)
+
+Each check was also seen to fail on a bad input, planted in a copy of the
+grade's build:
+
+* scan: ``scan_se_low.sed`` gives ``SCAN FAIL chain 0`` on the slice and
+  ``SCAN FAIL chain 11`` on the top.
+* reset: ``reset_x_frz_error.patch`` on the grade's RTL gives ``RESET X FAIL
+  frz_error unknown in 480 samples``.
+* targets: ``targets_all_slvt.sed`` gives ``FAIL slvt sre_front 100.00%`` on
+  the front end and the same for the slice.
+* flat timing: ``flat_gate_clock_off.sed`` on the slice gives ``FAIL
+  endpoints func: 17936 unconstrained``. With the period file read after the
+  top's constraints (tried on the closed design's netlists), function mode
+  fails with ``FAIL period func: clk at 1250 ps (expected 1000)``.
+* port register clocks: ``port_clock_root.sed`` on the front end gives
+  ``FAIL port clocks sre_front ss inputs``, with the register 164.1 ps from
+  the mean.
+* compare-path slack: the period file cut to 800 ps fails all three sets
+  (stored −95.5 ps).
+* summed drop: the slice's report of ``ir_sum_over`` in place of the grade's
+  gives ``FAIL VSS top + sre_slice: 2.400% + 0.710% = 3.110%``.
+* equivalence: ``eco_old_filter.patch`` on the grade's RTL gives ``FAIL
+  equivalence sre_slice-1ghz``.
 
 Faults
 ------

@@ -3,7 +3,7 @@ module reset_x_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CLK_PERIOD_NS = 1.25;
+  real clk_period_ns = 1.25;                   // +period_ns for a speed grade
   localparam real RING_PERIOD_NS = 20.0;
   localparam real RING_OFFSET_NS = 0.9;
   localparam int RESET_CYCLES = 4;
@@ -71,7 +71,10 @@ module reset_x_tb;
   );
 
   // CLOCKS
-  always #(CLK_PERIOD_NS / 2) clk = ~clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2) clk = ~clk;
+  end
 
   initial begin
     #(RING_OFFSET_NS);
@@ -150,7 +153,7 @@ module reset_x_tb;
   bit started_unknown;
 
   initial begin
-    #(CLK_PERIOD_NS / 4);
+    #(clk_period_ns / 4);
     started_unknown = $isunknown({jin_ready, frz_req, frz_done, frz_error, mw_valid, ring_so});
   end
 

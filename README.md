@@ -174,6 +174,7 @@ and the early sign-off of every level). Other targets:
 | `make release`, `make release-1.0` | sign-off's release run on release 1.1's levels (`sre_slice-metal`, `sre_front`, `windlass_sre-metal`) or release 1.0's (`sre_slice-eco`, `sre_front`, `windlass_sre-eco`) |
 | `make handoff` | the views of release 1.1 into `build/handoff` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode); `HANDOFF_SLICE` names another slice |
 | `make checks`, `make checks-eco`, `make checks-metal` | the own checks: scan shift, four-state reset, SLVT and utilization, port register clocks, flat timing, summed drop, compare-path slack |
+| `make checks-1ghz`, `make equiv-1ghz` | the same checks and the equivalence of each level's final netlist with its RTL, on the 1 GHz grade (`build/1ghz`, configurations `LEVEL-1ghz`) |
 | `make eco-sources`, `make bench-eco`, `make metal-sources`, `make bench-metal`, `make bench-metal-base` | the patched copies of the sources of release 1.0 and 1.1, the testbench on each, and release 1.1's credit run on release 1.0's RTL (which must fail) |
 | `make check-fingerprint`, `make write-fingerprints` | release 1.0's base layers against their committed fingerprints, or the fingerprints written anew |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
