@@ -932,12 +932,21 @@ The ring clock is asynchronous to the core clock, so the design and its bench
 must hold at any ratio and phase between the two. Until commit 0b8d718 every
 run used the 1.25 ns core clock against the 20 ns ring, one ratio. ``make
 check-periods`` (checks/periods.mk, checks/period_sweep.py) now runs each of
-the twelve runs of the closed design, release 1.0 and release 1.1, each on its
-own RTL and bench, at core periods from 0.90 to 1.40 ns in steps of 0.05 ns
-and at 0.937, 1.013, 1.237 and 1.333 ns, which drift against the ring: 540
-runs in Verilator, the simulator in which sign-off runs the bench, each judged
-as the bench target judges a run. It is part of ``make signoff`` and takes
-about 2.5 minutes with 14 jobs after three bench builds; it is not in CI.
+the twelve runs of the closed design, release 1.0, release 1.1 and release 2.0
+(the 1 GHz grade), each on its own RTL and bench, at core periods from 0.90 to
+1.40 ns in steps of 0.05 ns and at 0.937, 1.013, 1.237 and 1.333 ns, which
+drift against the ring: 720 runs in Verilator, the simulator in which
+sign-off runs the bench, each judged as the bench target judges a run. It is
+part of ``make signoff`` and not in CI. ``SWEEP_NAMES`` picks some of the
+designs (``closed``, ``release-1.0``, ``release-1.1``, ``release-2.0``) and
+``SWEEP_PERIODS`` some of the periods.
+
+The grade runs release 1.1's testbench on the grade's RTL, which equals
+release 1.1's until the grade's own patches change it. It is swept as a
+design of its own, so that every later grade patch is held at every clock
+ratio. On the grade's RTL alone, at 0.95, 1.00 and 1.013 ns, all 36 runs
+pass in 82 s with 4 jobs, after a bench build of about a minute. The whole
+sweep of 720 runs was not run with the grade added.
 
 On the bench of commit 978c9e5 the sweep failed 57 of the 540 runs (run
 record *Core-period sweep*, section *The bench before the fix*). Each failure

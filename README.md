@@ -179,7 +179,7 @@ and the early sign-off of every level). Other targets:
 | `make check-fingerprint`, `make write-fingerprints` | release 1.0's base layers against their committed fingerprints, or the fingerprints written anew |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
 | `make bench`, `make bench-verilator` | the twelve testbench runs in either simulator, with the internal checks |
-| `make check-periods` | the core-period sweep: the twelve runs of the closed design, release 1.0 and release 1.1 at core periods from 0.90 to 1.40 ns and four that drift against the ring, 540 runs (about 6 minutes, outside CI) |
+| `make check-periods` | the core-period sweep: the twelve runs of the closed design, release 1.0, release 1.1 and the 1 GHz grade at core periods from 0.90 to 1.40 ns and four that drift against the ring, 720 runs (outside CI) |
 | `make equiv-LEVEL`, `make equiv-LEVEL-placed`, `make equiv-sre_slice-eco`, `make equiv-sre_slice-metal` | equivalence of a netlist with the RTL |
 | `make model` | the protocol models (outside CI) |
 | `make signoff-early` | the sign-off command's early run on every placed level |
