@@ -162,8 +162,9 @@ HANDOFF_SLICE=build/sre_slice-eco` release 1.0's.
 
 The test command is `bash .ci/run` (it runs `make ci`: the function checks
 of every level and of both configurations of each release with coverage and mutants, the
+1 GHz grade's function checks with coverage (its mutants are left to the whole sign-off runs), the
 slice's flow through placement with its equivalence and floorplan checks,
-and the early sign-off of every level). Other targets:
+and the early sign-off of every level and of the grade's synthesized slice). Other targets:
 
 | Command | What it does |
 |---|---|
