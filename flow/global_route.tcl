@@ -22,6 +22,9 @@ if {$route_repair_design} {
 }
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {[info exists repair_design_after_hold]} {
+  repair_design
+}
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file [file join $directory congestion_after.rpt]

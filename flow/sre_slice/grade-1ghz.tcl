@@ -11,6 +11,12 @@ set spare_regions {
 }
 source [file join $::env(FLOW_DIR) grade-1ghz.tcl]
 
+# GLOBAL ROUTE
+# Hold repair comes after the design repair, and at 1 GHz it left a BUFx2
+# on ten write-mask pins of a register file at 384 ps of slew at SS, against
+# 320. The design rules are repaired again after it.
+set repair_design_after_hold 1
+
 # POWER GRID
 # Power rises by about a quarter with the clock. The closed design's drop
 # peaked at the register files' supply bars, so the M5 and M6 straps stand at
