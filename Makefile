@@ -50,11 +50,11 @@ layout-1ghz:
 # The whole sign-off of each configuration, one after another, with its
 # figures written to runs/signoff.csv, then the project's own checks on the
 # final layouts and the sign-off's reports, for the closed design, release
-# 1.0 and release 1.1, release 1.0's base layers against their
-# fingerprints, and the bench of all three designs at core periods from 0.90
-# to 1.40 ns (check-periods). The utilization targets size the outlines at placement, so
-# check-targets reads the placed DEFs. Every run and check goes ahead; the
-# target fails if any of them failed.
+# 1.0, release 1.1 and the 1 GHz grade, release 1.0's base layers against
+# their fingerprints, and the bench of all four designs at core periods from
+# 0.90 to 1.40 ns (check-periods). The utilization targets size the outlines
+# at placement, so check-targets reads the placed DEFs. Every run and check
+# goes ahead; the target fails if any of them failed.
 SIGNOFF_JOBS   ?= 8
 CONFIGURATIONS := $(LEVELS) sre_slice-eco windlass_sre-eco sre_slice-metal windlass_sre-metal \
                   sre_slice-1ghz sre_front-1ghz windlass_sre-1ghz
@@ -67,6 +67,7 @@ signoff: layout layout-1ghz
 	$(MAKE) -k checks SCAN_STAGE=final/final || status=1; \
 	$(MAKE) checks-eco || status=1; \
 	$(MAKE) checks-metal || status=1; \
+	$(MAKE) checks-1ghz || status=1; \
 	$(MAKE) check-fingerprint || status=1; \
 	$(MAKE) check-periods || status=1; \
 	exit $$status

@@ -523,13 +523,12 @@ files' typical-only view.
      - +228.2
      - +329.7
 
-Bad input. ``tests/cases/compare_slack_period.sed`` cuts the function
-mode's ``clk`` period from 1,250 to 1,050 ps in a copy of the constraints.
-The closed slice then fails two sets::
+Bad input. ``tests/cases/compare_slack_period.sdc`` sets the core period to
+1,050 ps, read ahead of the slice's constraints as a grade's file is. The
+closed slice then fails two sets::
 
-    mkdir -p build/checks/bad
-    sed -f tests/cases/compare_slack_period.sed constraints/sre_slice.sdc > build/checks/bad/compare_period.sdc
-    make check-compare-slack-sre_slice COMPARE_SDC=build/checks/bad/compare_period.sdc
+    make check-compare-slack-sre_slice CHECKS_DIR=build/checks/bad \
+      COMPARE_SDC="tests/cases/compare_slack_period.sdc constraints/sre_slice.sdc"
 
     FAIL compare slack sre_slice stored: -27.5 ps (at least +10.0), u_shard.g_table[3].u_table.u_macro to u_queues.g_queue[3].write_pointer[3]$_SDFFE_PP0P_/D
     FAIL compare slack sre_slice filter: -91.9 ps (at least +10.0), u_shard.decision_version[0]$_DFF_P_ to u_shard.g_table[1].u_table.u_macro/wen_in

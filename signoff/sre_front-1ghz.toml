@@ -125,3 +125,28 @@ reason = "scan flip-flops are swapped in and the chains stitched after placement
 what = "unread_input"
 names = ["jin_hdr[50]", "jin_hdr[51]", "jin_hdr[52]", "jin_hdr[53]", "jin_hdr[54]", "jin_hdr[55]", "jin_hdr[56]", "jin_hdr[57]", "jin_hdr[58]", "jin_hdr[59]", "jin_hdr[60]", "jin_hdr[61]", "jin_hdr[62]", "jin_hdr[63]"]
 reason = "header bits 63:50 are reserved and ignored by the specification"
+
+# FAULTS
+# The project's own checks on their bad inputs, planted in the grade's front
+# end. The port clock check reads the flow's final netlist and extraction,
+# because a whole run empties its own sign-off folder before this check runs.
+[[fault]]
+name = "scan_se_low"
+build = "sed -i -f tests/cases/scan_se_low.sed build/1ghz/sre_front/final/final.v"
+command = "make check-scan-sre_front-1ghz"
+says = "SCAN FAIL chain 0"
+needs = ["build/1ghz/sre_front/final/final.v"]
+
+[[fault]]
+name = "targets_all_slvt"
+build = "sed -i -f tests/cases/targets_all_slvt.sed build/1ghz/sre_front/place/placed.def"
+command = "make check-targets-1ghz"
+says = "FAIL slvt sre_front"
+needs = ["build/1ghz/sre_slice/place/placed.def", "build/1ghz/sre_front/place/placed.def", "build/1ghz/windlass_sre/place/placed.def"]
+
+[[fault]]
+name = "port_clock_root"
+build = "sed -i -f tests/cases/port_clock_root.sed build/1ghz/sre_front/final/final.v"
+command = "make check-port-clocks-1ghz FLAT_INPUTS=flow PORT_LEVELS=sre_front"
+says = "FAIL port clocks sre_front ss inputs"
+needs = ["build/1ghz/sre_front/final/final.v", "build/1ghz/sre_front/final/final.spef"]

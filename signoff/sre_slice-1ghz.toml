@@ -120,3 +120,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after placement"
+
+# FAULTS
+# The project's own checks on their bad inputs, planted in the grade's slice.
+[[fault]]
+name = "scan_se_low"
+build = "sed -i -f tests/cases/scan_se_low.sed build/1ghz/sre_slice/final/final.v"
+command = "make check-scan-sre_slice-1ghz"
+says = "SCAN FAIL chain 0"
+needs = ["build/1ghz/sre_slice/final/final.v"]
+
+[[fault]]
+name = "targets_all_slvt"
+build = "sed -i -f tests/cases/targets_all_slvt.sed build/1ghz/sre_slice/place/placed.def"
+command = "make check-targets-1ghz"
+says = "FAIL slvt sre_slice"
+needs = ["build/1ghz/sre_slice/place/placed.def", "build/1ghz/sre_front/place/placed.def", "build/1ghz/windlass_sre/place/placed.def"]
+
+# The grade's period cut to 0.8 ns in the copy's period file. On the first
+# layout of the grade all three sets then fail (stored -95.5 ps against
+# +104.5 ps at 1.0 ns).
+[[fault]]
+name = "compare_slack_period"
+build = "sed -i 's/^set core_period 1000$/set core_period 800/' constraints/grade-1ghz.sdc"
+command = "make check-compare-slack-1ghz"
+says = "FAIL compare slack sre_slice"
+needs = ["build/1ghz/sre_slice/final/final.v", "build/1ghz/sre_slice/final/final.spef"]

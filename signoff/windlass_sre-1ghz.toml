@@ -79,3 +79,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after placement"
+
+# FAULTS
+# The project's own checks on their bad inputs, planted in the grade's RTL
+# copy, the grade's final netlists and made-up drop reports.
+[[fault]]
+name = "reset_x_frz_error"
+build = "patch -p1 --batch -d build/1ghz/src < tests/cases/reset_x_frz_error.patch"
+command = "make check-reset-x-1ghz"
+says = "RESET X FAIL frz_error"
+
+# Reports with made-up drops in the grade's folder names stand in for those of
+# the grade's sign-off runs, which a whole run removes before this check runs.
+[[fault]]
+name = "ir_sum_over"
+build = "cp tests/cases/ir_sum_over/sre_slice/report.json tests/cases/ir_sum_grade/sre_slice-1ghz/report.json"
+command = "make check-ir-sum-1ghz SIGNOFF_DIR=tests/cases/ir_sum_grade"
+says = "FAIL VSS top + sre_slice"
+
+# The slice's decision clock gate tied off in the grade's final slice
+# netlist. The flat timing then finds unconstrained endpoints in every slice.
+[[fault]]
+name = "flat_gate_clock_off"
+build = "sed -i -f tests/cases/flat_gate_clock_off.sed build/1ghz/sre_slice/final/final.v"
+command = "make check-flat-timing-func-1ghz FLAT_INPUTS=flow"
+says = "FAIL endpoints func"
+needs = ["build/1ghz/sre_slice/final/final.v", "build/1ghz/sre_slice/final/final.spef", "build/1ghz/sre_front/final/final.v", "build/1ghz/sre_front/final/final.spef", "build/1ghz/windlass_sre/final/final.v", "build/1ghz/windlass_sre/final/final.spef"]
+
+# The top's scan chains through the grade's partitions, with the first scan
+# enable of the top's own netlist tied low.
+[[fault]]
+name = "scan_se_low"
+build = "sed -i -f tests/cases/scan_se_low.sed build/1ghz/windlass_sre/final/final.v"
+command = "make check-scan-windlass_sre-1ghz"
+says = "SCAN FAIL chain 11"
+needs = ["build/1ghz/windlass_sre/final/final.v", "build/1ghz/sre_slice/final/final.v", "build/1ghz/sre_front/final/final.v"]
