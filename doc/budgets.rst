@@ -344,28 +344,11 @@ about 1.7 to 1.8 ps/um. Almost all of the top's time on ``jin_*`` and
 Split at 1,000 ps
 ~~~~~~~~~~~~~~~~~
 
-The links between partitions keep 275 ps at each end, so the top's wire
-gets 450 ps. Every link fits with room. The worst top share is 342.0 ps, and
-the 108 ps left covers the grade's new top layout. The tightest end is the
-slice's ``dist_valid`` input, with 25.5 ps, as at 800 MHz. Its share is not
-widened, because most of it is the input clock gate's early clock, which the
-grade's cell and clock work must bring in.
-
-On the ports that pass through, the derivation of release 1.1 (reset and
-scan at 40% + 250 ps, journal at 40% + 100 ps, model ports at 50% + 100 ps)
-misses in five places at 1,000 ps:
-
-* ``jin_valid``: the front end needs 528.3 ps from its pin to
-  ``u_ingress.jin_ready`` and gets 500, 28.3 ps short.
-* ``jin_data`` and ``jin_hdr``: the top takes 126.8 ps against 100.
-* ``mwN_credit``: the top takes 128.8 ps against 100.
-* ``rst_n``: the top takes 263.2 ps against 250.
-* ``scan_out`` of chain 0: the top takes 257.7 ps against 250.
-
-Each fits within the cycle, so each is fixed by moving the split and no
-duplicate register is needed. The journal has only 18.5 ps to spare over
-the whole cycle, which makes the front end's ingress path to ``jin_ready``
-the grade's tightest port path. The grade's split is as follows.
+The constraints keep release 1.1's derivation and take the period as its one
+input (``constraints/grade-1ghz.sdc``): each end of a link keeps 275 ps and
+the top's wire the rest, and a port that passes through the top gets the
+top's budget, 40% or 50% of the period, plus the top's wire. At 1,000 ps
+that gives the following delays at the partitions' pins.
 
 .. list-table::
    :header-rows: 1
@@ -377,54 +360,30 @@ the grade's tightest port path. The grade's split is as follows.
      - D
      - Input delay
      - Output delay
-   * - ``dist_*``, ``cr_*``
+   * - ``dist_*``, ``cr_*``, ``ctl_*``, ``st_*``
      - 275
      - 450
      - 275
      - 725
      - 725
-   * - ``ctl_*``, ``st_*``
-     - 275
-     - 450
-     - 275
-     - 725
-     - 725
-   * - ``jin_valid``
-     - 400
-     - 50
-     - 550
-     - 450
-     -
-   * - ``jin_data``, ``jin_hdr``
-     - 400
-     - 130
-     - 470
-     - 530
-     -
-   * - ``jin_ready``
-     - 500
-     - 100
-     - 400
-     -
-     - 500
-   * - ``mwN_*`` writes
+   * - ``jin_*``
      - 400
      - 100
      - 500
-     -
+     - 500
+     - 500
+   * - ``mw_*``
+     - 400
+     - 100
+     - 500
      - 600
-   * - ``mwN_credit``
-     - 500
-     - 150
-     - 350
-     - 650
-     -
+     - 600
    * - ``rst_n``, ``scan_*``
      - 400
-     - 300
-     - 300
-     - 700
-     - 700
+     - 250
+     - 350
+     - 650
+     - 650
    * - ``ring_*``
      - 8,000
      - 2,000
@@ -432,18 +391,39 @@ the grade's tightest port path. The grade's split is as follows.
      - 10,000
      - 12,000
 
-The hold shares, the shift mode and the model writes' hold are those of
-release 1.1. The ``ring_capture`` path is held to 11 core cycles (11 ns),
-which covers the 10 ns at a partition's pin.
+Every link between partitions fits with room. The worst top share is
+342.0 ps against 450, and the tightest end is the slice's ``dist_valid``
+input, with 25.5 ps, as at 800 MHz. Its share is not widened, because most
+of it is the input clock gate's early clock.
+
+Against release 1.1's layouts the pass-through ports would miss in five
+places:
+
+* ``jin_valid``: the front end needs 528.3 ps from its pin to
+  ``u_ingress.jin_ready`` and gets 500.
+* ``jin_data`` and ``jin_hdr``: the top takes 126.8 ps against 100.
+* ``mwN_credit``: the top takes 128.8 ps against 100.
+* ``rst_n``: the top takes 263.2 ps against 250.
+* ``scan_out`` of chain 0: the top takes 257.7 ps against 250.
+
+Those shares are what each level took under the 800 MHz budgets, which left
+it no reason to do better. The grade's layouts are repaired against the
+1,000 ps delays and meet them at every level (``runs/grade_1ghz.rst``), so
+the derivation stands. Had a level missed, the split would have moved toward
+the measured shares, for example 450 ps at the front end's ``jin_valid``
+input and 700 ps at the reset and scan ports, which the cycle allows. The
+hold shares, the shift mode and the model writes' hold are those of release
+1.1. The ``ring_capture`` path is held to 11 core cycles (11 ns), which
+covers the 10 ns at a partition's pin.
 
 A link that cannot fit gets a duplicate of its source or destination
-register near its far end, which keeps the cycle count. None does on
-release 1.1's top. The ``ctl_*`` links are the ones to watch. If the grade's
-top places the controller in the north strip, slice 0's ``ctl_*`` pins lie
-about 320 um away, and at 1.8 ps/um the top's wire would take about 580 ps.
-With the controller register's own 149 ps that is about 730 ps against the
-725 ps input delay. The ``ctl_*`` registers for slices 0 and 1 are then
-duplicated in the spine south of the front end.
+register near its far end, which keeps the cycle count. None needs one. The
+``ctl_*`` links were the ones to watch: with the controller in the north
+strip, slice 0's ``ctl_*`` pins would lie about 320 um away, and at
+1.8 ps/um the top's wire would take about 580 ps, which with the controller
+register's own 149 ps is about 730 ps against the 725 ps input delay. The
+grade's top places the controller's registers in the spine, as release 1.1's
+does, and its controller-to-partition paths meet with 333.9 ps to spare.
 
 Measuring the links
 ~~~~~~~~~~~~~~~~~~~

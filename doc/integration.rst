@@ -531,6 +531,37 @@ and will not see a slower memory, so the chip's own verification must check
 this bound. The grade's workload run at 1.0 ns will show the rate with
 returns inside it.
 
+Release 2.0 is a new base-layer tape-out, so it carries spare cells at every
+level for later metal-only changes. Each cluster holds the same sixteen
+gates, tied low and kept from repair, and lies at the centre of its region's
+registers. The mix is that of the changes made so far: the serial-arithmetic
+change mapped its compares to AO and OA gates, and the metal-only change
+used a NOR2 and a NAND2 as an inverter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Level
+     - Regions (centre in um, from the placed grade)
+     - Cells in each cluster
+   * - ``sre_slice``
+     - input (45.1, 41.7), decision (35.4, 41.8), bank queues (104.7,
+       42.5), model port (114.9, 36.5)
+     - 4 ``INVx1``, 3 ``NAND2x1``, 3 ``NOR2x1``, 2 ``AO21x1``, 2
+       ``OA21x2``, 1 ``XNOR2x1``, 1 ``AOI22x1`` (all RVT), and two
+       ``TIELOx1``
+   * - ``sre_front``
+     - ingress (11.2, 72.0), FIFO (10.2, 83.3), distributor (22.9, 68.9)
+     - the same
+   * - ``windlass_sre``
+     - controller (35.4, 264.7), settings (37.1, 261.5)
+     - the same
+
+That makes 64 spare gates in each slice, 48 in the front end and 32 in the
+top's controller strip. The spare cells are named ``spare_REGION_N`` and
+their tie cells ``spare_tie_REGION_N``.
+
 Thin margins
 ------------
 
