@@ -360,7 +360,9 @@ rows name the runs that will show them.
        near its far end (:doc:`budgets`, *The 1 GHz speed grade*). The
        measurement on release 1.1 reads 249.5 and 217.0 ps at the ends and
        at most 342.0 ps on the top, and every link between partitions fits
-       275 / 450 / 275 ps. Five pass-through ports get a new split.
+       275 / 450 / 275 ps. Five pass-through ports took more than that
+       derivation gives them on release 1.1's layouts, and the grade's
+       layouts, repaired against it, meet it.
      - ``runs/link_budgets_1ghz.rst``, then sign-off's ``slack`` at the
        three levels of the grade and the flat timing across them
    * - SG-3

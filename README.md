@@ -151,12 +151,15 @@ top's database as it is, with the metal slice's views and GDS.
 
 `make layout` lays out the closed design, then release 1.0 (the ECO slice on
 the closed slice) and release 1.1 (the metal-only slice on release 1.0's),
-with the top's GDS for each. `make signoff` runs all seven configurations
-(closed, `-eco`, `-metal`), the own checks on all three designs, the
-fingerprint check and the core-period sweep of the bench. `make release` runs the release bars on release 1.1's
-levels and `make release-1.0` on release 1.0's. `make handoff` writes release
-1.1's views into `build/handoff`, and `make handoff
-HANDOFF_SLICE=build/sre_slice-eco` release 1.0's.
+with the top's GDS for each. `make layout-1ghz` lays out release 2.0, the
+1 GHz grade, at every level in `build/1ghz`. `make signoff` runs all ten
+configurations (closed, `-eco`, `-metal`, `-1ghz`), the own checks on all
+four designs, the fingerprint check and the core-period sweep of the bench.
+`make release-2.0`, `make release` and `make release-1.0` run the release
+bars on release 2.0's, 1.1's and 1.0's levels. `make handoff` writes release
+1.1's views into `build/handoff`, `make handoff-2.0` release 2.0's into
+`build/handoff-2.0`, and `make handoff HANDOFF_SLICE=build/sre_slice-eco`
+release 1.0's.
 
 ## Using it
 
@@ -171,9 +174,10 @@ and the early sign-off of every level and of the grade's synthesized slice). Oth
 | `make synth` | synthesis of every level |
 | `make place` | floorplan and placement of every level, partitions first |
 | `make layout` | every level to GDS with the partitions' views and the pictures, then release 1.0's ECO slice and release 1.1's metal-only slice, each with the top's GDS |
-| `make signoff` | the whole sign-off of all seven configurations in turn, then the own checks on the closed design and on releases 1.0 and 1.1, the fingerprint check and the core-period sweep |
-| `make release`, `make release-1.0` | sign-off's release run on release 1.1's levels (`sre_slice-metal`, `sre_front`, `windlass_sre-metal`) or release 1.0's (`sre_slice-eco`, `sre_front`, `windlass_sre-eco`) |
-| `make handoff` | the views of release 1.1 into `build/handoff` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode); `HANDOFF_SLICE` names another slice |
+| `make layout-1ghz` | release 2.0, the 1 GHz grade: every level synthesized and laid out again at 1.0 ns in `build/1ghz`, with the pictures; `make place-LEVEL-1ghz` and the other stage targets take one stage |
+| `make signoff` | the whole sign-off of all ten configurations in turn, then the own checks on the closed design, releases 1.0 and 1.1 and the 1 GHz grade, the fingerprint check and the core-period sweep |
+| `make release-2.0`, `make release`, `make release-1.0` | sign-off's release run on release 2.0's levels (`sre_slice-1ghz`, `sre_front-1ghz`, `windlass_sre-1ghz`), release 1.1's (`sre_slice-metal`, `sre_front`, `windlass_sre-metal`) or release 1.0's (`sre_slice-eco`, `sre_front`, `windlass_sre-eco`) |
+| `make handoff`, `make handoff-2.0` | the views of release 1.1 into `build/handoff`, or of release 2.0 into `build/handoff-2.0` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode); `HANDOFF_SLICE` names another slice |
 | `make checks`, `make checks-eco`, `make checks-metal` | the own checks: scan shift, four-state reset, SLVT and utilization, port register clocks, flat timing, summed drop, compare-path slack |
 | `make checks-1ghz`, `make equiv-1ghz` | the same checks and the equivalence of each level's final netlist with its RTL, on the 1 GHz grade (`build/1ghz`, configurations `LEVEL-1ghz`) |
 | `make eco-sources`, `make bench-eco`, `make metal-sources`, `make bench-metal`, `make bench-metal-base` | the patched copies of the sources of release 1.0 and 1.1, the testbench on each, and release 1.1's credit run on release 1.0's RTL (which must fail) |
