@@ -165,7 +165,7 @@ release 1.0's.
 
 The test command is `bash .ci/run` (it runs `make ci`: the function checks
 of every level and of both configurations of each release with coverage and mutants, the
-1 GHz grade's function checks with coverage (its mutants are left to the whole sign-off runs), the
+1 GHz grade's function check at its top with coverage (the partitions' grade configurations and the grade's mutants are left to the whole sign-off runs), the
 slice's flow through placement with its equivalence and floorplan checks,
 and the early sign-off of every level and of the grade's synthesized slice). Other targets:
 
