@@ -15,6 +15,22 @@ sre_front,setup_slack_ns,0.062354
 sre_front,synth_cells,3592
 sre_front,timed_endpoints,5954
 sre_front,wire_length_um,44783.7
+sre_front-1ghz,bench_latency_cycles,9
+sre_front-1ghz,bench_records_per_kcycle,1000
+sre_front-1ghz,cell_area_um2,885.764
+sre_front-1ghz,core_area_um2,2145.59
+sre_front-1ghz,die_area_um2,3601.26
+sre_front-1ghz,excepted_endpoints,195
+sre_front-1ghz,exceptions,6
+sre_front-1ghz,hold_slack_ns,0.010166
+sre_front-1ghz,max_delays_ns,1
+sre_front-1ghz,multicycles,11
+sre_front-1ghz,period_ns,1
+sre_front-1ghz,power_mw,49.1711
+sre_front-1ghz,setup_slack_ns,0.049952
+sre_front-1ghz,synth_cells,3739
+sre_front-1ghz,timed_endpoints,5954
+sre_front-1ghz,wire_length_um,44613.6
 sre_slice,bench_latency_cycles,9
 sre_slice,bench_records_per_kcycle,1000
 sre_slice,cell_area_um2,4148.43
@@ -31,6 +47,22 @@ sre_slice,setup_slack_ns,0.03039
 sre_slice,synth_cells,17497
 sre_slice,timed_endpoints,30396
 sre_slice,wire_length_um,177140
+sre_slice-1ghz,bench_latency_cycles,9
+sre_slice-1ghz,bench_records_per_kcycle,1000
+sre_slice-1ghz,cell_area_um2,4134.65
+sre_slice-1ghz,core_area_um2,11290.5
+sre_slice-1ghz,die_area_um2,11290.5
+sre_slice-1ghz,excepted_endpoints,151
+sre_slice-1ghz,exceptions,6
+sre_slice-1ghz,hold_slack_ns,0.007267
+sre_slice-1ghz,max_delays_ns,1
+sre_slice-1ghz,multicycles,11
+sre_slice-1ghz,period_ns,1
+sre_slice-1ghz,power_mw,79.7462
+sre_slice-1ghz,setup_slack_ns,0.033551
+sre_slice-1ghz,synth_cells,17534
+sre_slice-1ghz,timed_endpoints,30396
+sre_slice-1ghz,wire_length_um,177765
 sre_slice-eco,bench_latency_cycles,9
 sre_slice-eco,bench_records_per_kcycle,1000
 sre_slice-eco,cell_area_um2,4157.6
@@ -79,6 +111,22 @@ windlass_sre,setup_slack_ns,0.161404
 windlass_sre,synth_cells,501
 windlass_sre,timed_endpoints,5968
 windlass_sre,wire_length_um,125769
+windlass_sre-1ghz,bench_latency_cycles,9
+windlass_sre-1ghz,bench_records_per_kcycle,1000
+windlass_sre-1ghz,cell_area_um2,383.075
+windlass_sre-1ghz,core_area_um2,77315.5
+windlass_sre-1ghz,die_area_um2,77315.5
+windlass_sre-1ghz,excepted_endpoints,250
+windlass_sre-1ghz,exceptions,8
+windlass_sre-1ghz,hold_slack_ns,0.011769
+windlass_sre-1ghz,max_delays_ns,1
+windlass_sre-1ghz,multicycles,11
+windlass_sre-1ghz,period_ns,1
+windlass_sre-1ghz,power_mw,369.946
+windlass_sre-1ghz,setup_slack_ns,0.093804
+windlass_sre-1ghz,synth_cells,498
+windlass_sre-1ghz,timed_endpoints,5968
+windlass_sre-1ghz,wire_length_um,123004
 windlass_sre-eco,bench_latency_cycles,9
 windlass_sre-eco,bench_records_per_kcycle,1000
 windlass_sre-eco,cell_area_um2,412.847
