@@ -582,10 +582,10 @@ Two figures of the released design sit close to their limits:
   reads +223 ps at SS in the flat timing. At FF the worst hold is an
   internal scan path of the bank queues, +7.1 ps alone and +7.08 ps flat
   (run record *Flat timing against the levels' own figures*).
-* The top's static drop on VSS is 2.47% against its 2.5% share. It comes
-  from the register-file current over the front end with the bumps fed as
-  points on the pads. The summed drop with a partition is at most 2.886%
-  against 3%.
+* The top's static drop on VSS is 2.47% against its 2.5% share, at slice
+  2's supply pins (114.97, 240.72 um), with the bumps fed as points on the
+  pads. The summed drop with a partition is at most 2.886% against 3%.
+  Release 2.0's top drops 1.38% at most (``runs/grade_1ghz.rst``).
 
 Known limits and open items
 ---------------------------

@@ -601,7 +601,9 @@ the period.
 Power rises by about 25% with the clock, so the grids are strengthened
 where the 800 MHz drop maps peak before the first 1 GHz analysis: bump pitch
 and M8 and M9 straps over the front end, and M5 and M6 straps in both
-partitions. Spare cells, inverters included, are placed at every level and
+partitions. M8 and M9 already carry the widest straps that the grid allows,
+so the top's M7 straps, which feed the partitions' M6 pins, went to half
+their pitch instead. Spare cells, inverters included, are placed at every level and
 spread by region, for later metal-only changes.
 
 Sign-off names the grade's levels ``sre_slice-1ghz``, ``sre_front-1ghz``

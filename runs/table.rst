@@ -428,9 +428,81 @@ Area is the standard-cell area without macros.
      - 0
      - 413
      - 0b8d718
+   * - 1 GHz grade, first placement
+     - ``sre_slice``
+     - placement
+     - +0.057
+     - 0
+     - -0.012
+     - 
+     - 
+     - 3,815
+     - before 77414b7
+   * - 1 GHz grade, first placement
+     - ``sre_front``
+     - placement
+     - +0.051
+     - 0
+     - -0.009
+     - 
+     - 
+     - 712
+     - before 77414b7
+   * - 1 GHz grade, first placement
+     - ``windlass_sre``
+     - placement
+     - +0.117
+     - 0
+     - +0.022
+     - 
+     - 
+     - 510
+     - before 77414b7
+   * - 1 GHz grade, first whole sign-off of the slice
+     - ``sre_slice-1ghz``
+     - GDS, SIGNOFF FAIL (one slew over)
+     - +0.034
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 4,135
+     - 77414b7
+   * - clean checkout, the 1 GHz grade
+     - ``sre_slice-1ghz``
+     - GDS, SIGNOFF PASS
+     - +0.034
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 4,135
+     - c7a26c9
+   * - clean checkout, the 1 GHz grade
+     - ``sre_front-1ghz``
+     - GDS, SIGNOFF PASS
+     - +0.050
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 886
+     - c7a26c9
+   * - clean checkout, the 1 GHz grade
+     - ``windlass_sre-1ghz``
+     - GDS, SIGNOFF PASS
+     - +0.094
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 383
+     - c7a26c9
 
 Records:
 * :doc:`clean_build`
+* :doc:`grade_1ghz`
+* :doc:`link_budgets_1ghz`
 * :doc:`period_sweep`
 * :doc:`flat_timing`
 * :doc:`metal_slice`

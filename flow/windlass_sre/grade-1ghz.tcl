@@ -9,7 +9,8 @@ set spare_regions {
 source [file join $::env(FLOW_DIR) grade-1ghz.tcl]
 
 # POWER GRID
-# The closed top's drop peaked on VSS over the front end, which the M7
-# straps feed where they cross its M6 pins. At half the pitch twice as many
-# cross it. The bump plan of the grade adds rows over the front end.
+# The closed top's drop peaked on VSS at the slices' M6 supply pins, which
+# the M7 straps feed where they cross them. At half the pitch twice as many
+# cross each partition. The bump plan of the grade adds rows over the front
+# end.
 set m7_strap_pitch 5.4
