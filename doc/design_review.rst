@@ -323,8 +323,8 @@ The plan's section on the 1 GHz speed grade was reviewed before its work
 started, by one reader with the requirements, the plan and release 1.1 as
 it landed, testbench and constraints included. Its findings were fixed in
 the plan. SG-5 concerns what is already released: the bench had run at one
-clock ratio only. The grade's own results are still to come, so the other
-rows name the runs that will show them.
+clock ratio only. Every run named below passed on a clean checkout of
+commit c7a26c9 (run record *The 1 GHz grade: first pass to closure*).
 
 .. list-table::
    :header-rows: 1
