@@ -944,9 +944,11 @@ designs (``closed``, ``release-1.0``, ``release-1.1``, ``release-2.0``) and
 The grade runs release 1.1's testbench on the grade's RTL, which equals
 release 1.1's until the grade's own patches change it. It is swept as a
 design of its own, so that every later grade patch is held at every clock
-ratio. On the grade's RTL alone, at 0.95, 1.00 and 1.013 ns, all 36 runs
-pass in 82 s with 4 jobs, after a bench build of about a minute. The whole
-sweep of 720 runs was not run with the grade added.
+ratio. ``make check-periods SWEEP_NAMES=release-2.0`` passes all 180 of the
+grade's runs at the fifteen periods (run record *Core-period sweep*,
+section *The 1 GHz grade*). The whole sweep of 720 runs has not run in one
+piece with the grade added: the other three designs' 540 runs are those of
+the 0b8d718 build, whose RTL and bench are unchanged.
 
 On the bench of commit 978c9e5 the sweep failed 57 of the 540 runs (run
 record *Core-period sweep*, section *The bench before the fix*). Each failure

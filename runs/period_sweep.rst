@@ -189,3 +189,31 @@ and 0.95 ns.
    test=random,seed=1       .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
    test=random,seed=2       .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
    seconds, all runs       62     64     57     57     53     52     54     50     48     47     45     64     57     50     46
+
+The 1 GHz grade
+---------------
+
+``make check-periods SWEEP_NAMES=release-2.0 SWEEP_JOBS=6`` in the main build
+folder at commit 32acd74, on the grade's RTL (release 1.1's, since the grade
+has no patch of its own) with release 1.1's bench: 180 of 180 runs pass, in
+523 s with 6 jobs while two sign-off runs shared the machine.
+
+.. code-block:: text
+
+   core-period sweep: 180 runs, 180 passed, 0 failed, 523 s with 6 jobs
+
+   release-2.0: run against core period (ns); . passes, F fails
+                         0.90   0.95   1.00   1.05   1.10   1.15   1.20   1.25   1.30   1.35   1.40  0.937  1.013  1.237  1.333
+   test=workload            .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=latency             .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=merge               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=journal             .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=drain               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=storm               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=core_reset          .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=ring_reset          .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=abort               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=credit_hold         .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=random,seed=1       .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=random,seed=2       .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   seconds, all runs      249    243    229    220    206    209    206    186    187    179    179    242    216    191    179
