@@ -7,6 +7,72 @@ the make commands that the README names. Four such runs are recorded
 here, the newest first; before the first, ``make signoff`` had only run in
 parts on kept builds.
 
+The 1 GHz grade, and constraints that take one period
+-----------------------------------------------------
+
+Two clones, each with an empty ``build/`` of its own under ``/var/cache`` and
+the lock beside it.
+
+The clone of commit 7f9947a ran ``make signoff SIGNOFF_JOBS=8`` from
+00:17Z. Its ``make layout`` rebuilt the closed design, release 1.0 and
+release 1.1 under the constraints that compute every budget from the core
+period, and the final DEFs of ``sre_slice``, ``sre_front``, ``windlass_sre``
+and ``sre_slice-eco`` equal those of the main build folder, which was laid
+out before the change. Four whole runs passed with the figures in
+``runs/signoff.csv`` unchanged:
+
+.. code-block:: text
+
+   SIGNOFF PASS sre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS sre_front: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS windlass_sre: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS sre_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The run was then stopped, during ``windlass_sre-eco``, to free the cores for
+the grade's release run: its grade layout predates the slice's slew fix, so
+its last three runs would have judged a stale slice. For the three
+configurations that it did not reach, ``signoff run --only
+sdc,slack,exceptions,constrained,clocks,electrical`` on the main build
+folder (whose layouts equal the clone's) gave the recorded figures exactly,
+for example ``windlass_sre-metal`` setup +0.161404 ns and hold +0.012568 ns,
+8 exceptions and 5,968 timed endpoints.
+
+The clone of commit c7a26c9 ran the grade alone: ``make layout-1ghz`` (6
+minutes 43 seconds), the three whole runs with ``--record`` (28, 15 and 60
+minutes), ``make checks-1ghz``, ``make release-2.0`` and ``make
+handoff-2.0``. The release runs compared every recorded figure (18 of 18 at
+each level). The grade's core-period sweep ran in the main build folder
+(run record *Core-period sweep*, section *The 1 GHz grade*). Its synthesized netlists and final DEFs equal the main
+build folder's byte for byte. The figures are in the run record *The 1 GHz
+grade: first pass to closure*.
+
+.. code-block:: text
+
+   === 01:04Z make layout-1ghz rc 0
+   SIGNOFF PASS sre_slice-1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS sre_front-1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS windlass_sre-1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   === 02:53Z make checks-1ghz rc 0
+   SIGNOFF PASS sre_slice-1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS sre_front-1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS windlass_sre-1ghz: 31 passed; not applicable: frozen, antenna, rebuilt
+   === 04:58Z make release-2.0 rc 0
+   === 04:59Z make handoff-2.0 rc 0
+
+* The ten configurations have not run in one ``make signoff`` from one
+  clean checkout: the closed design, release 1.0 and 1.1 were judged at
+  7f9947a and the grade at c7a26c9, as above. The commits between them add
+  the own checks, sweep and CI steps of the grade, its faults and
+  documents, and change the grade's slice settings and one step at global
+  route, a second design repair that only the grade's slice turns on.
+* ``make -k checks SCAN_STAGE=final/final`` ran again in the 7f9947a clone
+  after the run was stopped, and every check passed with the figures of the
+  0b8d718 build (flat timing +0.112 ns setup at SS and +0.007 ns hold at FF,
+  port registers at most 16.7 ps from the mean, summed drop and compare
+  slack as before). ``make checks-eco``, ``make checks-metal`` and the
+  closed designs' period sweep were not run again: their RTL, bench and
+  layouts are unchanged, and their constraints give the same figures.
+
 The fixed bench, with both releases, in one clone
 -------------------------------------------------
 

@@ -413,8 +413,13 @@ the idle without its bank credits (front end). The front end's ``jin_valid`` to 
 the plan expected to be thin at the top (about +11 ps by estimate), meets
 with 52.3 ps inside the front end and 93.8 ps at the top.
 
+``make release-2.0`` in the same checkout then gave SIGNOFF PASS at the
+three levels (30, 30 and 31 checks passed, every recorded figure compared),
+and the grade's core-period sweep passed 180 of 180 runs.
+
 What was not run or is left open:
 
-* The grade's core-period sweep and ``make release-2.0`` ran after these
-  runs; their results are in ``runs/clean_build.rst``.
 * No useful skew and no RTL patch were tried, because none was needed.
+* The ten configurations have not run in one ``make signoff`` from one
+  clean checkout (``runs/clean_build.rst``).
+* The grade's configurations do not plant the power-intent faults.

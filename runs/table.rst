@@ -470,7 +470,7 @@ Area is the standard-cell area without macros.
      - 77414b7
    * - clean checkout, the 1 GHz grade
      - ``sre_slice-1ghz``
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS, release PASS
      - +0.034
      - 0
      - +0.007
@@ -480,7 +480,7 @@ Area is the standard-cell area without macros.
      - c7a26c9
    * - clean checkout, the 1 GHz grade
      - ``sre_front-1ghz``
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS, release PASS
      - +0.050
      - 0
      - +0.010
@@ -490,7 +490,7 @@ Area is the standard-cell area without macros.
      - c7a26c9
    * - clean checkout, the 1 GHz grade
      - ``windlass_sre-1ghz``
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS, release PASS
      - +0.094
      - 0
      - +0.012

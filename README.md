@@ -7,68 +7,79 @@ bytes a cycle, keeps the newest version of each of 8,192 pages that is not
 beyond the chosen checkpoint, and writes the winning pages through four model
 write ports. It is built in ASAP7 for 800 MHz as a top (`windlass_sre`) with
 two hardened partitions, the front end (`sre_front`) and the slice
-(`sre_slice`, placed four times), and 37 register-file macros.
+(`sre_slice`, placed four times), and 37 register-file macros. Release 2.0
+is its 1 GHz speed grade: release 1.1's function and cycle counts, laid out
+again at every level with a 1.0 ns core clock.
 
 <img src="runs/windlass_sre_routed.png" alt="Routed top level" width="160"> <img src="runs/sre_slice_routed.png" alt="Routed slice" width="300"> <img src="runs/sre_front_routed.png" alt="Routed front end" width="60">
 
 <img src="runs/sre_slice-eco_routed.png" alt="Release 1.0 slice" width="300"> <img src="runs/sre_slice-metal_routed.png" alt="Release 1.1 slice, metal-only" width="300">
 
-**Status: release 1.1 is the current release: release 1.0 with the slice's
-credit error bit cleared at each status capture, as a metal-only change
-(see *Release 1.1* below). Release 1.0 is the design with the
-serial-arithmetic ECO on the slice (see *The serial-arithmetic ECO*).
-Sign-off's release run (`signoff run --release`) gives SIGNOFF PASS at
-`sre_slice-metal`, `sre_front` and `windlass_sre-metal` (release 1.1), and
-at `sre_slice-eco`, `sre_front` and `windlass_sre-eco` (release 1.0).
-Nothing is open in `signoff/pending`. The closed design before the ECOs
-stays buildable and signed off: SIGNOFF PASS at `sre_slice`, `sre_front`
-and `windlass_sre`.** Every figure below is from a build from a clean
-checkout of commit 0b8d718: `make signoff` over all seven configurations
-with the own checks and the core-period sweep, `make release` (release 1.1),
-`make release-1.0` and `make handoff` (run record `runs/clean_build.rst`).
-Both releases are signed off at that commit. It changed the testbench, which
-now holds at any core period (`doc/verification.rst`, *Core-period sweep*);
-the RTL, netlists and layouts did not change, and the base-layer
-fingerprints match. In that build the three closed levels' whole runs left
-sign-off's `lock` check not applicable, because the clone had no lock to
-compare with when they started; a lock-only run of each level right after passed, and the release runs
-compared the lock in full. The commits after 0b8d718 change docs and
-records only. The RTL, `BANK_QUEUE_DEPTH` (32)
-and the partition outlines are frozen (see *RTL freeze* in `doc/plan.rst`),
-and every outline is a goal of the locked limits.
+<img src="runs/windlass_sre-1ghz_routed.png" alt="Release 2.0 top level" width="160"> <img src="runs/sre_slice-1ghz_routed.png" alt="Release 2.0 slice" width="300"> <img src="runs/sre_front-1ghz_routed.png" alt="Release 2.0 front end" width="60">
+
+**Status: release 2.0, the 1 GHz speed grade, is signed off at every
+level: SIGNOFF PASS at `sre_slice-1ghz`, `sre_front-1ghz` and
+`windlass_sre-1ghz` in whole runs of a clean checkout of commit c7a26c9,
+with every own check passing on the grade's netlists and reports.
+Sign-off's release run (`make release-2.0`) gives SIGNOFF PASS at the three
+levels in the same checkout, and `make handoff-2.0` wrote the grade's views
+in the same checkout. The commits after c7a26c9 change CI, records,
+documents and one comment in the top's grade settings. It is release 1.1's RTL and testbench, unchanged, laid out
+again at 1.0 ns (see *Release 2.0* below). Nothing is open in
+`signoff/pending`. Release 1.1 (the metal-only change) and release 1.0 (the
+serial-arithmetic ECO) stay buildable and signed off beside it, as does the
+closed design: sign-off's release run gives SIGNOFF PASS at
+`sre_slice-metal`, `sre_front` and `windlass_sre-metal` (release 1.1) and at
+`sre_slice-eco`, `sre_front` and `windlass_sre-eco` (release 1.0) in the
+clean checkout of 0b8d718.** The closed design's and releases 1.0 and 1.1's
+figures below are from that build (`make signoff` over its seven
+configurations with the own checks and the core-period sweep, both release
+runs and `make handoff`; record `runs/clean_build.rst`). Since then the
+constraints compute every budget from one core period. The closed design,
+release 1.0 and release 1.1 rebuild byte for byte under them, and a clean
+checkout of 7f9947a gave SIGNOFF PASS at `sre_slice`, `sre_front`,
+`windlass_sre` and `sre_slice-eco` with the recorded figures unchanged; the
+timing checks of the other three configurations gave the recorded figures
+exactly (`runs/clean_build.rst`, *The 1 GHz grade, and constraints that
+take one period*). The ten configurations have not yet run in one `make
+signoff` from one clean checkout. The RTL, `BANK_QUEUE_DEPTH` (32) and the
+partition outlines are frozen (see *RTL freeze* in `doc/plan.rst`), and
+every outline is a goal of the locked limits.
 
 ## Targets and results
 
 Sign-off figures are from the whole sign-off of each configuration in the
 clean-checkout build of commit 0b8d718 (run table rows *clean checkout,
 `make signoff` with the fixed bench* in `runs/table.rst`; record
-`runs/clean_build.rst`). Release 1.1 has release
-1.0's figures wherever its column says "the same".
+`runs/clean_build.rst`), and release 2.0's from the clean-checkout build of
+commit c7a26c9 (rows *clean checkout, the 1 GHz grade*; record
+`runs/grade_1ghz.rst`). Release 1.1 has release 1.0's figures wherever its
+column says "the same".
 
-| Target | Specification | Closed design | Release 1.0 (ECO) | Release 1.1 (metal-only) | Run |
-|---|---|---|---|---|---|
-| Core clock, setup at SS and hold, both modes, every corner | 1.25 ns, setup uncertainty 30 ps, hold 8 ps, 5% OCV | slice +30.4 / +7.1 ps, front end +62.4 / +8.3 ps, top +161.4 / +12.9 ps | slice +26.4 / +6.0 ps, top +161.4 / +12.8 ps | slice +26.4 / +6.0 ps, top +161.4 / +12.6 ps | sign-off `slack` |
-| Compare-path slack (ECO room) | positive by the slice's 10 ps margin | stored +172.5, filter +108.1, forward +228.2 ps | stored +97.0, filter +186.1, forward +329.7 ps | stored +97.0, filter +186.0, forward +329.7 ps | `make check-compare-slack`, `make checks-eco`, `make checks-metal` |
-| New paths of the metal-only change | positive in both modes at SS and FF | | | setup +534.3 ps at SS, hold +78.7 ps at FF | metal stage, `runs/metal_slice.rst` |
-| Cells added, removed, moved, resized against release 1.0 | none (metal-only) | | | 0 / 0 / 0 / 0, 6 nets rerouted | sign-off `frozen`, `goals` |
-| Base layers of release 1.0 | equal to the committed fingerprints | | rebuilt equal at every level | the same | `make check-fingerprint` |
-| Newest-wins loop slack | at least 100 ps before the ECO | 229 ps | 201 ps | the same | flow's final stage, SS |
-| Latency, journal to model port | at most 13 cycles | 9 cycles | 9 cycles | 9 cycles | bench `test=latency` in sign-off |
-| Throughput, uniform pages | one record a cycle | 1000 records per 1000 cycles | 1000 | 1000 | bench `test=workload` in sign-off |
-| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | slice 0.374%, front end 0.417%, top 1.62% VDD / 2.47% VSS | slice 0.374%, top 1.62% VDD / 2.47% VSS | slice 0.374%, top 1.62% VDD / 2.47% VSS | sign-off `ir` |
-| Summed drop, top and partition | 3% per rail | at most 2.886% (VSS, top and front end) | at most 2.886% (the same) | at most 2.886% (the same) | `make check-ir-sum`, `make checks-eco`, `make checks-metal` |
-| Power at the workload | (estimate; register files at 3 mW each) | slice 64.1 mW, front end 39.7 mW, top 297.6 mW | slice 64.1 mW, top 297.6 mW | slice 64.1 mW, top 297.6 mW | sign-off `power` |
-| SLVT share of cells | at most 32% | 0.45% of 84,832 placed cells | the same placement | the same placement | `make check-targets` |
-| Utilization at placement | 54% slice, 52% front end | 53.76% and 52.12% (57.32% and 58.00% final) | 57.40% final slice | the same cells | `make check-targets`, flow |
-| Outline | locked goal on die area | 11,291 / 3,601 / 77,316 um2 | the same | the same | sign-off `goals` |
-| Coverage of lines and branches | at least 90% | 100 / 100% (slice, front end), 98.5 / 99.3% (top) | 100 / 100% (slice), 98.5 / 99.3% (top) | 100 / 100% (slice), 98.5 / 99.3% (top) | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 30/30 and 18/20, front end 29/30 and 19/20, top 29/30 and 20/20 | slice 30/30 and 18/20, top 29/30 and 20/20 | slice 30/30 and 18/20, top 29/30 and 20/20 | sign-off `mutants` |
-| Port registers near the mean clock arrival | within 60 ps | at most 16.7 ps off (front end inputs, SS) | at most 16.7 ps off | at most 16.7 ps off | `make check-port-clocks`, `make checks-eco`, `make checks-metal` |
-| Flat timing across the hierarchy | clean in both modes and corners, every endpoint constrained | setup +112 ps at SS, hold +7 ps at FF | setup +74 ps at SS, hold +7 ps at FF | setup +74 ps at SS, hold +7 ps at FF, 0 unconstrained endpoints | `make check-flat-timing`, `make checks-eco`, `make checks-metal` |
-| Scan shift through every chain, reset from X | pass | pass (12 chains at the top, longest 6,835 flops) | pass, through the ECO slice's final netlist and on the ECO RTL | pass, through the metal slice's final netlist and on release 1.1's RTL | `make check-scan`, `make check-reset-x` |
-| Faults (own checks and review findings) | each fails its check | slice 3, front end 4, top 15, all caught | slice 1, top 1, all caught | slice 3, top 3, all caught | sign-off `faults` |
-| Bench at any core period | the twelve runs pass at any ratio and phase to the 20 ns ring | 540 of 540 runs pass over the three designs at 15 periods from 0.90 to 1.40 ns (57 failed on the bench before commit 0b8d718) | the same sweep | the same sweep | `make check-periods`, `runs/period_sweep.rst` |
-| Sign-off | SIGNOFF PASS at every level | PASS at all three levels | PASS, and release PASS at `sre_slice-eco`, `sre_front`, `windlass_sre-eco` | PASS at `sre_slice-metal` and `windlass_sre-metal`, and release PASS at `sre_slice-metal`, `sre_front`, `windlass_sre-metal` | `make signoff`, `make release-1.0`, `make release` |
+| Target | Specification | Closed design | Release 1.0 (ECO) | Release 1.1 (metal-only) | Release 2.0 (1 GHz grade) | Run |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS and hold, both modes, every corner | 1.25 ns (1.0 ns in release 2.0), setup uncertainty 30 ps, hold 8 ps, 5% OCV | slice +30.4 / +7.1 ps, front end +62.4 / +8.3 ps, top +161.4 / +12.9 ps | slice +26.4 / +6.0 ps, top +161.4 / +12.8 ps | slice +26.4 / +6.0 ps, top +161.4 / +12.6 ps | 1.0 ns: slice +33.6 / +7.3 ps, front end +50.0 / +10.2 ps, top +93.8 / +11.8 ps | sign-off `slack` |
+| Compare-path slack (ECO room) | positive by the slice's 10 ps margin | stored +172.5, filter +108.1, forward +228.2 ps | stored +97.0, filter +186.1, forward +329.7 ps | stored +97.0, filter +186.0, forward +329.7 ps | stored +103.3, filter +170.6, forward +158.2 ps | `make check-compare-slack`, `make checks-eco`, `make checks-metal`, `make checks-1ghz` |
+| New paths of the metal-only change | positive in both modes at SS and FF | | | setup +534.3 ps at SS, hold +78.7 ps at FF |  | metal stage, `runs/metal_slice.rst` |
+| Cells added, removed, moved, resized against release 1.0 | none (metal-only) | | | 0 / 0 / 0 / 0, 6 nets rerouted |  | sign-off `frozen`, `goals` |
+| Base layers of release 1.0 | equal to the committed fingerprints | | rebuilt equal at every level | the same | new base layers at every level | `make check-fingerprint` |
+| Newest-wins loop slack | at least 100 ps before the ECO | 229 ps | 201 ps | the same | 201 ps | flow's final stage, SS |
+| Latency, journal to model port | at most 13 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | bench `test=latency` in sign-off |
+| Throughput, uniform pages | one record a cycle | 1000 records per 1000 cycles | 1000 | 1000 | 1000 | bench `test=workload` in sign-off |
+| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | slice 0.374%, front end 0.417%, top 1.62% VDD / 2.47% VSS | slice 0.374%, top 1.62% VDD / 2.47% VSS | slice 0.374%, top 1.62% VDD / 2.47% VSS | slice 0.248%, front end 0.305%, top 1.38% VDD / 1.11% VSS | sign-off `ir` |
+| Summed drop, top and partition | 3% per rail | at most 2.886% (VSS, top and front end) | at most 2.886% (the same) | at most 2.886% (the same) | at most 1.668% (VDD, top and front end) | `make check-ir-sum`, `make checks-eco`, `make checks-metal`, `make checks-1ghz` |
+| Power at the workload | (estimate; register files at 3 mW each, 3.75 mW at 1 GHz) | slice 64.1 mW, front end 39.7 mW, top 297.6 mW | slice 64.1 mW, top 297.6 mW | slice 64.1 mW, top 297.6 mW | slice 79.7 mW, front end 49.2 mW, top 369.9 mW (register files at 3.75 mW) | sign-off `power` |
+| SLVT share of cells | at most 32% | 0.45% of 84,832 placed cells | the same placement | the same placement | 4.20% of 84,804 placed cells (slice 4.54%) | `make check-targets`, `make checks-1ghz` |
+| Utilization at placement | 54% slice, 52% front end | 53.76% and 52.12% (57.32% and 58.00% final) | 57.40% final slice | the same cells | 53.71% and 52.28% (57.19% and 57.94% final) | `make check-targets`, flow |
+| Outline | locked goal on die area | 11,291 / 3,601 / 77,316 um2 | the same | the same | the same | sign-off `goals` |
+| Coverage of lines and branches | at least 90% | 100 / 100% (slice, front end), 98.5 / 99.3% (top) | 100 / 100% (slice), 98.5 / 99.3% (top) | 100 / 100% (slice), 98.5 / 99.3% (top) | 100 / 100% (slice, front end), 97.7 / 98.6% (top) | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 30/30 and 18/20, front end 29/30 and 19/20, top 29/30 and 20/20 | slice 30/30 and 18/20, top 29/30 and 20/20 | slice 30/30 and 18/20, top 29/30 and 20/20 | slice 30/30 and 18/20, front end 29/30 and 19/20, top 29/30 and 20/20 | sign-off `mutants` |
+| Port registers near the mean clock arrival | within 60 ps | at most 16.7 ps off (front end inputs, SS) | at most 16.7 ps off | at most 16.7 ps off | at most 14.8 ps off (front end inputs, SS) | `make check-port-clocks`, `make checks-eco`, `make checks-metal`, `make checks-1ghz` |
+| Flat timing across the hierarchy | clean in both modes and corners, every endpoint constrained | setup +112 ps at SS, hold +7 ps at FF | setup +74 ps at SS, hold +7 ps at FF | setup +74 ps at SS, hold +7 ps at FF, 0 unconstrained endpoints | setup +47 ps at SS, hold +7 ps at FF, 0 unconstrained endpoints | `make check-flat-timing`, `make checks-eco`, `make checks-metal`, `make checks-1ghz` |
+| Scan shift through every chain, reset from X | pass | pass (12 chains at the top, longest 6,835 flops) | pass, through the ECO slice's final netlist and on the ECO RTL | pass, through the metal slice's final netlist and on release 1.1's RTL | pass (12 chains at the top, longest 6,835 flops), reset at 1.0 ns | `make check-scan`, `make check-reset-x`, `make checks-1ghz` |
+| Faults (own checks and review findings) | each fails its check | slice 3, front end 4, top 15, all caught | slice 1, top 1, all caught | slice 3, top 3, all caught | slice 3, front end 3, top 4, all caught | sign-off `faults` |
+| Bench at any core period | the twelve runs pass at any ratio and phase to the 20 ns ring | 540 of 540 runs pass over the three designs at 15 periods from 0.90 to 1.40 ns (57 failed on the bench before commit 0b8d718) | the same sweep | the same sweep | 180 of 180 runs at the same 15 periods | `make check-periods`, `runs/period_sweep.rst` |
+| Sign-off | SIGNOFF PASS at every level | PASS at all three levels | PASS, and release PASS at `sre_slice-eco`, `sre_front`, `windlass_sre-eco` | PASS at `sre_slice-metal` and `windlass_sre-metal`, and release PASS at `sre_slice-metal`, `sre_front`, `windlass_sre-metal` | PASS at all three levels, and release PASS at `sre_slice-1ghz`, `sre_front-1ghz`, `windlass_sre-1ghz` | `make signoff`, `make release-1.0`, `make release`, `make release-2.0` |
 
 The SRAM views are typical only and carry a 10% derate; every figure that
 rests on them (timing through the register files, power) is an estimate.
@@ -78,7 +89,10 @@ Four mutants survive sign-off's own count: the table read enable stuck high
 which no port shows and which the testbench's internal power-intent checks
 catch (planted as faults in every run), and the front end's idle without its
 bank credits, which is equivalent and whose invariant is asserted in every
-run (see `doc/verification.rst`).
+run (see `doc/verification.rst`). Release 2.0 has the same four survivors,
+since its RTL is release 1.1's. Its configurations do not plant the
+power-intent faults, which the closed design's runs plant in the same
+modules.
 
 ## The serial-arithmetic ECO (release 1.0)
 
@@ -122,6 +136,35 @@ base-layer fingerprint (`fingerprints/1.0`, written by
 check-fingerprint` checks all three levels). The top reads the closed
 top's database as it is, with the metal slice's views and GDS.
 
+## Release 2.0: the 1 GHz speed grade
+
+Release 2.0 takes one 32-byte record a cycle at 1.0 GHz, for a model memory
+on an HBM3E pseudo-channel. It is release 1.1's RTL and testbench, unchanged,
+synthesized and laid out again at every level (`make layout-1ghz`,
+`build/1ghz`, configurations `sre_slice-1ghz`, `sre_front-1ghz` and
+`windlass_sre-1ghz` with their locked limits). Every cycle count stays, and
+the model memory must return each credit within 24 cycles (24 ns), a
+requirement that the chip takes on (`doc/integration.rst`, *The 1 GHz
+grade*).
+
+* The constraints take the period from `constraints/grade-1ghz.sdc` and
+  derive every budget and the `ring_capture` multicycle (11 cycles) from it
+  (`doc/budgets.rst`, *The 1 GHz speed grade*). The closed design rebuilds
+  byte for byte under the same constraints at 1.25 ns.
+* The layout's repair closed every level in the first pass with LVT and
+  SLVT cells on the failing cones (4.20% SLVT), so no useful skew and no RTL
+  change was needed, and the grade has no patch of its own (`eco/1ghz` is
+  empty). The slice repairs its design rules once more after hold repair,
+  after its first whole run missed one slew (`runs/grade_1ghz.rst`, *The
+  slew miss*).
+* The grids were made stronger before the first analysis: M5 and M6 straps
+  at half the pitch and more straps over the register files in the
+  partitions, M7 straps at half the pitch and a row of bumps more over the
+  front end at the top. The top's worst drop fell from 2.47% (VSS, 800 MHz)
+  to 1.38% (VDD) at 1 GHz.
+* Spare cells stand in every level, by region: 64 in each slice, 48 in the
+  front end and 32 in the top's controller strip (`doc/integration.rst`).
+
 ## Thin margins
 
 * The ECO slice's hold slack at sign-off is +6.0 ps at SS, at the
@@ -131,9 +174,16 @@ top's database as it is, with the metal slice's views and GDS.
   arrives 3.4 ps earlier on the ECO slice, and the capturing register 0.7 ps
   later (`doc/integration.rst`, *Thin margins*). The real path from the
   front end reads +223 ps flat (`runs/flat_timing.rst`).
-* The top's static drop on VSS is 2.47% against its 2.5% share, from the
-  register-file current over the front end with the bumps fed as points on
-  their pads. The summed drop with a partition is at most 2.886% of 3%.
+* The top's static drop on VSS is 2.47% against its 2.5% share in the
+  closed design and both releases before 2.0, at slice 2's supply pins
+  (114.97, 240.72 um) with the bumps fed as points on their pads. The summed
+  drop with a partition is at most 2.886% of 3%.
+* Release 2.0's slice meets hold by +7.3 ps at FF, against its 8 ps repair
+  margin. The top reads the front end's minimum period from its timing view
+  with 4 fs to spare (39 ps at 1.25 ns): the view gives the clock pin a
+  minimum period just under the period it was written at, while the front
+  end's own register files have 843 ps to spare. This was not traced
+  further.
 
 ## Open items
 
@@ -146,6 +196,15 @@ top's database as it is, with the metal slice's views and GDS.
 * The interface page's bound that a snapshot loaded at edge t+8 counts a
   record accepted at edge t is read from the RTL. The bench waits for it,
   but no run loads a snapshot at exactly t+8 (the nearest is t+9).
+* The ten sign-off configurations have run in two clean checkouts, not in
+  one `make signoff`: the closed design and releases 1.0 and 1.1 at
+  7f9947a (four whole runs, then the timing checks of the other three), and
+  release 2.0 at c7a26c9. The commits between them add the own checks,
+  sweep and CI steps of the grade, its faults and documents, and change the
+  grade's slice settings and one step at global route, a second design
+  repair that only the grade's slice turns on.
+* Release 2.0's configurations do not plant the power-intent faults, which
+  the closed design's runs plant in the same RTL modules.
 
 ## Rebuilding each release
 
