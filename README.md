@@ -223,8 +223,8 @@ release 1.0's.
 ## Using it
 
 The test command is `bash .ci/run` (it runs `make ci`: the function checks
-of every level and of both configurations of each release with coverage and mutants, the
-1 GHz grade's function check at its top with coverage (the partitions' grade configurations and the grade's mutants are left to the whole sign-off runs), the
+of every level and of both configurations of release 1.1 with coverage and mutants, those of release 1.0 with coverage, the
+1 GHz grade's function check at its top with coverage (the partitions' grade configurations and the mutants of release 1.0 and of the grade are left to the whole sign-off runs), the
 slice's flow through placement with its equivalence and floorplan checks,
 and the early sign-off of every level and of the grade's synthesized slice). Other targets:
 
