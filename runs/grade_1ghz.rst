@@ -423,3 +423,42 @@ What was not run or is left open:
 * The ten configurations have not run in one ``make signoff`` from one
   clean checkout (``runs/clean_build.rst``).
 * The grade's configurations do not plant the power-intent faults.
+
+The front end's least period in its view
+----------------------------------------
+
+The grade's top reads the front end's ``clk`` pin with a least period of
+999.996 ps, 4 fs under its period. The front end's slow-corner view was
+written again in sessions of its own from the main build's final database
+(its DEF equals the clean checkouts'), one constraint changed each time,
+and the timer's least period was read from the same session setup:
+
+.. code-block:: text
+
+   view written with                              clk least period   ring_clk
+   the view's constraints as built                999.99603 ps       607.45 ps
+   no ring_capture multicycle                     999.99603          607.45
+   no ring port delays and no multicycle          999.99603          607.45
+   no clock-to-ring maximum delay                 999.99603          607.45
+   no port delays at all                          999.99603          607.45
+   no clock uncertainty                           999.99603          577.45
+   no derates                                     999.99603          577.81
+   no output loads                                999.99603          607.45
+   no link outputs / no link inputs / no journal  999.99603          607.45
+   ring clock at 20.5 ns / at 19 ns               999.99603          607.45
+   clk and ring_clk asynchronous                  999.99603          607.45
+   core period 1.1 ns                             1099.99561         607.45
+
+   timer's least period of clk, same layout and constraints:
+     between registers 955.40 ps, with port paths 974.20 ps,
+     port delays scaled with the period 955.49 ps (setup fails first at
+     a FIFO register file's read address)
+
+The ring clock's least period moves with its uncertainty and derates as
+expected; the core clock's stays at 0.999996 of the period at which the
+view is written, whatever is removed. For comparison, the grade's slice view
+gives 992.26 ps against the timer's 979.96 ps with port paths, and the
+closed front end's view 1211.03 ps against 1203.38 ps: there the view tracks
+the timer. So the 4 fs at the top is not a timing margin of the front end,
+whose own setup slack at sign-off is +50.0 ps; the cause inside the view
+writer was not found. The front end has 14 clock gates and no latch.

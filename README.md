@@ -180,10 +180,21 @@ grade*).
   drop with a partition is at most 2.886% of 3%.
 * Release 2.0's slice meets hold by +7.3 ps at FF, against its 8 ps repair
   margin. The top reads the front end's minimum period from its timing view
-  with 4 fs to spare (39 ps at 1.25 ns): the view gives the clock pin a
-  minimum period just under the period it was written at, while the front
-  end's own register files have 843 ps to spare. This was not traced
-  further.
+  with 4 fs to spare (39 ps at 1.25 ns). Partly traced on the main build's
+  grade front end (same layout as the clean checkouts'): the view gives
+  `clk` a least period of 0.999996 of the period that it was written at
+  (999.996 ps at 1.0 ns, 1099.9956 ps when written at 1.1 ns), and the
+  figure did not move when the view was written without the clock
+  uncertainty, the derates, the output loads, any port delay, the
+  clock-to-ring maximum delay, the `ring_capture` multicycle, or with the
+  ring clock at 19 or 20.5 ns or asynchronous to `clk`. The timer's own
+  least period of the same layout and constraints is 955.4 ps between
+  registers and 974.2 ps with port paths, so the 4 fs is not a timing
+  margin; the grade's slice view (992.3 ps against the timer's 980.0 ps)
+  and the closed front end's (1211.0 ps against 1203.4 ps) track the timer.
+  What in the front end makes the view writer give its clock a least period
+  at the written period was not found (run record *The 1 GHz grade: first
+  pass to closure*, section *The front end's least period in its view*).
 
 ## Open items
 
