@@ -3,9 +3,70 @@ Clean-checkout build and sign-off
 
 Every result of the project was rebuilt from committed files in a fresh
 clone with an empty ``build/`` folder of its own under ``/var/cache``, with
-the make commands that the README names. Four such runs are recorded
+the make commands that the README names. Five such runs are recorded
 here, the newest first; before the first, ``make signoff`` had only run in
 parts on kept builds.
+
+All ten configurations in one make signoff
+------------------------------------------
+
+Clone of commit aa258e9 with an empty ``build/`` of its own under
+``/var/cache`` and the lock beside it: ``make signoff SIGNOFF_JOBS=13``, on
+a machine otherwise quiet apart from single-thread timing-view runs in
+another folder during the first hour. It rebuilt every layout (``make
+layout``, then ``make layout-1ghz``, together about 20 minutes), ran the
+ten whole runs with ``--record`` one after another, then the own checks of
+the closed design, release 1.0, release 1.1 and the grade, the fingerprint
+check and the core-period sweep. It took 5 hours 17 minutes (05:29Z to
+10:47Z) and returned 0. The ten records rewrote ``runs/signoff.csv``
+unchanged, so every sign-off figure of the README's targets table is also a
+figure of this run. The commits after aa258e9 change CI, records and
+documents only.
+
+.. code-block:: text
+
+   === 2026-12-24T05:29:38Z start aa258e9
+   PASS fingerprint sre_slice: 160198 instances of build/sre_slice-eco/final/final.def match fingerprints/1.0/sre_slice.txt
+   SIGNOFF PASS sre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS sre_front: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS windlass_sre: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS sre_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS windlass_sre-eco: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS sre_slice-metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS windlass_sre-metal: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS sre_slice-1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS sre_front-1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS windlass_sre-1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   PASS fingerprint sre_slice: 160198 instances of build/sre_slice-eco/final/final.def match fingerprints/1.0/sre_slice.txt
+   PASS fingerprint sre_front: 50384 instances of build/sre_front/final/final.def match fingerprints/1.0/sre_front.txt
+   PASS fingerprint windlass_sre: 859029 instances of build/windlass_sre/final/final.def match fingerprints/1.0/windlass_sre.txt
+   core-period sweep: 720 runs, 720 passed, 0 failed, 494 s with 12 jobs
+   === 2026-12-24T10:47:06Z make signoff rc=0
+
+The whole runs wrote their reports at ``sre_slice`` 06:06Z, ``sre_front``
+06:13Z, ``windlass_sre`` 07:08Z, ``sre_slice-eco`` 07:26Z,
+``windlass_sre-eco`` 07:51Z, ``sre_slice-metal`` 08:11Z,
+``windlass_sre-metal`` 08:43Z, ``sre_slice-1ghz`` 08:59Z and
+``sre_front-1ghz`` 09:06Z, ``windlass_sre-1ghz`` 09:38Z (its ``drc`` took
+1,336 s).
+
+The own checks in the same run all passed:
+
+.. code-block:: text
+
+   design        flat setup SS / hold FF   compare slack stored / filter / forward   SLVT of all cells
+   closed        +0.112 / +0.007 ns        +172.5 / +108.1 / +228.2 ps               0.45% of 84,832
+   release 1.0   +0.074 / +0.007 ns        +97.0 / +186.1 / +329.7 ps
+   release 1.1   +0.074 / +0.007 ns        +97.0 / +186.0 / +329.7 ps
+   release 2.0   +0.047 / +0.007 ns        +103.3 / +170.6 / +158.2 ps               4.20% of 84,804
+
+   port register clocks: at most 16.7 ps from the mean (limit 60) in every design
+   summed drop: 4 passed, 0 failed, in every design
+
+Not run in this clone: the release runs (``make release-2.0``, ``make
+release``, ``make release-1.0``) and the hand-offs. They last passed in the
+clean checkouts of c7a26c9 (release 2.0) and 0b8d718 (releases 1.0 and
+1.1), on layouts that this run rebuilt to the same recorded figures.
 
 The 1 GHz grade, and constraints that take one period
 -----------------------------------------------------
@@ -59,8 +120,8 @@ grade: first pass to closure*.
    === 04:58Z make release-2.0 rc 0
    === 04:59Z make handoff-2.0 rc 0
 
-* The ten configurations have not run in one ``make signoff`` from one
-  clean checkout: the closed design, release 1.0 and 1.1 were judged at
+* At the time, the ten configurations had not run in one ``make signoff``
+  from one clean checkout (done since, in the section above): the closed design, release 1.0 and 1.1 were judged at
   7f9947a and the grade at c7a26c9, as above. The commits between them add
   the own checks, sweep and CI steps of the grade, its faults and
   documents, and change the grade's slice settings and one step at global

@@ -420,8 +420,10 @@ and the grade's core-period sweep passed 180 of 180 runs.
 What was not run or is left open:
 
 * No useful skew and no RTL patch were tried, because none was needed.
-* The ten configurations have not run in one ``make signoff`` from one
-  clean checkout (``runs/clean_build.rst``).
+* At the time, the ten configurations had not run in one ``make signoff``
+  from one clean checkout. They have since, in a clone of aa258e9, all at
+  SIGNOFF PASS with the recorded figures unchanged (``runs/clean_build.rst``,
+  *All ten configurations in one make signoff*).
 * The grade's configurations do not plant the power-intent faults.
 
 The front end's least period in its view

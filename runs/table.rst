@@ -498,6 +498,106 @@ Area is the standard-cell area without macros.
      - 0
      - 383
      - c7a26c9
+   * - clean checkout, ``make signoff`` over all ten configurations
+     - ``sre_slice``
+     - GDS, SIGNOFF PASS
+     - +0.030
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 4,148
+     - aa258e9
+   * - clean checkout, ``make signoff`` over all ten configurations
+     - ``sre_front``
+     - GDS, SIGNOFF PASS
+     - +0.062
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 888
+     - aa258e9
+   * - clean checkout, ``make signoff`` over all ten configurations
+     - ``windlass_sre``
+     - GDS, SIGNOFF PASS
+     - +0.161
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 413
+     - aa258e9
+   * - clean checkout, ``make signoff`` over all ten configurations
+     - ``sre_slice-eco``
+     - GDS, SIGNOFF PASS
+     - +0.026
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 4,158
+     - aa258e9
+   * - clean checkout, ``make signoff`` over all ten configurations
+     - ``windlass_sre-eco``
+     - GDS, SIGNOFF PASS
+     - +0.161
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 413
+     - aa258e9
+   * - clean checkout, ``make signoff`` over all ten configurations
+     - ``sre_slice-metal``
+     - GDS, SIGNOFF PASS
+     - +0.026
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 4,158
+     - aa258e9
+   * - clean checkout, ``make signoff`` over all ten configurations
+     - ``windlass_sre-metal``
+     - GDS, SIGNOFF PASS
+     - +0.161
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 413
+     - aa258e9
+   * - clean checkout, ``make signoff`` over all ten configurations
+     - ``sre_slice-1ghz``
+     - GDS, SIGNOFF PASS
+     - +0.034
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 4,135
+     - aa258e9
+   * - clean checkout, ``make signoff`` over all ten configurations
+     - ``sre_front-1ghz``
+     - GDS, SIGNOFF PASS
+     - +0.050
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 886
+     - aa258e9
+   * - clean checkout, ``make signoff`` over all ten configurations
+     - ``windlass_sre-1ghz``
+     - GDS, SIGNOFF PASS
+     - +0.094
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 383
+     - aa258e9
 
 Records:
 * :doc:`clean_build`

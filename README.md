@@ -41,8 +41,13 @@ checkout of 7f9947a gave SIGNOFF PASS at `sre_slice`, `sre_front`,
 `windlass_sre` and `sre_slice-eco` with the recorded figures unchanged; the
 timing checks of the other three configurations gave the recorded figures
 exactly (`runs/clean_build.rst`, *The 1 GHz grade, and constraints that
-take one period*). The ten configurations have not yet run in one `make
-signoff` from one clean checkout. The RTL, `BANK_QUEUE_DEPTH` (32) and the
+take one period*). Then one `make signoff` in a clean checkout of commit
+aa258e9 rebuilt every layout and gave SIGNOFF PASS at all ten
+configurations, with `runs/signoff.csv` rewritten unchanged, every own
+check passing on all four designs, the fingerprints matching and the
+core-period sweep passing 720 of 720 runs, rc 0 in 5 hours 17 minutes
+(`runs/clean_build.rst`, *All ten configurations in one make signoff*). The
+commits after aa258e9 change CI, records and documents. The RTL, `BANK_QUEUE_DEPTH` (32) and the
 partition outlines are frozen (see *RTL freeze* in `doc/plan.rst`), and
 every outline is a goal of the locked limits.
 
@@ -53,8 +58,10 @@ clean-checkout build of commit 0b8d718 (run table rows *clean checkout,
 `make signoff` with the fixed bench* in `runs/table.rst`; record
 `runs/clean_build.rst`), and release 2.0's from the clean-checkout build of
 commit c7a26c9 (rows *clean checkout, the 1 GHz grade*; record
-`runs/grade_1ghz.rst`). Release 1.1 has release 1.0's figures wherever its
-column says "the same".
+`runs/grade_1ghz.rst`). One `make signoff` over all ten configurations in
+a clean checkout of commit aa258e9 recorded the same figures again (rows
+*clean checkout, `make signoff` over all ten configurations*). Release 1.1
+has release 1.0's figures wherever its column says "the same".
 
 | Target | Specification | Closed design | Release 1.0 (ECO) | Release 1.1 (metal-only) | Release 2.0 (1 GHz grade) | Run |
 |---|---|---|---|---|---|---|
@@ -207,13 +214,13 @@ grade*).
 * The interface page's bound that a snapshot loaded at edge t+8 counts a
   record accepted at edge t is read from the RTL. The bench waits for it,
   but no run loads a snapshot at exactly t+8 (the nearest is t+9).
-* The ten sign-off configurations have run in two clean checkouts, not in
-  one `make signoff`: the closed design and releases 1.0 and 1.1 at
-  7f9947a (four whole runs, then the timing checks of the other three), and
-  release 2.0 at c7a26c9. The commits between them add the own checks,
-  sweep and CI steps of the grade, its faults and documents, and change the
-  grade's slice settings and one step at global route, a second design
-  repair that only the grade's slice turns on.
+* The release runs and hand-offs were not repeated in the clean checkout
+  of aa258e9 that ran all ten configurations: they passed in the clean
+  checkouts of c7a26c9 (release 2.0) and 0b8d718 (releases 1.0 and 1.1),
+  on layouts that aa258e9 rebuilt to the same recorded figures.
+* CI's time after release 1.0's mutants left it is measured once, on this
+  machine (`runs/clean_build.rst`); at 32acd74, with them, CI took 1450 s
+  against its 1200 s.
 * Release 2.0's configurations do not plant the power-intent faults, which
   the closed design's runs plant in the same RTL modules.
 
