@@ -218,9 +218,12 @@ grade*).
   of aa258e9 that ran all ten configurations: they passed in the clean
   checkouts of c7a26c9 (release 2.0) and 0b8d718 (releases 1.0 and 1.1),
   on layouts that aa258e9 rebuilt to the same recorded figures.
-* CI's time after release 1.0's mutants left it is measured once, on this
-  machine (`runs/clean_build.rst`); at 32acd74, with them, CI took 1450 s
-  against its 1200 s.
+* CI's time against its 20 minutes: the landing of aa258e9 took 1450 s
+  with mutants on seven configurations. Without release 1.0's, a local run
+  on an idle machine (clone of 5cee7bc, empty HOME) passed 21 of 21 steps
+  in 1276 s, still over. CI now also leaves the closed slice's and top's
+  mutants to `make signoff`; that version's time was not measured before
+  landing.
 * Release 2.0's configurations do not plant the power-intent faults, which
   the closed design's runs plant in the same RTL modules.
 
@@ -241,8 +244,8 @@ release 1.0's.
 ## Using it
 
 The test command is `bash .ci/run` (it runs `make ci`: the function checks
-of every level and of both configurations of release 1.1 with coverage and mutants, those of release 1.0 with coverage, the
-1 GHz grade's function check at its top with coverage (the partitions' grade configurations and the mutants of release 1.0 and of the grade are left to the whole sign-off runs), the
+of every level and of both configurations of each release with coverage, with mutants on release 1.1's two configurations and the front end, the
+1 GHz grade's function check at its top with coverage (the partitions' grade configurations and the mutants of the closed slice and top, of release 1.0 and of the grade are left to the whole sign-off runs), the
 slice's flow through placement with its equivalence and floorplan checks,
 and the early sign-off of every level and of the grade's synthesized slice). Other targets:
 
