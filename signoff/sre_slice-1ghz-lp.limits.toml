@@ -1,0 +1,48 @@
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+
+[timing]
+max_delay_ns = 1.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# Register files at 1 GHz: 3 mW at 800 MHz scaled by the access rate, added
+# to their own Liberty power.
+[power]
+macro_mw = { fakeregfile_128x64 = 3.75 }
+
+# Release 1.1's outline: 134.028 x 84.24 um.
+[[goal]]
+figure = "die_area_um2"
+min = 11290.0
+max = 11291.0
+
+# Release 2.1: the register files' clocks gated by their enables. Release
+# 2.0's slice draws 79.7 mW at the workload; the measured enable duty cycles
+# give about 39 mW with the gates.
+[[goal]]
+figure = "power_mw"
+max = 44.0
