@@ -126,3 +126,50 @@ grade-sources: metal-sources
 	diff -r $(GRADE_STAGE)/tb $(METAL_SRC)/tb
 	rsync -rc --delete $(GRADE_STAGE)/ $(GRADE_SRC)/
 	rm -rf $(GRADE_STAGE)
+
+# RELEASE 2.1 SOURCES
+# Release 2.1 gates each register file's clocks by its port enables. Its RTL
+# is a copy under build/1ghz-lp/src with release 1.1's three patches, the
+# grade's series and then release 2.1's own, eco/1ghz-lp/*.patch in the order
+# of their names. Release 2.1's patches touch rtl/ and the internal checks
+# (tb/sre_internal_checks.sv) alone; every other testbench file stays release
+# 1.1's, which release 2.1's configurations read from build/metal/src.
+LP_SRC     := build/1ghz-lp/src
+LP_STAGE   := build/1ghz-lp/stage
+LP_PATCHES := $(sort $(wildcard eco/1ghz-lp/*.patch))
+
+.PHONY: sources-1ghz-lp
+
+sources-1ghz-lp: metal-sources
+	rm -rf $(LP_STAGE)
+	mkdir -p $(LP_STAGE) $(LP_SRC)
+	cp -r rtl tb macros $(LP_STAGE)/
+	for patch_file in $(METAL_PATCHES) $(GRADE_PATCHES) $(LP_PATCHES); do \
+	  echo "applying $$patch_file"; \
+	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -r - -d $(LP_STAGE) < $$patch_file || exit 1; \
+	done
+	for patch_file in $(LP_PATCHES); do \
+	  if grep -E '^(\+\+\+|---) ' $$patch_file \
+	     | grep -v -E '^(\+\+\+|---) ((a|b)/rtl/|(a|b)/tb/sre_internal_checks\.sv)|/dev/null' ; then \
+	    echo "$$patch_file touches more than rtl/ and the internal checks"; exit 1; \
+	  fi; \
+	done
+	diff -r -x sre_internal_checks.sv $(LP_STAGE)/tb $(METAL_SRC)/tb
+	rsync -rc --delete $(LP_STAGE)/ $(LP_SRC)/
+	rm -rf $(LP_STAGE)
+
+# RELEASE 2.1 TESTBENCH
+# Release 1.1's twelve runs on release 2.1's RTL at the grade's 1.0 ns, with
+# release 2.1's internal checks, which hold a row for each register-file port
+# clock gate. The target reads the copy as it stands and does not make it
+# (make sources-1ghz-lp first), so that a fault planted in the copy is what
+# it runs. BENCH_RUNS picks some of the runs.
+lp_bench_runs = $(shell python3 -c 'import json; print(" ".join(a.replace("+", "").replace(" ", ",") for a in json.load(open("designs/windlass_sre-1ghz-lp.json"))["bench"]["plusargs"]))')
+lp_sim_files  = $(call lp_design_files,windlass_sre) $(addprefix $(LP_SRC)/,$(filter-out rtl/%,$(eco_sim_files)))
+
+.PHONY: bench-1ghz-lp
+
+bench-1ghz-lp:
+	test -d $(LP_SRC)/rtl || { echo "bench-1ghz-lp: no copy of release 2.1's sources; run make sources-1ghz-lp"; exit 1; }
+	$(MAKE) bench SIM_DIR=build/bench-1ghz-lp BENCH_RUNS="$(or $(BENCH_RUNS),$(call lp_bench_runs))" \
+	  SIM_PERIOD=+period_ns=1.0 SIM_FILES="$(lp_sim_files)"
