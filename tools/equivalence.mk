@@ -124,3 +124,27 @@ equiv-1ghz:
 $(addprefix equiv-,$(EQCHECK_GRADE_LEVELS)): equiv-%-1ghz:
 	test -s $(or $(NETLIST),build/1ghz/$*/final/final.v)
 	$(call eqcheck_job,$*-1ghz,$(or $(NETLIST),build/1ghz/$*/final/final.v),$(realpath build)/checks-1ghz/equivalence/$*-1ghz)
+
+# RELEASE 2.1
+# Each level's final netlist of release 2.1 against its RTL, in the same way
+# as the grade's, with the hints of release 2.1's synthesis. The register
+# files' port clock gates keep their names when the clock stage swaps their
+# master, so eqcheck pairs them with the RTL's gates as they are.
+EQCHECK_LP_LEVELS := $(addsuffix -1ghz-lp,$(EQCHECK_LEVELS))
+
+$(foreach level,$(EQCHECK_LEVELS),$(eval EQCHECK_TOP_$(level)-1ghz-lp := $(level)))
+$(foreach level,$(EQCHECK_LEVELS),$(eval EQCHECK_MERGE_$(level)-1ghz-lp := ICGx.*))
+$(foreach level,$(EQCHECK_LEVELS),$(eval EQCHECK_FILES_$(level)-1ghz-lp = $$(call lp_design_files,$(level))))
+$(foreach level,$(EQCHECK_LEVELS),$(eval EQCHECK_STAGES_$(level)-1ghz-lp := build/1ghz-lp/$(level)/synth/stages))
+$(foreach level,$(EQCHECK_LEVELS),$(eval SYNTH_MACROS_$(level)-1ghz-lp := $(SYNTH_MACROS_$(level))))
+$(foreach level,$(EQCHECK_LEVELS),$(eval SYNTH_BLACKBOXES_$(level)-1ghz-lp := $(SYNTH_BLACKBOXES_$(level))))
+
+.PHONY: equiv-1ghz-lp $(addprefix equiv-,$(EQCHECK_LP_LEVELS))
+equiv-1ghz-lp:
+	status=0; \
+	for level in $(EQCHECK_LP_LEVELS); do $(MAKE) --no-print-directory equiv-$$level || status=1; done; \
+	exit $$status
+
+$(addprefix equiv-,$(EQCHECK_LP_LEVELS)): equiv-%-1ghz-lp:
+	test -s $(or $(NETLIST),build/1ghz-lp/$*/final/final.v)
+	$(call eqcheck_job,$*-1ghz-lp,$(or $(NETLIST),build/1ghz-lp/$*/final/final.v),$(realpath build)/checks-1ghz-lp/equivalence/$*-1ghz-lp)
