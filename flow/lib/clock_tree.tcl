@@ -16,8 +16,35 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # input. Their clock pins are taken off before the tree is built, and each
 # file gets a buffer of its own beside the nearest leaf, driven from the
 # same branch, so that it is clocked with the registers around it.
+#
+# A register-file clock pin may instead hang on a port clock gate of its own,
+# which drives that pin alone. Then the gate's CLK pin is taken off, the gate
+# takes the master that regfile_gate_master names, and once the tree is built
+# the gate stands where the file's buffer would stand, on the same branch, so
+# that the macro pin keeps its arrival. A read clock and a write clock never
+# share a gate.
+proc port_clock_gate {net} {
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+    return ""
+  }
+  if {$loads != 1} {
+    error "clock tree: gate [$driver getName] drives $loads pins, not one register-file clock pin"
+  }
+  return $driver
+}
+
 set block [ord::get_db_block]
 set detached {}
+set gated {}
 foreach inst [$block getInsts] {
   if {![string match fakeregfile_* [[$inst getMaster] getName]]} {
     continue
@@ -26,6 +53,16 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [[$iterm getMTerm] getName] in {rclk wclk}} {
+      set gate [port_clock_gate $net]
+      if {$gate ne ""} {
+        set gate_clock [$gate findITerm CLK]
+        lappend gated [[$gate_clock getNet] getName] $iterm $gate
+        $gate_clock disconnect
+        if {[info exists regfile_gate_master]} {
+          $gate swapMaster [[ord::get_db] findMaster $regfile_gate_master]
+        }
+        continue
+      }
       lappend pins $iterm
       set root [$net getName]
       $iterm disconnect
@@ -36,6 +73,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock tree: clock pins of [expr {[llength $detached] / 2}] register files taken off"
+if {[llength $gated]} {
+  puts "clock tree: [expr {[llength $gated] / 3}] register-file port clock gates taken off"
+}
 
 # SPLIT CLOCK GATES
 # A gate whose enable comes straight from a port sees the clock at the
@@ -86,6 +126,27 @@ foreach {root pins} $detached {
     -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
     -buffer_name clkbuf_regfile -net_name clknet_regfile
   puts "clock tree: [$inst getName] on a buffer from [$branch getName]"
+}
+
+# Every gate's leaf is found before any gate joins the tree, so that no gate
+# is taken for a register of a leaf.
+set gate_places {}
+foreach {root iterm gate} $gated {
+  set leaf [nearest_leaf [$block findNet $root] $iterm]
+  foreach load [$leaf getITerms] {
+    if {[$load isOutputSignal]} {
+      set driver [$load getInst]
+    }
+  }
+  lappend gate_places $gate $driver
+}
+foreach {gate driver} $gate_places {
+  set branch [[$driver findITerm A] getNet]
+  [$gate findITerm CLK] connect $branch
+  lassign [$driver getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts "clock tree: [$gate getName] ([[$gate getMaster] getName]) on [$branch getName] beside [$driver getName]"
 }
 detailed_placement
 set_propagated_clock [all_clocks]
