@@ -4,8 +4,8 @@ LEVELS := sre_slice sre_front windlass_sre
 # unchanged get back the dates of the last build.
 $(shell mkdir -p build && python3 scripts/restore_mtimes.py)
 
-.PHONY: all ci model bench synth place layout layout-1ghz signoff release release-1.0 release-2.0 signoff-early signoff-quick \
-  check-floorplan handoff handoff-2.0 clean
+.PHONY: all ci model bench synth place layout layout-1ghz layout-1ghz-lp signoff signoff-800 signoff-1ghz release release-1.0 \
+  release-2.0 release-2.1 signoff-early signoff-quick check-floorplan handoff handoff-2.0 handoff-2.1 clean
 
 all: place
 
@@ -46,30 +46,60 @@ layout-1ghz:
 	$(MAKE) gds-windlass_sre-1ghz
 	$(MAKE) pictures-1ghz
 
+# LAYOUT OF RELEASE 2.1
+# The 1 GHz grade with the register files' port clock gates, every level laid
+# out again in build/1ghz-lp, the partitions first, then the top with their
+# views, and the pictures.
+layout-1ghz-lp:
+	$(MAKE) gds-windlass_sre-1ghz-lp
+	$(MAKE) pictures-1ghz-lp
+
 # SIGN-OFF
 # The whole sign-off of each configuration, one after another, with its
 # figures written to runs/signoff.csv, then the project's own checks on the
-# final layouts and the sign-off's reports, for the closed design, release
-# 1.0, release 1.1 and the 1 GHz grade, release 1.0's base layers against
-# their fingerprints, and the bench of all four designs at core periods from
-# 0.90 to 1.40 ns (check-periods). The utilization targets size the outlines
-# at placement, so check-targets reads the placed DEFs. Every run and check
-# goes ahead; the target fails if any of them failed.
-SIGNOFF_JOBS   ?= 8
-CONFIGURATIONS := $(LEVELS) sre_slice-eco windlass_sre-eco sre_slice-metal windlass_sre-metal \
-                  sre_slice-1ghz sre_front-1ghz windlass_sre-1ghz
+# final layouts and the sign-off's reports, and the bench at core periods
+# from 0.90 to 1.40 ns (check-periods). The utilization targets size the
+# outlines at placement, so check-targets reads the placed DEFs. Every run and
+# check goes ahead; the target fails if any of them failed. Thirteen
+# configurations no longer fit in one six-hour run, so make signoff runs the
+# two release lines one after the other, and each part runs on its own:
+# - signoff-800: the 800 MHz designs (the closed design, release 1.0 and
+#   release 1.1), their own checks, release 1.0's base layers against their
+#   fingerprints, and their sweep;
+# - signoff-1ghz: the 1 GHz designs (release 2.0 and release 2.1), their own
+#   checks and their sweep.
+SIGNOFF_JOBS        ?= 8
+CONFIGURATIONS_800  := $(LEVELS) sre_slice-eco windlass_sre-eco sre_slice-metal windlass_sre-metal
+CONFIGURATIONS_1GHZ := sre_slice-1ghz sre_front-1ghz windlass_sre-1ghz \
+                       sre_slice-1ghz-lp sre_front-1ghz-lp windlass_sre-1ghz-lp
+CONFIGURATIONS      := $(CONFIGURATIONS_800) $(CONFIGURATIONS_1GHZ)
 
-signoff: layout layout-1ghz
-	@status=0; \
-	for configuration in $(CONFIGURATIONS); do \
+signoff_runs = for configuration in $(1); do \
 	  signoff run signoff/$$configuration.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/$$configuration || status=1; \
-	done; \
+	done
+
+signoff:
+	@status=0; \
+	$(MAKE) signoff-800 || status=1; \
+	$(MAKE) signoff-1ghz || status=1; \
+	exit $$status
+
+signoff-800: layout
+	@status=0; \
+	$(call signoff_runs,$(CONFIGURATIONS_800)); \
 	$(MAKE) -k checks SCAN_STAGE=final/final || status=1; \
 	$(MAKE) checks-eco || status=1; \
 	$(MAKE) checks-metal || status=1; \
-	$(MAKE) checks-1ghz || status=1; \
 	$(MAKE) check-fingerprint || status=1; \
-	$(MAKE) check-periods || status=1; \
+	$(MAKE) check-periods SWEEP_NAMES="closed release-1.0 release-1.1" || status=1; \
+	exit $$status
+
+signoff-1ghz: layout-1ghz layout-1ghz-lp
+	@status=0; \
+	$(call signoff_runs,$(CONFIGURATIONS_1GHZ)); \
+	$(MAKE) checks-1ghz || status=1; \
+	$(MAKE) checks-1ghz-lp || status=1; \
+	$(MAKE) check-periods SWEEP_NAMES="release-2.0 release-2.1" || status=1; \
 	exit $$status
 
 # RELEASE
@@ -92,6 +122,15 @@ RELEASE_2.0_CONFIGURATIONS := sre_slice-1ghz sre_front-1ghz windlass_sre-1ghz
 release-2.0: layout-1ghz
 	@status=0; \
 	for configuration in $(RELEASE_2.0_CONFIGURATIONS); do \
+	  signoff run signoff/$$configuration.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$$configuration || status=1; \
+	done; \
+	exit $$status
+
+RELEASE_2.1_CONFIGURATIONS := sre_slice-1ghz-lp sre_front-1ghz-lp windlass_sre-1ghz-lp
+
+release-2.1: layout-1ghz-lp
+	@status=0; \
+	for configuration in $(RELEASE_2.1_CONFIGURATIONS); do \
 	  signoff run signoff/$$configuration.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$$configuration || status=1; \
 	done; \
 	exit $$status

@@ -143,10 +143,11 @@ checks-eco checks-metal: checks-%:
 GRADE_SCAN_STAGE ?= final/final
 GRADE_PERIOD_PS  := 1000
 grade_sdc         = constraints/grade-1ghz.sdc constraints/$(1).sdc
-grade_check_vars  = CHECKS_DIR=build/checks-1ghz CHECKS_BUILD=build/1ghz CHECKS_DESIGN=windlass_sre-1ghz \
-  SCAN_STAGE=$(GRADE_SCAN_STAGE) SIGNOFF_SUFFIX=-1ghz FLAT_CORE_PERIOD_PS=$(GRADE_PERIOD_PS) RESET_X_PERIOD_NS=1.0 \
+grade_vars        = CHECKS_DIR=build/checks-$(1) CHECKS_BUILD=build/$(1) CHECKS_DESIGN=windlass_sre-$(1) \
+  SCAN_STAGE=$(GRADE_SCAN_STAGE) SIGNOFF_SUFFIX=-$(1) FLAT_CORE_PERIOD_PS=$(GRADE_PERIOD_PS) RESET_X_PERIOD_NS=1.0 \
   FLAT_SDC="$(call grade_sdc,windlass_sre)" PORT_SDC="$(call grade_sdc,LEVEL)" \
   COMPARE_LEVELS=sre_slice COMPARE_SDC="$(call grade_sdc,sre_slice)"
+grade_check_vars  = $(call grade_vars,1ghz)
 GRADE_CHECKS     := scan $(addprefix scan-,$(SCAN_LEVELS)) reset-x targets flat-timing \
   $(addprefix flat-timing-,$(FLAT_MODES)) port-clocks ir-sum compare-slack
 
@@ -157,6 +158,21 @@ checks-1ghz: grade-sources
 
 $(foreach check,$(GRADE_CHECKS),check-$(check)-1ghz): check-%-1ghz:
 	$(MAKE) --no-print-directory check-$* $(grade_check_vars)
+
+# RELEASE 2.1
+# The same checks on release 2.1's netlists, layouts and RTL under
+# build/1ghz-lp and its sign-off runs (LEVEL-1ghz-lp), for example make
+# check-scan-sre_slice-1ghz-lp. Results go to build/checks-1ghz-lp. Only
+# checks-1ghz-lp makes release 2.1's sources first.
+lp_check_vars = $(call grade_vars,1ghz-lp)
+
+.PHONY: checks-1ghz-lp $(foreach check,$(GRADE_CHECKS),check-$(check)-1ghz-lp)
+checks-1ghz-lp: sources-1ghz-lp
+	$(MAKE) -k check-scan-1ghz-lp check-reset-x-1ghz-lp check-targets-1ghz-lp check-flat-timing-1ghz-lp \
+	  check-port-clocks-1ghz-lp check-ir-sum-1ghz-lp check-compare-slack-1ghz-lp equiv-1ghz-lp
+
+$(foreach check,$(GRADE_CHECKS),check-$(check)-1ghz-lp): check-%-1ghz-lp:
+	$(MAKE) --no-print-directory check-$* $(lp_check_vars)
 
 # BASE-LAYER FINGERPRINTS
 # Release 1.0's base layers are taped out. Each level's committed fingerprint

@@ -42,21 +42,40 @@ read_sdc $constraints
 set_propagated_clock [all_clocks]
 
 # CLASSES
-proc class_slack {name args} {
-  set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+# The worst path of a class, setup (max) or hold (min).
+proc class_path {delay name args} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
   if {[llength $paths] == 0} {
     puts [format "%-34s no path" $name]
     return
   }
   set path [lindex $paths 0]
-  puts [format "%-34s %8.1f ps  %s -> %s" $name [get_property $path slack] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  puts [format "%-34s %8.1f ps  %s -> %s%s" $name [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+    [expr {$delay eq "min" ? " (hold)" : ""}]]
+}
+
+proc class_slack {name args} {
+  class_path max $name {*}$args
+}
+
+# Register files: the enables of their port clock gates (release 2.1), and
+# hold at their inputs.
+proc register_file_classes {} {
+  set enables [get_pins -quiet {*u_read_gate.u_icg/ENA *u_write_gate.u_icg/ENA}]
+  if {[llength $enables]} {
+    class_slack "port clock gate enables" -to $enables
+  } else {
+    puts [format "%-34s no gate" "port clock gate enables"]
+  }
+  class_path min "register-file inputs" -to [get_pins {*u_macro/*_in*}]
 }
 
 set core [get_clocks clk]
 switch $level {
   sre_slice {
     class_slack "register-file reads" -through [get_pins {*u_macro/rdata_out*}] -to $core
+    register_file_classes
     class_slack "decision to queue write pointer" -from [get_cells {u_shard.decision_*}] \
       -to [get_cells {u_queues.*write_pointer*}]
     class_slack "queue write pointer to free slots" -from [get_cells {u_queues.*write_pointer*}] \
@@ -68,6 +87,7 @@ switch $level {
   }
   sre_front {
     class_slack "FIFO read" -through [get_pins {*u_macro/rdata_out*}] -to $core
+    register_file_classes
     class_slack "FIFO pointers" -to [get_cells {u_fifo.*pointer* u_fifo.head_valid*}]
     class_slack "journal ports" -from [get_ports {jin_*}]
     class_slack "distributor" -to [get_cells {u_distributor.*}]
