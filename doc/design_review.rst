@@ -404,3 +404,124 @@ commit c7a26c9 (run record *The 1 GHz grade: first pass to closure*).
        release 1.0 and release 1.1 at 15 core periods from 0.90 to 1.40 ns.
        It failed 57 of 540 runs on the bench of commit 978c9e5 and passes
        540 of 540 on commit 0b8d718 (run record *Core-period sweep*)
+
+Power recovery on the 1 GHz grade (release 2.1)
+-----------------------------------------------
+
+Release 2.1 gates the read and write clocks of every register file of the
+1 GHz grade with its own ports' enables. The plan's section on it was
+reviewed in the same way, by one reader with the requirements, the plan,
+release 2.0 as it landed and the power split of its sign-off runs, and the
+findings were fixed in the plan. PR-0 was found before the reading, when
+the workload's power was first split. Release 2.1's layouts and sign-off
+runs have no recorded result yet, so the rows that they cover are marked
+pending. The planted faults of PR-3 were each seen to fail the merge run
+of release 2.1's bench target with their expected message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 10 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-0
+     - The plan, the README and the integration notes said that each
+       register file is taken at 3 mW (3.75 mW at 1 GHz). Sign-off adds
+       that figure to the register file's own Liberty power, 5.38 mW of
+       clock-pin energy at 1 GHz and 0.13 mW of leakage, so each is counted
+       at about 9.3 mW (about 7.4 mW at 800 MHz). The figures are
+       pessimistic, which is safe for the drop, but every release's power
+       row misstated what was counted.
+     - medium
+     - The plan, the README and the integration notes state what sign-off
+       counts, with release 2.0's power split by group from the whole
+       sign-off runs of a clean checkout of commit aa258e9 (:doc:`plan`,
+       *Power at the workload*). Release 2.1's limits say that the figure
+       is added.
+     - sign-off ``power`` figures by group in the run records of release
+       2.0 (*The 1 GHz grade: first pass to closure*) and release 2.1
+       (*Release 2.1*); release 2.1's are pending
+   * - PR-1
+     - The clock stage takes every register file's ``rclk`` and ``wclk``
+       off the tree and hangs each on a buffer beside the nearest leaf of
+       the net it was on. Behind a gate that net is the gate's output,
+       which drives no register, so the stage stops with "no leaf ...
+       drives a register". Patched to take the leaf of ``clk`` instead, it
+       would put both pins on one ungated buffer, and the layout would lose
+       the gating.
+     - serious
+     - The step moves to the gates (``flow/lib/clock_tree.tcl``). Each
+       gate's CLK pin is taken off before the tree is built and connected
+       after it beside the nearest leaf, on the same branch, where the
+       register file's buffer stood. The stage stops if a gate drives more
+       than one pin, so each macro clock pin stays on its own gate.
+     - the clock stage of both partitions, which writes each gate's place
+       (``clock tree: GATE (MASTER) on NET beside LEAF``), the equivalence
+       of the final netlists with release 2.1's RTL (``make
+       equiv-1ghz-lp``), and sign-off ``power``, in which a lost gate shows
+       as release 2.0's power; pending
+   * - PR-2
+     - The wrapper's gate is an ICGx1, which repair does not resize. Into a
+       register file's clock pin (about 28 fF) it takes about 201 ps with
+       399 ps of slew at SS, against the 320 ps slew limit and the front
+       end's +51.1 ps on the FIFO read. In a trial layout of release 2.0's
+       RTL with ICGx1 gates in the wrappers (not kept), the tree put a
+       BUFx12f after each gate, so slew passed, but the front end's setup
+       fell from +50.0 to +32.5 ps.
+     - medium
+     - A stronger master, ``ICGx4_ASAP7_75t_L``, named in both partitions'
+       release 2.1 settings and swapped in by the clock stage. Each gate is
+       placed at its register file's leaf, every enable is budgeted
+       against its gate's earlier clock (enable setup 42 to 69 ps at SS),
+       and two gates open on an earlier superset of their port's enable:
+       the FIFO's read gate on ``!abort && head_occupied``, and the table's
+       write gate on the decision stage holding a record of its table.
+     - sign-off ``slack`` and ``electrical`` at ``sre_slice-1ghz-lp`` and
+       ``sre_front-1ghz-lp``, with the register-file read class against
+       release 2.0's +103.3 and +51.1 ps in run record *Release 2.1*;
+       pending
+   * - PR-3
+     - The new check rows would go into the internal checks file, which the
+       bench targets of the closed design and releases 1.0 to 2.0 also
+       bind. A row on a new gate does not elaborate there, and a row on a
+       macro clock fails them, because their clocks run in every cycle. No
+       target ran the internal checks on a grade's sources, so a planted
+       fault with a gate forced open had no command.
+     - medium
+     - The rows come into release 2.1's copy of the checks through its
+       patch, which may touch ``rtl/`` and the internal checks alone
+       (``make sources-1ghz-lp`` fails otherwise). ``make bench-1ghz-lp``
+       runs release 1.1's twelve runs on release 2.1's sources at 1.0 ns
+       with them. The scan side of a gate is left to the flow's tree
+       checks, which fail on an SE pin that ``scan_en`` does not reach.
+     - ``make bench-1ghz-lp``, twelve runs: pending. Faults
+       ``lp_table_write_gate_open`` (slice and top), ``lp_table_read``
+       (slice), and ``lp_fifo_read_gate_open``,
+       ``lp_fifo_read_gate_narrow`` and ``power_output_gate`` on release
+       2.1's copy (front end): each was seen to fail the merge run with its
+       expected message
+   * - PR-4
+     - "37 gates" contradicted "each clock by its own port's enable": 37
+       register files with two clocks each need 74 gates, or 42 where the
+       staging and FIFO files share their enables. One gate for each file
+       would pulse both staging clocks whenever either port acts.
+     - minor
+     - One gate on each macro clock pin and none shared: 74, of which 16
+       are in each slice and 10 in the front end (:doc:`plan`, *Release
+       2.1*).
+     - the power-intent rows of release 2.1, one for each gate (74), in
+       :doc:`interface` (*Power intent*) and in release 2.1's internal
+       checks, which ``make bench-1ghz-lp`` runs; pending
+   * - PR-5
+     - The lower drop comes from the idle half of the workload run. During
+       a restore the FIFO's clocks still open in every cycle, so its
+       register files draw as much as in release 2.0, and the run's
+       average understates the drop during a restore. No limit fails.
+     - minor
+     - The plan, the integration notes and the record of the drop maps say
+       so.
+     - sign-off ``ir`` at the three levels of release 2.1 and the
+       drop-map record (run record *Release 2.1*); pending

@@ -348,6 +348,19 @@ partition, since the drops of the two levels add for every cell in a
 partition. Power is from the workload run at TT, and the top's figure
 counts each partition with its own run.
 
+Each register file is counted at its own Liberty power plus the
+specification's 3 mW a macro, not at 3 mW alone. The stand-in Liberty
+charges 1.345 pJ on every edge of both clocks with no enable condition, and
+up to release 2.0 both clocks run in every cycle. Each register file is
+therefore counted at about 7.4 mW at 800 MHz (about 4.3 mW of clock-pin
+energy, 0.13 mW of leakage and the added 3 mW) and at about 9.3 mW at
+1 GHz, where 3.75 mW is added. Power and drop are pessimistic against the
+specification's 3 mW, which is safe for the drop. In the whole sign-off
+runs of a clean checkout of commit aa258e9 the register files take
+59.50 mW of the slice's 64.12 mW and 37.26 mW of the front end's 39.67 mW.
+Release 2.0's split by group is in the plan (*The 1 GHz speed grade*,
+*Power at the workload*).
+
 .. list-table::
    :header-rows: 1
    :widths: 22 18 20 20 20
@@ -562,6 +575,66 @@ That makes 64 spare gates in each slice, 48 in the front end and 32 in the
 top's controller strip. The spare cells are named ``spare_REGION_N`` and
 their tie cells ``spare_tie_REGION_N``.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with each register file's read and write clocks
+gated by its own port's enables, so that a register file draws clock power
+only in cycles in which its port may act. For the chip, nothing at the
+boundary changes:
+
+* the ports, the behaviour at them and every cycle count are release 2.0's;
+* the clock and port budgets are release 2.0's (Interface page, *The 1 GHz
+  grade*), and so is the 24 ns credit return;
+* the outline, the pins with their sides and order, the power grid and
+  the spare cells are release 2.0's.
+
+Every level is a new base-layer tape-out, laid out again with its clock
+tree built anew, so the chip takes release 2.1's own views (``make
+handoff-2.1``, ``build/handoff-2.1``), clock arrivals included, and none of
+release 2.0's.
+
+The gating is inside the partitions. Each register-file clock pin has a
+clock gate of its own, 74 in all (16 in each slice and 10 in the front
+end), placed beside the leaf of the partition's tree that clocked the
+register file in release 2.0, so that the register file keeps its clock
+arrival. Each gate's SE pin is driven from ``scan_en``, so in scan shift
+every gate is open and the register files are clocked at every shift edge,
+as in release 2.0. The gates' conditions are in the Interface page
+(*Power intent*).
+
+Sign-off counts the register files as before, at their Liberty power plus
+3.75 mW. Release 2.1's locked limits add a power goal at the workload to
+release 2.0's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 22 30
+
+   * - Level
+     - Release 2.0 power
+     - Release 2.1 goal
+     - Release 2.1 power and drop
+   * - ``windlass_sre``
+     - 369.9 mW
+     - at most 215 mW
+     - see run record *Release 2.1*
+   * - ``sre_slice``
+     - 79.75 mW
+     - at most 44 mW
+     - see run record *Release 2.1*
+   * - ``sre_front``
+     - 49.17 mW
+     - at most 40 mW
+     - see run record *Release 2.1*
+
+These are averages over the whole workload run, about half of which is
+ring programming and status reads with the core idle, and most of the
+saving comes from that half. During a restore the FIFO's clocks open in
+every cycle and its five register files draw as much as in release 2.0, so
+the run's average understates the drop during a restore. The drop maps of
+release 2.1 are recorded with that said (run record *Release 2.1*).
+
 Thin margins
 ------------
 
@@ -594,9 +667,11 @@ Known limits and open items
   ``fakeregfile_64x64``) with no layout. They are empty cells in the GDS, and
   sign-off's DRC and connectivity checks took them as their LEF pins. The
   chip must put in real macros of the same outline and pins.
-* Their timing views are typical only and carry a 10% derate, and each is
-  taken at 3 mW. Timing through them, the power and the drop are
-  estimates.
+* Their timing views are typical only and carry a 10% derate. For power
+  and drop each is counted at its own Liberty power plus 3 mW (3.75 mW at
+  1 GHz), about 7.4 mW at 800 MHz and 9.3 mW at 1 GHz while its clocks run
+  in every cycle (see Power). Timing through them, the power and the drop
+  are estimates.
 * Power is from a run without cell delays, so glitch power is left out.
 * Sign-off's DRC ran on a sample of windows (164 of 817 at the top), and
   markers in the rules that stock ASAP7 blocks break too were not judged.

@@ -400,6 +400,61 @@ edge.
    * - Model port register (slice, ``u_scheduler.u_output_gate``)
      - at an edge after which ``mwN_valid`` is high
 
+Release 2.1 gates each register file's read clock and write clock with a
+clock gate of its own, 74 gates in all (16 in each slice and 10 in the
+front end). The rows below apply to release 2.1 alone. In the closed design
+and releases 1.0 to 2.0 both clocks of every register file run in every
+cycle. A gate may open only under its condition, and it must open at every
+edge before which its macro port's enable (``ren_in`` or ``wen_in``) is
+high, so that no read or write is lost. A gate's condition may therefore be
+wider than its port's enable, never narrower. Release 2.1's testbench
+target checks both rules for every gate at every edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Port clock gate (release 2.1)
+     - Open only
+     - Open at least
+   * - Table read gate (slice, 4,
+       ``u_shard.g_table[P].u_table.u_read_gate``)
+     - at an edge before which a record with page[5:4] = P is in the
+       slice's input register
+     - at every edge before which table macro P's read enable is high,
+       which is the same condition
+   * - Table write gate (slice, 4,
+       ``u_shard.g_table[P].u_table.u_write_gate``)
+     - at an edge before which a record with page[5:4] = P is in the
+       decision stage, whether it is applied or dropped
+     - at every edge before which table macro P's write enable is high,
+       which is an applied record of P in the decision stage
+   * - Staging read gate (slice, 4,
+       ``u_staging.g_buffer[K].u_buffer.u_read_gate``)
+     - at an edge before which the scheduler picks a write, and never
+       during an abort
+     - at every edge before which the staging macros' read enable is high,
+       which is the same condition
+   * - Staging write gate (slice, 4,
+       ``u_staging.g_buffer[K].u_buffer.u_write_gate``)
+     - at an edge before which a record is in the slice's input register
+     - at every edge before which the staging macros' write enable is high,
+       which is the same condition
+   * - FIFO read gate (front end, 5,
+       ``u_fifo.g_data[L].u_data.u_read_gate``,
+       ``u_fifo.u_header.u_read_gate``)
+     - at an edge before which the FIFO head holds a record, and never
+       during an abort
+     - at every edge before which the FIFO macros' read enable is high,
+       which loads an entry that holds a record into the head
+   * - FIFO write gate (front end, 5,
+       ``u_fifo.g_data[L].u_data.u_write_gate``,
+       ``u_fifo.u_header.u_write_gate``)
+     - at an edge at which a page record that passed the order check is
+       written into the FIFO
+     - at every edge before which the FIFO macros' write enable is high,
+       which is the same condition
+
 Abort
 -----
 

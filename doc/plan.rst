@@ -383,13 +383,14 @@ Memories
      - 4 a slice
      - ``sre_regfile_128x64``
 
-Both macros have separate read and write clocks, both on ``clk``. A read
-takes its address at the edge with ``ren_in`` high and holds its data until
-the next read. A write takes address, data and a mask of 64 bits at the edge
-with ``wen_in`` high. A read at the same edge as a write to the same word
-returns the old contents in bits that are not written and unknown data in
-bits that are. The kit gives a typical view only, so timing on the macros
-carries a 10% derate and every figure that rests on it is an estimate.
+Both macros have separate read and write clocks, both on ``clk`` (gated by
+the ports' enables in release 2.1). A read takes its address at the edge
+with ``ren_in`` high and holds its data until the next read. A write takes
+address, data and a mask of 64 bits at the edge with ``wen_in`` high. A read
+at the same edge as a write to the same word returns the old contents in
+bits that are not written and unknown data in bits that are. The kit gives a
+typical view only, so timing on the macros carries a 10% derate and every
+figure that rests on it is an estimate.
 
 Sizes
 -----
@@ -484,9 +485,23 @@ and M8 and M9 straps above them. Only M8 and M9 cross the keep-out.
 
 The static drop limit of 3% of the supply on each rail is shared as 2.5% at
 the top and 0.5% in each partition, because the drops of the levels add and
-a partition's own drop is small. Each register-file macro is taken at 3 mW.
-The top is fed at bump pads on M9, each taken as several points across its
-pad, at a pitch that the first power analysis sets.
+a partition's own drop is small. The top is fed at bump pads on M9, each
+taken as several points across its pad, at a pitch that the first power
+analysis sets.
+
+For power and drop, sign-off counts each register-file macro at its own
+Liberty power plus the specification's 3 mW, not at 3 mW alone. The stand-in
+Liberty charges 1.345 pJ on every edge of ``rclk`` and of ``wclk`` with no
+enable condition, and up to release 2.0 both clocks run in every cycle. At
+800 MHz each macro is therefore counted at about 7.4 mW: about 4.3 mW of
+clock-pin energy, 0.13 mW of leakage and the added 3 mW. Power and drop are
+pessimistic against the specification's assumption, which is safe for the
+drop. In the whole sign-off runs of a clean checkout of commit aa258e9 (TT,
+the whole ``test=workload`` run, function mode) the slice draws 64.12 mW, of
+which 59.50 mW is in its eight register files, 2.44 mW in registers, 1.69 mW
+in the clock tree and 0.49 mW in combinational cells. The front end draws
+39.67 mW, 37.26 mW of it in its five register files, and the top 297.6 mW.
+Release 2.0's split is under *The 1 GHz speed grade*.
 
 Margins
 -------
@@ -568,7 +583,9 @@ Targets
 * The model memory returns each credit within 24 cycles of the 1 GHz clock
   (24 ns). The chip takes this on (:doc:`integration`).
 * SLVT at most 32% of cells. Static drop at most 3% per rail, 2.5% at the
-  top and 0.5% in each partition, with each register file at 3.75 mW.
+  top and 0.5% in each partition, with 3.75 mW (the specification's 3 mW
+  scaled by the access rate) added to each register file's own Liberty
+  power.
 * Outlines, the top's pin sides and its pin order are release 1.1's. A
   partition's pins may move where a path report calls for it.
 
@@ -609,3 +626,256 @@ spread by region, for later metal-only changes.
 Sign-off names the grade's levels ``sre_slice-1ghz``, ``sre_front-1ghz``
 and ``windlass_sre-1ghz``, each with its own limits, design file, build
 folder and make targets, and with release 1.1's twelve bench runs.
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+At 1 GHz the Liberty's clock-pin energy comes to 5.38 mW a register file and
+its leakage to 0.13 mW, so with the added 3.75 mW sign-off counts each
+register file at about 9.3 mW. The table splits release 2.0's power by
+group, from sign-off's ``power`` check in the whole sign-off runs of a clean
+checkout of commit aa258e9 (TT, the whole ``test=workload`` run of 32,896.5
+ns, function mode). The macro, sequential, clock-tree and combinational
+groups add up to the total. At the top the macro group holds the partitions,
+each counted at its own run's figure. Internal, switching and leakage power
+split the same total another way, but leave out the figure added to each
+register file and, at the top, the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - ``sre_slice-1ghz``
+     - ``sre_front-1ghz``
+     - ``windlass_sre-1ghz``
+   * - total
+     - 79.75
+     - 49.17
+     - 369.9
+   * - macro (register files, or partitions at the top)
+     - 74.11
+     - 46.40
+     - 368.16
+   * - sequential
+     - 3.02
+     - 1.28
+     - 0.09
+   * - clock tree
+     - 2.05
+     - 0.66
+     - 0.13
+   * - combinational
+     - 0.57
+     - 0.82
+     - 1.57
+   * - internal
+     - 46.85
+     - 28.66
+     - 0.53
+   * - switching
+     - 1.85
+     - 1.11
+     - 1.26
+   * - leakage
+     - 1.04
+     - 0.65
+     - 0.0008
+
+Release 2.1: power recovery on the 1 GHz grade
+----------------------------------------------
+
+In release 2.0 the register files take 74.11 of the slice's 79.75 mW and
+46.40 of the front end's 49.17 mW at the workload, and more than half of
+that is clock-pin energy charged in every cycle, while most ports act in a
+small share of the cycles. Release 2.1 gates each register file's read and
+write clocks with its own port's enables. Its RTL is release 2.0's with one
+patch, ``eco/1ghz-lp/register_file_clock_gates.patch``, which ``make
+sources-1ghz-lp`` applies to a copy of the sources in ``build/1ghz-lp/src``
+after release 1.1's three (the grade has none of its own). The patch touches
+``rtl/`` and the internal checks alone. Every port's behaviour in every
+cycle and every cycle count stay as in release 2.0, so release 1.1's locked
+bench runs unchanged.
+
+Every level is laid out again (``make layout-1ghz-lp``, ``build/1ghz-lp``)
+on release 2.0's outlines, pins, floorplan, grids, budgets and spares, with
+the clock tree built again. It is a new base-layer tape-out, and every
+other target of release 2.0 holds. Release 2.0 stays buildable and signed
+off beside it.
+
+Port clock gates
+~~~~~~~~~~~~~~~~
+
+Each register-file wrapper (``sre_regfile_128x64``, ``sre_regfile_64x64``)
+holds two clock gates, ``u_read_gate`` on ``rclk`` and ``u_write_gate`` on
+``wclk``. Each is an ``sre_clock_gate`` (an ICGx1 in the RTL, SE from
+``scan_en``) with an enable input of its own, ``read_clock_enable`` or
+``write_clock_enable``. The macro still sees its own ``ren_in`` and
+``wen_in``, so a gate may open on a wider condition than its port's
+enable, never on a narrower one. Every macro clock pin has a gate of its
+own and no gate is shared: 16 in each slice (four table files and four
+staging files, two gates each) and 10 in the front end (five FIFO files),
+74 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 25 25
+
+   * - Gate
+     - Instances
+     - Count
+     - Gate enable
+     - Port enable
+   * - table read
+     - ``u_shard.g_table[P].u_table.u_read_gate``
+     - 4 a slice
+     - ``record_valid && record_index[3:2] == P``
+     - the same
+   * - table write
+     - ``u_shard.g_table[P].u_table.u_write_gate``
+     - 4 a slice
+     - ``decision_valid && decision_index[3:2] == P``
+     - ``applied && decision_index[3:2] == P``
+   * - staging read
+     - ``u_staging.g_buffer[K].u_buffer.u_read_gate``
+     - 4 a slice
+     - the scheduler's pick
+     - the same
+   * - staging write
+     - ``u_staging.g_buffer[K].u_buffer.u_write_gate``
+     - 4 a slice
+     - ``record_valid``
+     - the same
+   * - FIFO read
+     - ``u_fifo.g_data[L].u_data.u_read_gate``,
+       ``u_fifo.u_header.u_read_gate``
+     - 5
+     - ``!abort && head_occupied``
+     - ``!abort && (pop ? following_occupied : head_occupied)``
+   * - FIFO write
+     - ``u_fifo.g_data[L].u_data.u_write_gate``,
+       ``u_fifo.u_header.u_write_gate``
+     - 5
+     - the FIFO's ``write_enable``
+     - the same
+
+Two gates open on an earlier superset of their port's enable. The table's
+write enable comes from the newest-wins decision, which is on the one-cycle
+loop. Its gate opens whenever the decision stage holds a record of that
+table, applied or dropped, so the loop keeps only the select and the write
+enable and gains no gate setup. The FIFO's read enable depends on the pop,
+which is known late in the cycle. A pop implies an occupied head, so the
+gate opens on an occupied head outside an abort, and the pop stays off its
+enable.
+
+Clock tree
+~~~~~~~~~~
+
+Up to release 2.0 the clock stage (``flow/lib/clock_tree.tcl``) takes every
+register file's ``rclk`` and ``wclk`` off the tree before the tree is
+built, and hangs each on a buffer of its own beside the nearest leaf.
+Behind a gate, that step would find the gate's output net, which drives no
+register, and stop ("no leaf ... drives a register"). In release 2.1 the
+step moves to the gates:
+
+* Before the tree is built, each port gate's CLK pin is taken off, and the
+  gate takes the stronger master that the level's release 2.1 settings
+  name (``regfile_gate_master``).
+* After the tree is built, each gate is placed where release 2.0 put the
+  register file's own buffer, beside the nearest leaf and on the same
+  branch, so each macro pin keeps release 2.0's arrival. The stage writes
+  one line for each gate (``clock tree: GATE (MASTER) on NET beside
+  LEAF``).
+* Each macro clock pin stays on its own gate, so a read clock and a write
+  clock are never joined. The stage stops if a gate drives more than one
+  pin.
+
+Gate master and budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL's ICGx1 into a register-file clock pin (about 28 fF) takes about
+201 ps with 399 ps of slew at SS, beyond the 320 ps slew limit, and repair
+does not resize clock gates. The partitions' release 2.1 settings
+(``flow/sre_slice/grade-1ghz-lp.tcl``, ``flow/sre_front/grade-1ghz-lp.tcl``)
+therefore name ``ICGx4_ASAP7_75t_L``, which the clock stage swaps in.
+
+Every gate enable is timed against its gate's clock, which arrives earlier
+than the macro pin's, with an enable setup of 42 to 69 ps at SS. An enable
+that misses takes an exact earlier superset, as the FIFO's read gate does.
+Read data now launch from the gated clock, so the register-file reads are
+a watched path class: +103.3 ps in release 2.0's slice and +51.1 ps on its
+front end's FIFO read (run record *The 1 GHz grade: first pass to
+closure*, section *Cells, clocks and RTL*). The holds at the register
+files' inputs move with the gates' place in the tree.
+
+Checks
+~~~~~~
+
+The internal power-intent checks gain two rows for each gate
+(:doc:`interface`, *Power intent*). A gate may open only at an edge before
+which its condition holds ("opened without its load condition"), and it
+must open at every edge before which its macro port's enable holds ("port
+enabled at an edge at which its clock gate stayed closed"). The checks
+file is shared with the bench targets of the closed design and releases
+1.0 to 2.0, whose register-file clocks run in every cycle, so the rows go
+into release 2.1's copy through its patch. ``make bench-1ghz-lp`` runs
+release 1.1's twelve runs on release 2.1's sources at 1.0 ns with them. The
+scan side of a gate needs no row, because the flow's tree checks fail on
+any SE pin that ``scan_en`` does not reach.
+
+Release 2.1's configurations plant these faults, each of which was seen to
+fail the merge run with its expected message:
+
+* the table's write gates forced open (``sre_slice-1ghz-lp``,
+  ``windlass_sre-1ghz-lp``);
+* every table file reading whenever its read clock runs
+  (``sre_slice-1ghz-lp``);
+* the FIFO's read gates forced open, or closed on a pop
+  (``sre_front-1ghz-lp``);
+* the distributor's output gate opening in every cycle
+  (``sre_front-1ghz-lp``), a power-intent fault that release 2.0's
+  configurations left out.
+
+Power
+~~~~~
+
+Sign-off counts the register files as in release 2.0, at their Liberty power
+plus 3.75 mW, which is still at least the specification's 3 mW. The power
+run is the whole workload run with no window, as in release 2.0, so the
+figures compare. The locked goals (``power_mw``) leave room above the
+estimate from the ports' enable duty cycles under the workload. Release
+2.0's figures are from the whole sign-off runs of aa258e9 above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 2.0
+     - Goal of release 2.1
+     - Release 2.1
+   * - ``sre_slice``
+     - 79.75 mW
+     - at most 44 mW
+     - see run record *Release 2.1*
+   * - ``sre_front``
+     - 49.17 mW
+     - at most 40 mW
+     - see run record *Release 2.1*
+   * - ``windlass_sre``
+     - 369.9 mW
+     - at most 215 mW
+     - see run record *Release 2.1*
+
+Most of the saving comes from the idle half of the workload run, in which
+the ring programs the engine and reads its status while the core is idle.
+During a restore the FIFO's read and write clocks still open in every
+cycle, so its register files draw as much as in release 2.0, and the run's
+average understates the drop during a restore. The drop maps before and
+after are recorded with that said (run record *Release 2.1*).
+
+Sign-off names release 2.1's levels ``sre_slice-1ghz-lp``,
+``sre_front-1ghz-lp`` and ``windlass_sre-1ghz-lp``. Each has its own locked
+limits, which are release 2.0's with the power goal added, and uses release
+1.1's locked bench. ``make release-2.1`` runs sign-off's release run on
+them, ``make handoff-2.1`` writes their views into ``build/handoff-2.1``,
+and ``make checks-1ghz-lp`` runs the project's own checks on them with the
+equivalence of each level's final netlist (``make equiv-1ghz-lp``).

@@ -75,7 +75,7 @@ has release 1.0's figures wherever its column says "the same".
 | Throughput, uniform pages | one record a cycle | 1000 records per 1000 cycles | 1000 | 1000 | 1000 | bench `test=workload` in sign-off |
 | Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | slice 0.374%, front end 0.417%, top 1.62% VDD / 2.47% VSS | slice 0.374%, top 1.62% VDD / 2.47% VSS | slice 0.374%, top 1.62% VDD / 2.47% VSS | slice 0.248%, front end 0.305%, top 1.38% VDD / 1.11% VSS | sign-off `ir` |
 | Summed drop, top and partition | 3% per rail | at most 2.886% (VSS, top and front end) | at most 2.886% (the same) | at most 2.886% (the same) | at most 1.668% (VDD, top and front end) | `make check-ir-sum`, `make checks-eco`, `make checks-metal`, `make checks-1ghz` |
-| Power at the workload | (estimate; register files at 3 mW each, 3.75 mW at 1 GHz) | slice 64.1 mW, front end 39.7 mW, top 297.6 mW | slice 64.1 mW, top 297.6 mW | slice 64.1 mW, top 297.6 mW | slice 79.7 mW, front end 49.2 mW, top 369.9 mW (register files at 3.75 mW) | sign-off `power` |
+| Power at the workload | (estimate; each register file at its own Liberty power plus 3 mW, 3.75 mW at 1 GHz) | slice 64.1 mW, front end 39.7 mW, top 297.6 mW (register files about 7.4 mW each, 59.5 mW of the slice's in the aa258e9 run) | slice 64.1 mW, top 297.6 mW (register files as in the closed design) | slice 64.1 mW, top 297.6 mW (register files as in the closed design) | slice 79.7 mW, front end 49.2 mW, top 369.9 mW (register files about 9.3 mW each, 74.1 mW of the slice's in the aa258e9 run) | sign-off `power` |
 | SLVT share of cells | at most 32% | 0.45% of 84,832 placed cells | the same placement | the same placement | 4.20% of 84,804 placed cells (slice 4.54%) | `make check-targets`, `make checks-1ghz` |
 | Utilization at placement | 54% slice, 52% front end | 53.76% and 52.12% (57.32% and 58.00% final) | 57.40% final slice | the same cells | 53.71% and 52.28% (57.19% and 57.94% final) | `make check-targets`, flow |
 | Outline | locked goal on die area | 11,291 / 3,601 / 77,316 um2 | the same | the same | the same | sign-off `goals` |
