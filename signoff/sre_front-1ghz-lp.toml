@@ -172,3 +172,13 @@ name = "power_output_gate"
 build = "patch -p1 --fuzz=0 --batch -d build/1ghz-lp/src < tests/faults/power_output_gate.patch"
 command = "make bench-1ghz-lp BENCH_RUNS=test=merge"
 says = "u_output_gate opened without its load condition"
+
+# Sign-off's one surviving mutant of all kinds in release 2.1's front end is a
+# FIFO read gate's scan enable stuck at 1 in function mode: no port shows it,
+# and the internal checks catch it. (The control survivor, the idle without
+# its bank credits, is release 2.0's and is equivalent.)
+[[fault]]
+name = "lp_fifo_gate_scan_en"
+build = "patch -p1 --fuzz=0 --batch -d build/1ghz-lp/src < tests/cases/lp_fifo_gate_scan_en.patch"
+command = "make bench-1ghz-lp BENCH_RUNS=test=merge"
+says = "u_read_gate opened without its load condition"

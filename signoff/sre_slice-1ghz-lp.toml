@@ -161,3 +161,12 @@ name = "lp_table_read"
 build = "patch -p1 --fuzz=0 --batch -d build/1ghz-lp/src < tests/cases/lp_table_read.patch"
 command = "make bench-1ghz-lp BENCH_RUNS=test=merge"
 says = "u_read_port port enabled at an edge at which its clock gate stayed closed"
+
+# Sign-off's two surviving control mutants of release 2.1's slice are the
+# table's quarter select stuck at 1 in the read enable: no port shows it, and
+# the internal checks catch it.
+[[fault]]
+name = "lp_table_read_any_part"
+build = "patch -p1 --fuzz=0 --batch -d build/1ghz-lp/src < tests/cases/lp_table_read_any_part.patch"
+command = "make bench-1ghz-lp BENCH_RUNS=test=merge"
+says = "u_read read enable 1 without its read condition"
