@@ -122,3 +122,12 @@ name = "lp_table_write_gate_open"
 build = "patch -p1 --fuzz=0 --batch -d build/1ghz-lp/src < tests/cases/lp_table_write_gate_open.patch"
 command = "make bench-1ghz-lp BENCH_RUNS=test=merge"
 says = "u_write_gate opened without its load condition"
+
+# Sign-off's surviving mutant of the top's first whole run, a table register
+# file's read enable stuck at 1, which no port shows and the internal checks
+# catch.
+[[fault]]
+name = "lp_table_read"
+build = "patch -p1 --fuzz=0 --batch -d build/1ghz-lp/src < tests/cases/lp_table_read.patch"
+command = "make bench-1ghz-lp BENCH_RUNS=test=merge"
+says = "u_read_port port enabled at an edge at which its clock gate stayed closed"
