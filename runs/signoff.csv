@@ -31,6 +31,22 @@ sre_front-1ghz,setup_slack_ns,0.049952
 sre_front-1ghz,synth_cells,3739
 sre_front-1ghz,timed_endpoints,5954
 sre_front-1ghz,wire_length_um,44613.6
+sre_front-1ghz-lp,bench_latency_cycles,9
+sre_front-1ghz-lp,bench_records_per_kcycle,1000
+sre_front-1ghz-lp,cell_area_um2,837.125
+sre_front-1ghz-lp,core_area_um2,2145.59
+sre_front-1ghz-lp,die_area_um2,3601.26
+sre_front-1ghz-lp,excepted_endpoints,195
+sre_front-1ghz-lp,exceptions,6
+sre_front-1ghz-lp,hold_slack_ns,0.006842
+sre_front-1ghz-lp,max_delays_ns,1
+sre_front-1ghz-lp,multicycles,11
+sre_front-1ghz-lp,period_ns,1
+sre_front-1ghz-lp,power_mw,35.9205
+sre_front-1ghz-lp,setup_slack_ns,0.043742
+sre_front-1ghz-lp,synth_cells,3634
+sre_front-1ghz-lp,timed_endpoints,5974
+sre_front-1ghz-lp,wire_length_um,42345.7
 sre_slice,bench_latency_cycles,9
 sre_slice,bench_records_per_kcycle,1000
 sre_slice,cell_area_um2,4148.43
@@ -63,6 +79,22 @@ sre_slice-1ghz,setup_slack_ns,0.033551
 sre_slice-1ghz,synth_cells,17534
 sre_slice-1ghz,timed_endpoints,30396
 sre_slice-1ghz,wire_length_um,177765
+sre_slice-1ghz-lp,bench_latency_cycles,9
+sre_slice-1ghz-lp,bench_records_per_kcycle,1000
+sre_slice-1ghz-lp,cell_area_um2,4094.09
+sre_slice-1ghz-lp,core_area_um2,11290.5
+sre_slice-1ghz-lp,die_area_um2,11290.5
+sre_slice-1ghz-lp,excepted_endpoints,151
+sre_slice-1ghz-lp,exceptions,6
+sre_slice-1ghz-lp,hold_slack_ns,0.006806
+sre_slice-1ghz-lp,max_delays_ns,1
+sre_slice-1ghz-lp,multicycles,11
+sre_slice-1ghz-lp,period_ns,1
+sre_slice-1ghz-lp,power_mw,39.2663
+sre_slice-1ghz-lp,setup_slack_ns,0.028612
+sre_slice-1ghz-lp,synth_cells,17519
+sre_slice-1ghz-lp,timed_endpoints,30428
+sre_slice-1ghz-lp,wire_length_um,176022
 sre_slice-eco,bench_latency_cycles,9
 sre_slice-eco,bench_records_per_kcycle,1000
 sre_slice-eco,cell_area_um2,4157.6
@@ -127,6 +159,22 @@ windlass_sre-1ghz,setup_slack_ns,0.093804
 windlass_sre-1ghz,synth_cells,498
 windlass_sre-1ghz,timed_endpoints,5968
 windlass_sre-1ghz,wire_length_um,123004
+windlass_sre-1ghz-lp,bench_latency_cycles,9
+windlass_sre-1ghz-lp,bench_records_per_kcycle,1000
+windlass_sre-1ghz-lp,cell_area_um2,367.999
+windlass_sre-1ghz-lp,core_area_um2,77315.5
+windlass_sre-1ghz-lp,die_area_um2,77315.5
+windlass_sre-1ghz-lp,excepted_endpoints,250
+windlass_sre-1ghz-lp,exceptions,8
+windlass_sre-1ghz-lp,hold_slack_ns,0.014224
+windlass_sre-1ghz-lp,max_delays_ns,1
+windlass_sre-1ghz-lp,multicycles,11
+windlass_sre-1ghz-lp,period_ns,1
+windlass_sre-1ghz-lp,power_mw,194.674
+windlass_sre-1ghz-lp,setup_slack_ns,0.085657
+windlass_sre-1ghz-lp,synth_cells,498
+windlass_sre-1ghz-lp,timed_endpoints,5968
+windlass_sre-1ghz-lp,wire_length_um,123518
 windlass_sre-eco,bench_latency_cycles,9
 windlass_sre-eco,bench_records_per_kcycle,1000
 windlass_sre-eco,cell_area_um2,412.847
