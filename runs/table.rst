@@ -598,6 +598,36 @@ Area is the standard-cell area without macros.
      - 0
      - 383
      - aa258e9
+   * - release 2.1, first pass (register-file clock gates)
+     - ``sre_slice-1ghz-lp``
+     - GDS, SIGNOFF PASS
+     - +0.029
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 4,094
+     - 81993f2
+   * - release 2.1, first pass (register-file clock gates)
+     - ``sre_front-1ghz-lp``
+     - GDS, SIGNOFF PASS
+     - +0.044
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 837
+     - 81993f2
+   * - release 2.1, first pass (register-file clock gates)
+     - ``windlass_sre-1ghz-lp``
+     - GDS, SIGNOFF PASS
+     - +0.086
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 368
+     - 81993f2
 
 Records:
 * :doc:`clean_build`
@@ -619,3 +649,4 @@ Records:
 * :doc:`hold_correlation`
 * :doc:`eco_slice`
 * :doc:`release`
+* :doc:`release_2_1`
