@@ -413,10 +413,11 @@ Release 2.1 gates the read and write clocks of every register file of the
 reviewed in the same way, by one reader with the requirements, the plan,
 release 2.0 as it landed and the power split of its sign-off runs, and the
 findings were fixed in the plan. PR-0 was found before the reading, when
-the workload's power was first split. Release 2.1's layouts and sign-off
-runs have no recorded result yet, so the rows that they cover are marked
-pending. The planted faults of PR-3 were each seen to fail the merge run
-of release 2.1's bench target with their expected message.
+the workload's power was first split. The results below are from release
+2.1's whole sign-off runs of the layouts of commit 81993f2, where every level
+gave SIGNOFF PASS (run record *Release 2.1*). The planted faults of PR-3
+were each seen to fail the merge run of release 2.1's bench target with
+their expected message.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +444,9 @@ of release 2.1's bench target with their expected message.
        is added.
      - sign-off ``power`` figures by group in the run records of release
        2.0 (*The 1 GHz grade: first pass to closure*) and release 2.1
-       (*Release 2.1*); release 2.1's are pending
+       (*Release 2.1*): release 2.1's slice 39.27 mW (register files
+       33.74 mW against release 2.0's 74.11 mW), front end 35.92 mW, top
+       194.7 mW
    * - PR-1
      - The clock stage takes every register file's ``rclk`` and ``wclk``
        off the tree and hangs each on a buffer beside the nearest leaf of
@@ -462,7 +465,9 @@ of release 2.1's bench target with their expected message.
        (``clock tree: GATE (MASTER) on NET beside LEAF``), the equivalence
        of the final netlists with release 2.1's RTL (``make
        equiv-1ghz-lp``), and sign-off ``power``, in which a lost gate shows
-       as release 2.0's power; pending
+       as release 2.0's power: the stage placed 16 gates in the slice and 10
+       in the front end, each level's final netlist is equivalent to its
+       RTL, and the register files' power fell as above
    * - PR-2
      - The wrapper's gate is an ICGx1, which repair does not resize. Into a
        register file's clock pin (about 28 fF) it takes about 201 ps with
@@ -481,8 +486,9 @@ of release 2.1's bench target with their expected message.
        write gate on the decision stage holding a record of its table.
      - sign-off ``slack`` and ``electrical`` at ``sre_slice-1ghz-lp`` and
        ``sre_front-1ghz-lp``, with the register-file read class against
-       release 2.0's +103.3 and +51.1 ps in run record *Release 2.1*;
-       pending
+       release 2.0's +103.3 and +51.1 ps in run record *Release 2.1*:
+       both pass, the reads at +126.8 ps (slice) and +52.3 ps (front end),
+       the gate enables at +171.3 and +59.2 ps
    * - PR-3
      - The new check rows would go into the internal checks file, which the
        bench targets of the closed design and releases 1.0 to 2.0 also
@@ -497,11 +503,13 @@ of release 2.1's bench target with their expected message.
        runs release 1.1's twelve runs on release 2.1's sources at 1.0 ns
        with them. The scan side of a gate is left to the flow's tree
        checks, which fail on an SE pin that ``scan_en`` does not reach.
-     - ``make bench-1ghz-lp``, twelve runs: pending. Faults
+     - ``make bench-1ghz-lp``, twelve runs: 12 passed on commit ef237a6.
+       Faults
        ``lp_table_write_gate_open`` (slice and top), ``lp_table_read``
-       (slice), and ``lp_fifo_read_gate_open``,
-       ``lp_fifo_read_gate_narrow`` and ``power_output_gate`` on release
-       2.1's copy (front end): each was seen to fail the merge run with its
+       (slice and top), ``lp_table_read_any_part`` (slice), and
+       ``lp_fifo_read_gate_open``, ``lp_fifo_read_gate_narrow``,
+       ``lp_fifo_gate_scan_en`` and ``power_output_gate`` on release 2.1's
+       copy (front end): each was seen to fail the merge run with its
        expected message
    * - PR-4
      - "37 gates" contradicted "each clock by its own port's enable": 37
@@ -514,7 +522,7 @@ of release 2.1's bench target with their expected message.
        2.1*).
      - the power-intent rows of release 2.1, one for each gate (74), in
        :doc:`interface` (*Power intent*) and in release 2.1's internal
-       checks, which ``make bench-1ghz-lp`` runs; pending
+       checks, which ``make bench-1ghz-lp`` runs: 12 of 12 runs pass
    * - PR-5
      - The lower drop comes from the idle half of the workload run. During
        a restore the FIFO's clocks still open in every cycle, so its
@@ -524,4 +532,6 @@ of release 2.1's bench target with their expected message.
      - The plan, the integration notes and the record of the drop maps say
        so.
      - sign-off ``ir`` at the three levels of release 2.1 and the
-       drop-map record (run record *Release 2.1*); pending
+       drop-map record (run record *Release 2.1*): every level passes, the
+       top at 0.68% VDD and 0.55% VSS against 1.38% and 1.11% in release
+       2.0

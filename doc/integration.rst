@@ -605,7 +605,8 @@ as in release 2.0. The gates' conditions are in the Interface page
 
 Sign-off counts the register files as before, at their Liberty power plus
 3.75 mW. Release 2.1's locked limits add a power goal at the workload to
-release 2.0's limits.
+release 2.0's limits. Release 2.1's figures are from its whole sign-off runs
+of the layouts of commit 81993f2 (run record *Release 2.1*).
 
 .. list-table::
    :header-rows: 1
@@ -618,15 +619,15 @@ release 2.0's limits.
    * - ``windlass_sre``
      - 369.9 mW
      - at most 215 mW
-     - see run record *Release 2.1*
+     - 194.7 mW; drop 0.68% VDD, 0.55% VSS
    * - ``sre_slice``
      - 79.75 mW
      - at most 44 mW
-     - see run record *Release 2.1*
+     - 39.27 mW; drop 0.163% VDD, 0.260% VSS
    * - ``sre_front``
      - 49.17 mW
      - at most 40 mW
-     - see run record *Release 2.1*
+     - 35.92 mW; drop 0.260% VDD, 0.230% VSS
 
 These are averages over the whole workload run, about half of which is
 ring programming and status reads with the core idle, and most of the

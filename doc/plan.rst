@@ -843,7 +843,9 @@ plus 3.75 mW, which is still at least the specification's 3 mW. The power
 run is the whole workload run with no window, as in release 2.0, so the
 figures compare. The locked goals (``power_mw``) leave room above the
 estimate from the ports' enable duty cycles under the workload. Release
-2.0's figures are from the whole sign-off runs of aa258e9 above.
+2.0's figures are from the whole sign-off runs of aa258e9 above, release
+2.1's from its whole runs of the layouts of commit 81993f2 (run record
+*Release 2.1*).
 
 .. list-table::
    :header-rows: 1
@@ -855,15 +857,15 @@ estimate from the ports' enable duty cycles under the workload. Release
    * - ``sre_slice``
      - 79.75 mW
      - at most 44 mW
-     - see run record *Release 2.1*
+     - 39.27 mW
    * - ``sre_front``
      - 49.17 mW
      - at most 40 mW
-     - see run record *Release 2.1*
+     - 35.92 mW
    * - ``windlass_sre``
      - 369.9 mW
      - at most 215 mW
-     - see run record *Release 2.1*
+     - 194.7 mW
 
 Most of the saving comes from the idle half of the workload run, in which
 the ring programs the engine and reads its status while the core is idle.
