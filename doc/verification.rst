@@ -938,7 +938,8 @@ the twelve runs of the closed design, release 1.0, release 1.1 and release 2.0
 drift against the ring: 720 runs in Verilator, the simulator in which
 sign-off runs the bench, each judged as the bench target judges a run. It is
 part of ``make signoff`` and not in CI. ``SWEEP_NAMES`` picks some of the
-designs (``closed``, ``release-1.0``, ``release-1.1``, ``release-2.0``) and
+designs (``closed``, ``release-1.0``, ``release-1.1``, ``release-2.0``,
+``release-2.1``) and
 ``SWEEP_PERIODS`` some of the periods.
 
 The grade runs release 1.1's testbench on the grade's RTL, which equals
@@ -946,9 +947,17 @@ release 1.1's until the grade's own patches change it. It is swept as a
 design of its own, so that every later grade patch is held at every clock
 ratio. ``make check-periods SWEEP_NAMES=release-2.0`` passes all 180 of the
 grade's runs at the fifteen periods (run record *Core-period sweep*,
-section *The 1 GHz grade*). The whole sweep of 720 runs has not run in one
-piece with the grade added: the other three designs' 540 runs are those of
-the 0b8d718 build, whose RTL and bench are unchanged.
+section *The 1 GHz grade*). The whole sweep of 720 runs passed in the
+clean checkout of aa258e9 (run record *Clean-checkout build and sign-off*).
+
+Release 2.1 (``release-2.1``) runs release 1.1's testbench on its own RTL
+with its own internal checks, which hold the rows of the register files'
+port clock gates, so every gate is held at every clock ratio too. ``make
+check-periods SWEEP_NAMES=release-2.1`` passed all 180 of its runs at the
+fifteen periods on commit 37111e4 (395 s with 4 jobs). The default sweep
+now holds 900 runs; it is split by release line in ``make signoff-800``
+(closed, release 1.0, release 1.1) and ``make signoff-1ghz`` (releases 2.0
+and 2.1).
 
 On the bench of commit 978c9e5 the sweep failed 57 of the 540 runs (run
 record *Core-period sweep*, section *The bench before the fix*). Each failure

@@ -217,3 +217,30 @@ has no patch of its own) with release 1.1's bench: 180 of 180 runs pass, in
    test=random,seed=1       .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
    test=random,seed=2       .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
    seconds, all runs      249    243    229    220    206    209    206    186    187    179    179    242    216    191    179
+
+Release 2.1
+-----------
+
+Main build, sources of commit 37111e4: ``make check-periods SWEEP_NAMES=release-2.1
+SWEEP_JOBS=4``, release 1.1's twelve runs on release 2.1's RTL with release
+2.1's internal checks (a row each way for every port clock gate).
+
+.. code-block:: text
+
+   core-period sweep: 180 runs, 180 passed, 0 failed, 395 s with 4 jobs
+
+   release-2.1: run against core period (ns); . passes, F fails
+                         0.90   0.95   1.00   1.05   1.10   1.15   1.20   1.25   1.30   1.35   1.40  0.937  1.013  1.237  1.333
+   test=workload            .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=latency             .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=merge               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=journal             .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=drain               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=storm               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=core_reset          .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=ring_reset          .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=abort               .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=credit_hold         .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=random,seed=1       .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   test=random,seed=2       .      .      .      .      .      .      .      .      .      .      .      .      .      .      .
+   seconds, all runs      129    123    108    118    102    101    106     95     94     91     88    122    116     94     90
