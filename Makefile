@@ -62,21 +62,23 @@ layout-1ghz-lp:
 # outlines at placement, so check-targets reads the placed DEFs. Every run and
 # check goes ahead; the target fails if any of them failed. Thirteen
 # configurations no longer fit in one six-hour run, so make signoff runs the
-# two release lines one after the other, and each part runs on its own:
+# release lines one after the other, and each part runs on its own:
 # - signoff-800: the 800 MHz designs (the closed design, release 1.0 and
 #   release 1.1), their own checks, release 1.0's base layers against their
 #   fingerprints, and their sweep;
-# - signoff-1ghz: the 1 GHz designs (release 2.0 and release 2.1), their own
-#   checks and their sweep.
-SIGNOFF_JOBS        ?= 8
-CONFIGURATIONS_800  := $(LEVELS) sre_slice-eco windlass_sre-eco sre_slice-metal windlass_sre-metal
-CONFIGURATIONS_1GHZ := sre_slice-1ghz sre_front-1ghz windlass_sre-1ghz \
-                       sre_slice-1ghz-lp sre_front-1ghz-lp windlass_sre-1ghz-lp
-CONFIGURATIONS      := $(CONFIGURATIONS_800) $(CONFIGURATIONS_1GHZ)
+# - signoff-1ghz: the 1 GHz designs, as signoff-2.0 (release 2.0) and then
+#   signoff-2.1 (release 2.1), each with its own checks and sweep.
+SIGNOFF_JOBS       ?= 8
+CONFIGURATIONS_800 := $(LEVELS) sre_slice-eco windlass_sre-eco sre_slice-metal windlass_sre-metal
+CONFIGURATIONS_2.0 := sre_slice-1ghz sre_front-1ghz windlass_sre-1ghz
+CONFIGURATIONS_2.1 := sre_slice-1ghz-lp sre_front-1ghz-lp windlass_sre-1ghz-lp
+CONFIGURATIONS     := $(CONFIGURATIONS_800) $(CONFIGURATIONS_2.0) $(CONFIGURATIONS_2.1)
 
 signoff_runs = for configuration in $(1); do \
 	  signoff run signoff/$$configuration.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/$$configuration || status=1; \
 	done
+
+.PHONY: signoff-2.0 signoff-2.1
 
 signoff:
 	@status=0; \
@@ -94,12 +96,24 @@ signoff-800: layout
 	$(MAKE) check-periods SWEEP_NAMES="closed release-1.0 release-1.1" || status=1; \
 	exit $$status
 
-signoff-1ghz: layout-1ghz layout-1ghz-lp
+signoff-1ghz:
 	@status=0; \
-	$(call signoff_runs,$(CONFIGURATIONS_1GHZ)); \
+	$(MAKE) signoff-2.0 || status=1; \
+	$(MAKE) signoff-2.1 || status=1; \
+	exit $$status
+
+signoff-2.0: layout-1ghz
+	@status=0; \
+	$(call signoff_runs,$(CONFIGURATIONS_2.0)); \
 	$(MAKE) checks-1ghz || status=1; \
+	$(MAKE) check-periods SWEEP_NAMES=release-2.0 || status=1; \
+	exit $$status
+
+signoff-2.1: layout-1ghz-lp
+	@status=0; \
+	$(call signoff_runs,$(CONFIGURATIONS_2.1)); \
 	$(MAKE) checks-1ghz-lp || status=1; \
-	$(MAKE) check-periods SWEEP_NAMES="release-2.0 release-2.1" || status=1; \
+	$(MAKE) check-periods SWEEP_NAMES=release-2.1 || status=1; \
 	exit $$status
 
 # RELEASE
@@ -126,7 +140,7 @@ release-2.0: layout-1ghz
 	done; \
 	exit $$status
 
-RELEASE_2.1_CONFIGURATIONS := sre_slice-1ghz-lp sre_front-1ghz-lp windlass_sre-1ghz-lp
+RELEASE_2.1_CONFIGURATIONS := $(CONFIGURATIONS_2.1)
 
 release-2.1: layout-1ghz-lp
 	@status=0; \
