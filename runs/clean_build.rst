@@ -7,6 +7,40 @@ the make commands that the README names. Five such runs are recorded
 here, the newest first; before the first, ``make signoff`` had only run in
 parts on kept builds.
 
+Release 2.1's flow and the earlier layouts
+------------------------------------------
+
+Release 2.1 changes the clock stage shared by every level
+(``flow/lib/clock_tree.tcl``): where a register file's clock pin hangs on a
+port clock gate, the gate is taken off and put back instead of the pin. No
+earlier design has such a gate, so their layouts must not move. At commit
+4115712 (the flow change) every layout of the closed design, release 1.0,
+release 1.1 and release 2.0 was rebuilt in the main build (``make layout``,
+``make layout-1ghz``) and compared with the clean checkout of aa258e9 below:
+the final DEF (without its header comments), the final netlist and the final
+extraction (without its date) of ``sre_slice``, ``sre_front``,
+``windlass_sre``, ``sre_slice-eco``, ``sre_slice-metal`` and the three levels
+of release 2.0 are equal byte for byte, and so are the partitions' abstracts
+and timing views at the three corners. ``make check-fingerprint`` passes at
+all three levels. The sign-off runs of aa258e9 therefore judged the same
+layouts as the current flow builds; they were not run again at the new
+commits.
+
+Release 2.1 in a clean checkout
+-------------------------------
+
+A clone of commit b18d86b with an empty ``build/`` ran ``make release-2.1
+SIGNOFF_JOBS=11``, which laid out release 2.1 again (``make layout-1ghz-lp``)
+and ran sign-off's release bars at its three levels. Its final DEFs and
+netlists equal those of the main build whose whole runs are recorded in
+``runs/release_2_1.rst``. The release run gave SIGNOFF PASS at ``sre_slice-1ghz-lp``,
+``sre_front-1ghz-lp`` and ``windlass_sre-1ghz-lp`` (30, 30 and 31 checks
+passed; record 18 of 18 figures equal to ``runs/signoff.csv`` at each level;
+faults 6, 7 and 6 of 6, 7 and 6 caught, including the three added after the
+first whole runs), rc 0 in 72 min 26 s with layout. ``make handoff-2.1`` in
+the same clone then wrote release 2.1's views (rc 0, 1 min); its manifest
+equals the main build's except for the GDS files, which carry their date.
+
 All ten configurations in one make signoff
 ------------------------------------------
 

@@ -9,7 +9,10 @@ write ports. It is built in ASAP7 for 800 MHz as a top (`windlass_sre`) with
 two hardened partitions, the front end (`sre_front`) and the slice
 (`sre_slice`, placed four times), and 37 register-file macros. Release 2.0
 is its 1 GHz speed grade: release 1.1's function and cycle counts, laid out
-again at every level with a 1.0 ns core clock.
+again at every level with a 1.0 ns core clock. Release 2.1 is release 2.0
+with each register file's read and write clocks gated by their port enables
+(74 port clock gates), laid out again at every level, which cuts the
+workload's power by about half.
 
 <img src="runs/windlass_sre_routed.png" alt="Routed top level" width="160"> <img src="runs/sre_slice_routed.png" alt="Routed slice" width="300"> <img src="runs/sre_front_routed.png" alt="Routed front end" width="60">
 
@@ -17,14 +20,34 @@ again at every level with a 1.0 ns core clock.
 
 <img src="runs/windlass_sre-1ghz_routed.png" alt="Release 2.0 top level" width="160"> <img src="runs/sre_slice-1ghz_routed.png" alt="Release 2.0 slice" width="300"> <img src="runs/sre_front-1ghz_routed.png" alt="Release 2.0 front end" width="60">
 
-**Status: release 2.0, the 1 GHz speed grade, is signed off at every
+<img src="runs/windlass_sre-1ghz-lp_routed.png" alt="Release 2.1 top level" width="160"> <img src="runs/sre_slice-1ghz-lp_routed.png" alt="Release 2.1 slice" width="300"> <img src="runs/sre_front-1ghz-lp_routed.png" alt="Release 2.1 front end" width="60">
+
+**Status: release 2.1 (register-file clock gates) is signed off at every
+level: SIGNOFF PASS at `sre_slice-1ghz-lp`, `sre_front-1ghz-lp` and
+`windlass_sre-1ghz-lp` in whole runs of the layouts of commit 81993f2, at
+39.3, 35.9 and 194.7 mW against at most 44, 40 and 215 mW, with every own
+check passing on release 2.1's netlists and reports, and the locked bench
+passing unchanged on its RTL and netlists. In a clean checkout of commit
+b18d86b, `make release-2.1` laid release 2.1 out again (the same final DEFs
+and netlists) and sign-off's release run gave SIGNOFF PASS at the three
+levels, with every recorded figure matching and every fault caught, and
+`make handoff-2.1` wrote its views. The 800 MHz designs and release 2.0
+rebuild byte for byte (final DEF, netlist and extraction) under
+the flow that builds release 2.1, equal to the clean-checkout build of
+aa258e9. Not yet done: `make signoff` over the thirteen configurations from
+a clean checkout, now split by release line into `make signoff-800`, `make
+signoff-2.0` and `make signoff-2.1` (see *Open items*).**
+
+**Release 2.0, the 1 GHz speed grade, is signed off at every
 level: SIGNOFF PASS at `sre_slice-1ghz`, `sre_front-1ghz` and
 `windlass_sre-1ghz` in whole runs of a clean checkout of commit c7a26c9,
 with every own check passing on the grade's netlists and reports.
 Sign-off's release run (`make release-2.0`) gives SIGNOFF PASS at the three
 levels in the same checkout, and `make handoff-2.0` wrote the grade's views
 in the same checkout. The commits after c7a26c9 change CI, records,
-documents and one comment in the top's grade settings. It is release 1.1's RTL and testbench, unchanged, laid out
+documents, one comment in the top's grade settings, and for release 2.1 the
+clock stage and the make rules, under which release 2.0 rebuilds byte for
+byte. It is release 1.1's RTL and testbench, unchanged, laid out
 again at 1.0 ns (see *Release 2.0* below). Nothing is open in
 `signoff/pending`. Release 1.1 (the metal-only change) and release 1.0 (the
 serial-arithmetic ECO) stay buildable and signed off beside it, as does the
@@ -60,33 +83,36 @@ clean-checkout build of commit 0b8d718 (run table rows *clean checkout,
 commit c7a26c9 (rows *clean checkout, the 1 GHz grade*; record
 `runs/grade_1ghz.rst`). One `make signoff` over all ten configurations in
 a clean checkout of commit aa258e9 recorded the same figures again (rows
-*clean checkout, `make signoff` over all ten configurations*). Release 1.1
-has release 1.0's figures wherever its column says "the same".
+*clean checkout, `make signoff` over all ten configurations*). Release
+2.1's are from its whole runs of the layouts of commit 81993f2 (rows
+*release 2.1, first pass*; record `runs/release_2_1.rst`) and its own checks
+on the same build. Release 1.1 has release 1.0's figures wherever its
+column says "the same".
 
-| Target | Specification | Closed design | Release 1.0 (ECO) | Release 1.1 (metal-only) | Release 2.0 (1 GHz grade) | Run |
-|---|---|---|---|---|---|---|
-| Core clock, setup at SS and hold, both modes, every corner | 1.25 ns (1.0 ns in release 2.0), setup uncertainty 30 ps, hold 8 ps, 5% OCV | slice +30.4 / +7.1 ps, front end +62.4 / +8.3 ps, top +161.4 / +12.9 ps | slice +26.4 / +6.0 ps, top +161.4 / +12.8 ps | slice +26.4 / +6.0 ps, top +161.4 / +12.6 ps | 1.0 ns: slice +33.6 / +7.3 ps, front end +50.0 / +10.2 ps, top +93.8 / +11.8 ps | sign-off `slack` |
-| Compare-path slack (ECO room) | positive by the slice's 10 ps margin | stored +172.5, filter +108.1, forward +228.2 ps | stored +97.0, filter +186.1, forward +329.7 ps | stored +97.0, filter +186.0, forward +329.7 ps | stored +103.3, filter +170.6, forward +158.2 ps | `make check-compare-slack`, `make checks-eco`, `make checks-metal`, `make checks-1ghz` |
-| New paths of the metal-only change | positive in both modes at SS and FF | | | setup +534.3 ps at SS, hold +78.7 ps at FF |  | metal stage, `runs/metal_slice.rst` |
-| Cells added, removed, moved, resized against release 1.0 | none (metal-only) | | | 0 / 0 / 0 / 0, 6 nets rerouted |  | sign-off `frozen`, `goals` |
-| Base layers of release 1.0 | equal to the committed fingerprints | | rebuilt equal at every level | the same | new base layers at every level | `make check-fingerprint` |
-| Newest-wins loop slack | at least 100 ps before the ECO | 229 ps | 201 ps | the same | 201 ps | flow's final stage, SS |
-| Latency, journal to model port | at most 13 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | bench `test=latency` in sign-off |
-| Throughput, uniform pages | one record a cycle | 1000 records per 1000 cycles | 1000 | 1000 | 1000 | bench `test=workload` in sign-off |
-| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | slice 0.374%, front end 0.417%, top 1.62% VDD / 2.47% VSS | slice 0.374%, top 1.62% VDD / 2.47% VSS | slice 0.374%, top 1.62% VDD / 2.47% VSS | slice 0.248%, front end 0.305%, top 1.38% VDD / 1.11% VSS | sign-off `ir` |
-| Summed drop, top and partition | 3% per rail | at most 2.886% (VSS, top and front end) | at most 2.886% (the same) | at most 2.886% (the same) | at most 1.668% (VDD, top and front end) | `make check-ir-sum`, `make checks-eco`, `make checks-metal`, `make checks-1ghz` |
-| Power at the workload | (estimate; each register file at its own Liberty power plus 3 mW, 3.75 mW at 1 GHz) | slice 64.1 mW, front end 39.7 mW, top 297.6 mW (register files about 7.4 mW each, 59.5 mW of the slice's in the aa258e9 run) | slice 64.1 mW, top 297.6 mW (register files as in the closed design) | slice 64.1 mW, top 297.6 mW (register files as in the closed design) | slice 79.7 mW, front end 49.2 mW, top 369.9 mW (register files about 9.3 mW each, 74.1 mW of the slice's in the aa258e9 run) | sign-off `power` |
-| SLVT share of cells | at most 32% | 0.45% of 84,832 placed cells | the same placement | the same placement | 4.20% of 84,804 placed cells (slice 4.54%) | `make check-targets`, `make checks-1ghz` |
-| Utilization at placement | 54% slice, 52% front end | 53.76% and 52.12% (57.32% and 58.00% final) | 57.40% final slice | the same cells | 53.71% and 52.28% (57.19% and 57.94% final) | `make check-targets`, flow |
-| Outline | locked goal on die area | 11,291 / 3,601 / 77,316 um2 | the same | the same | the same | sign-off `goals` |
-| Coverage of lines and branches | at least 90% | 100 / 100% (slice, front end), 98.5 / 99.3% (top) | 100 / 100% (slice), 98.5 / 99.3% (top) | 100 / 100% (slice), 98.5 / 99.3% (top) | 100 / 100% (slice, front end), 97.7 / 98.6% (top) | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 30/30 and 18/20, front end 29/30 and 19/20, top 29/30 and 20/20 | slice 30/30 and 18/20, top 29/30 and 20/20 | slice 30/30 and 18/20, top 29/30 and 20/20 | slice 30/30 and 18/20, front end 29/30 and 19/20, top 29/30 and 20/20 | sign-off `mutants` |
-| Port registers near the mean clock arrival | within 60 ps | at most 16.7 ps off (front end inputs, SS) | at most 16.7 ps off | at most 16.7 ps off | at most 14.8 ps off (front end inputs, SS) | `make check-port-clocks`, `make checks-eco`, `make checks-metal`, `make checks-1ghz` |
-| Flat timing across the hierarchy | clean in both modes and corners, every endpoint constrained | setup +112 ps at SS, hold +7 ps at FF | setup +74 ps at SS, hold +7 ps at FF | setup +74 ps at SS, hold +7 ps at FF, 0 unconstrained endpoints | setup +47 ps at SS, hold +7 ps at FF, 0 unconstrained endpoints | `make check-flat-timing`, `make checks-eco`, `make checks-metal`, `make checks-1ghz` |
-| Scan shift through every chain, reset from X | pass | pass (12 chains at the top, longest 6,835 flops) | pass, through the ECO slice's final netlist and on the ECO RTL | pass, through the metal slice's final netlist and on release 1.1's RTL | pass (12 chains at the top, longest 6,835 flops), reset at 1.0 ns | `make check-scan`, `make check-reset-x`, `make checks-1ghz` |
-| Faults (own checks and review findings) | each fails its check | slice 3, front end 4, top 15, all caught | slice 1, top 1, all caught | slice 3, top 3, all caught | slice 3, front end 3, top 4, all caught | sign-off `faults` |
-| Bench at any core period | the twelve runs pass at any ratio and phase to the 20 ns ring | 540 of 540 runs pass over the three designs at 15 periods from 0.90 to 1.40 ns (57 failed on the bench before commit 0b8d718) | the same sweep | the same sweep | 180 of 180 runs at the same 15 periods | `make check-periods`, `runs/period_sweep.rst` |
-| Sign-off | SIGNOFF PASS at every level | PASS at all three levels | PASS, and release PASS at `sre_slice-eco`, `sre_front`, `windlass_sre-eco` | PASS at `sre_slice-metal` and `windlass_sre-metal`, and release PASS at `sre_slice-metal`, `sre_front`, `windlass_sre-metal` | PASS at all three levels, and release PASS at `sre_slice-1ghz`, `sre_front-1ghz`, `windlass_sre-1ghz` | `make signoff`, `make release-1.0`, `make release`, `make release-2.0` |
+| Target | Specification | Closed design | Release 1.0 (ECO) | Release 1.1 (metal-only) | Release 2.0 (1 GHz grade) | Release 2.1 (register-file clock gates) | Run |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS and hold, both modes, every corner | 1.25 ns (1.0 ns in releases 2.0 and 2.1), setup uncertainty 30 ps, hold 8 ps, 5% OCV | slice +30.4 / +7.1 ps, front end +62.4 / +8.3 ps, top +161.4 / +12.9 ps | slice +26.4 / +6.0 ps, top +161.4 / +12.8 ps | slice +26.4 / +6.0 ps, top +161.4 / +12.6 ps | 1.0 ns: slice +33.6 / +7.3 ps, front end +50.0 / +10.2 ps, top +93.8 / +11.8 ps | 1.0 ns: slice +28.6 / +6.8 ps, front end +43.7 / +6.8 ps, top +85.7 / +14.2 ps | sign-off `slack` |
+| Compare-path slack (ECO room) | positive by the slice's 10 ps margin | stored +172.5, filter +108.1, forward +228.2 ps | stored +97.0, filter +186.1, forward +329.7 ps | stored +97.0, filter +186.0, forward +329.7 ps | stored +103.3, filter +170.6, forward +158.2 ps | stored +126.8, filter +218.6, forward +130.6 ps | `make check-compare-slack`, `make checks-eco`, `make checks-metal`, `make checks-1ghz`, `make checks-1ghz-lp` |
+| New paths of the metal-only change | positive in both modes at SS and FF | | | setup +534.3 ps at SS, hold +78.7 ps at FF |  |  | metal stage, `runs/metal_slice.rst` |
+| Cells added, removed, moved, resized against release 1.0 | none (metal-only) | | | 0 / 0 / 0 / 0, 6 nets rerouted |  |  | sign-off `frozen`, `goals` |
+| Base layers of release 1.0 | equal to the committed fingerprints | | rebuilt equal at every level | the same | new base layers at every level | new base layers at every level | `make check-fingerprint` |
+| Newest-wins loop slack | at least 100 ps before the ECO | 229 ps | 201 ps | the same | 201 ps | 146 ps | flow's final stage, SS |
+| Latency, journal to model port | at most 13 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | bench `test=latency` in sign-off |
+| Throughput, uniform pages | one record a cycle | 1000 records per 1000 cycles | 1000 | 1000 | 1000 | 1000 | bench `test=workload` in sign-off |
+| Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | slice 0.374%, front end 0.417%, top 1.62% VDD / 2.47% VSS | slice 0.374%, top 1.62% VDD / 2.47% VSS | slice 0.374%, top 1.62% VDD / 2.47% VSS | slice 0.248%, front end 0.305%, top 1.38% VDD / 1.11% VSS | slice 0.260%, front end 0.260%, top 0.68% VDD / 0.55% VSS | sign-off `ir` |
+| Summed drop, top and partition | 3% per rail | at most 2.886% (VSS, top and front end) | at most 2.886% (the same) | at most 2.886% (the same) | at most 1.668% (VDD, top and front end) | at most 0.940% (VDD, top and front end) | `make check-ir-sum`, `make checks-eco`, `make checks-metal`, `make checks-1ghz`, `make checks-1ghz-lp` |
+| Power at the workload | (estimate; each register file at its own Liberty power plus 3 mW, 3.75 mW at 1 GHz); release 2.1 at most 44, 40 and 215 mW | slice 64.1 mW, front end 39.7 mW, top 297.6 mW (register files about 7.4 mW each, 59.5 mW of the slice's in the aa258e9 run) | slice 64.1 mW, top 297.6 mW (register files as in the closed design) | slice 64.1 mW, top 297.6 mW (register files as in the closed design) | slice 79.7 mW, front end 49.2 mW, top 369.9 mW (register files about 9.3 mW each, 74.1 mW of the slice's in the aa258e9 run) | slice 39.3 mW, front end 35.9 mW, top 194.7 mW (goals at most 44, 40 and 215 mW; register files about 4.2 mW (slice) and 6.7 mW (FIFO) each) | sign-off `power`, `runs/release_2_1.rst` |
+| SLVT share of cells | at most 32% | 0.45% of 84,832 placed cells | the same placement | the same placement | 4.20% of 84,804 placed cells (slice 4.54%) | 1.54% of 84,716 placed cells (slice 1.44%) | `make check-targets`, `make checks-1ghz`, `make checks-1ghz-lp` |
+| Utilization at placement | 54% slice, 52% front end | 53.76% and 52.12% (57.32% and 58.00% final) | 57.40% final slice | the same cells | 53.71% and 52.28% (57.19% and 57.94% final) | 53.72% and 52.32% (56.84% and 56.59% final) | `make check-targets`, flow |
+| Outline | locked goal on die area | 11,291 / 3,601 / 77,316 um2 | the same | the same | the same | the same | sign-off `goals` |
+| Coverage of lines and branches | at least 90% | 100 / 100% (slice, front end), 98.5 / 99.3% (top) | 100 / 100% (slice), 98.5 / 99.3% (top) | 100 / 100% (slice), 98.5 / 99.3% (top) | 100 / 100% (slice, front end), 97.7 / 98.6% (top) | 100 / 100% (slice, front end), 97.7 / 98.6% (top) | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 30/30 and 18/20, front end 29/30 and 19/20, top 29/30 and 20/20 | slice 30/30 and 18/20, top 29/30 and 20/20 | slice 30/30 and 18/20, top 29/30 and 20/20 | slice 30/30 and 18/20, front end 29/30 and 19/20, top 29/30 and 20/20 | slice 30/30 and 18/20, front end 29/30 and 19/20, top 29/30 and 20/20 | sign-off `mutants` |
+| Port registers near the mean clock arrival | within 60 ps | at most 16.7 ps off (front end inputs, SS) | at most 16.7 ps off | at most 16.7 ps off | at most 14.8 ps off (front end inputs, SS) | at most 18.9 ps off (slice inputs, SS) | `make check-port-clocks`, `make checks-eco`, `make checks-metal`, `make checks-1ghz`, `make checks-1ghz-lp` |
+| Flat timing across the hierarchy | clean in both modes and corners, every endpoint constrained | setup +112 ps at SS, hold +7 ps at FF | setup +74 ps at SS, hold +7 ps at FF | setup +74 ps at SS, hold +7 ps at FF, 0 unconstrained endpoints | setup +47 ps at SS, hold +7 ps at FF, 0 unconstrained endpoints | setup +44 ps at SS, hold +7 ps at FF, 0 unconstrained endpoints | `make check-flat-timing`, `make checks-eco`, `make checks-metal`, `make checks-1ghz`, `make checks-1ghz-lp` |
+| Scan shift through every chain, reset from X | pass | pass (12 chains at the top, longest 6,835 flops) | pass, through the ECO slice's final netlist and on the ECO RTL | pass, through the metal slice's final netlist and on release 1.1's RTL | pass (12 chains at the top, longest 6,835 flops), reset at 1.0 ns | pass (12 chains at the top, longest 6,835 flops), reset at 1.0 ns | `make check-scan`, `make check-reset-x`, `make checks-1ghz`, `make checks-1ghz-lp` |
+| Faults (own checks and review findings) | each fails its check | slice 3, front end 4, top 15, all caught | slice 1, top 1, all caught | slice 3, top 3, all caught | slice 3, front end 3, top 4, all caught | slice 6, front end 7, top 6, all caught (release run) | sign-off `faults` |
+| Bench at any core period | the twelve runs pass at any ratio and phase to the 20 ns ring | 540 of 540 runs pass over the three designs at 15 periods from 0.90 to 1.40 ns (57 failed on the bench before commit 0b8d718) | the same sweep | the same sweep | 180 of 180 runs at the same 15 periods | 180 of 180 runs at the same 15 periods, with release 2.1's internal checks | `make check-periods`, `runs/period_sweep.rst` |
+| Sign-off | SIGNOFF PASS at every level | PASS at all three levels | PASS, and release PASS at `sre_slice-eco`, `sre_front`, `windlass_sre-eco` | PASS at `sre_slice-metal` and `windlass_sre-metal`, and release PASS at `sre_slice-metal`, `sre_front`, `windlass_sre-metal` | PASS at all three levels, and release PASS at `sre_slice-1ghz`, `sre_front-1ghz`, `windlass_sre-1ghz` | PASS at all three levels, and release PASS at `sre_slice-1ghz-lp`, `sre_front-1ghz-lp`, `windlass_sre-1ghz-lp` | `make signoff`, `make release-1.0`, `make release`, `make release-2.0`, `make release-2.1` |
 
 The SRAM views are typical only and carry a 10% derate; every figure that
 rests on them (timing through the register files, power) is an estimate.
@@ -172,6 +198,40 @@ grade*).
 * Spare cells stand in every level, by region: 64 in each slice, 48 in the
   front end and 32 in the top's controller strip (`doc/integration.rst`).
 
+## Release 2.1: register-file clock gates
+
+Release 2.1 cuts the 1 GHz grade's power at the workload from 369.9 to
+194.7 mW. Sign-off counts each register file at its Liberty power, which
+the stand-in Liberty charges on every edge of each clock pin (1.345 pJ), plus
+the 3.75 mW that the limits add; in release 2.0 both clocks of every file run
+in every cycle, so each file counted about 9.3 mW although the files are idle
+in most cycles. Release 2.1 gates each read clock and each write clock with a
+clock gate of its own in the register-file wrappers (74 gates, none shared;
+SE from `scan_en`), one patch after release 1.1's three
+(`eco/1ghz-lp/register_file_clock_gates.patch`, `make sources-1ghz-lp`,
+`build/1ghz-lp/src`). Every port keeps its behaviour in every cycle, every
+cycle count stays, and the locked bench passes unchanged.
+
+* Each gate opens on its port's enable or on an earlier superset: the
+  table's write gate on a record of its quarter in the decision stage (so the
+  newest-wins loop gains no gate), the FIFO's read gate on an occupied head
+  outside an abort (a pop implies an occupied head). The internal checks of
+  release 2.1's copy hold two rows for every gate: it opens only under its
+  condition, and it opens at every edge at which its port is enabled
+  (`make bench-1ghz-lp`; *Power intent* in `doc/interface.rst`).
+* The clock stage takes each gate's CLK pin off before the tree is built,
+  swaps the RTL's ICGx1 for ICGx4 LVT, and puts the gate where release 2.0
+  put the file's own clock buffer. The macro pins then arrive 59 ps (slice)
+  and 81 ps (front end) earlier than in release 2.0, whose buffer drove both
+  of a file's pins, which helps the reads and the holds at the files' inputs
+  (`runs/release_2_1.rst`).
+* Every level closed in the first pass on release 2.0's outlines, pins,
+  floorplans, grids, budgets and spares, with no change of constraints.
+* Most of the saving comes from the idle half of the workload run. During a
+  restore the FIFO's register files are clocked in nearly every cycle and
+  draw what they drew in release 2.0, so the run's average understates the
+  drop during a restore.
+
 ## Thin margins
 
 * The ECO slice's hold slack at sign-off is +6.0 ps at SS, at the
@@ -185,6 +245,9 @@ grade*).
   closed design and both releases before 2.0, at slice 2's supply pins
   (114.97, 240.72 um) with the bumps fed as points on their pads. The summed
   drop with a partition is at most 2.886% of 3%.
+* Release 2.1's slice and front end meet hold by +6.8 ps at FF (release
+  2.0's slice +7.3 ps), against the flow's 8 ps repair margin; the flat
+  timing reads +7 ps.
 * Release 2.0's slice meets hold by +7.3 ps at FF, against its 8 ps repair
   margin. The top reads the front end's minimum period from its timing view
   with 4 fs to spare (39 ps at 1.25 ns). Partly traced on the main build's
@@ -218,34 +281,61 @@ grade*).
   of aa258e9 that ran all ten configurations: they passed in the clean
   checkouts of c7a26c9 (release 2.0) and 0b8d718 (releases 1.0 and 1.1),
   on layouts that aa258e9 rebuilt to the same recorded figures.
-* CI's time against its 20 minutes: the landing of aa258e9 took 1450 s
-  with mutants on seven configurations. Without release 1.0's, a local run
-  on an idle machine (clone of 5cee7bc, empty HOME) passed 21 of 21 steps
-  in 1276 s, still over. CI now also leaves the closed slice's and top's
-  mutants to `make signoff`; that version's time was not measured before
-  landing.
+* CI's time against its 20 minutes: the landing of 3e9477b took 943 s,
+  with all eight function runs started at once beside the placement. CI now
+  runs them four threads each, three side by side on 15 cores, and adds
+  release 2.1's top; a local run on the idle machine (clone of
+  1097ad9, empty HOME) passed 23 of 23 steps in 1010 s, bounded by release
+  1.1's top with its mutants (1009 s), which starts first. The landing runs'
+  own times are read from the CI of each landing.
+* `make signoff` over the thirteen configurations from a clean checkout has
+  not run. The ten of release 2.0 and before took 5 h 17 min in one run, so
+  the target now runs the release lines in turn, `make signoff-800` (the
+  closed design and releases 1.0 and 1.1, their own checks, fingerprints and
+  sweep) and `make signoff-1ghz`, itself `make signoff-2.0` and then `make
+  signoff-2.1` (each release's three configurations, own checks and sweep),
+  each part meant to run from a clean checkout on its own. No part has
+  run whole from a clean checkout yet.
+  Under the flow as it now stands, the rebuilt final DEFs, netlists and
+  extractions of every 800 MHz level and of release 2.0 equal those of the
+  clean checkout of aa258e9 whose `make signoff` passed, and the
+  fingerprints of release 1.0 match.
 * Release 2.0's configurations do not plant the power-intent faults, which
-  the closed design's runs plant in the same RTL modules.
+  the closed design's runs plant in the same RTL modules. Release 2.1's
+  configurations plant them on its own RTL.
+* Release 2.1's whole runs were made before the faults for their surviving
+  mutants were added to the configurations (the slice's table read enable
+  without its quarter select, a FIFO read gate's scan enable stuck at 1, a
+  table file's read enable stuck at 1 at the top); each fault was seen to
+  fail the merge run of `make bench-1ghz-lp` on the internal checks. The release run in the clean checkout of b18d86b then planted all of
+  them with the rest and caught every one.
+* Release 2.1's register-file clock pins do not keep release 2.0's arrival:
+  they are clocked 59 ps (slice) and 81 ps (front end) earlier on average,
+  since each gate drives one pin where release 2.0's buffer drove two. All
+  timing passes; the record gives the classes (`runs/release_2_1.rst`).
 
 ## Rebuilding each release
 
 `make layout` lays out the closed design, then release 1.0 (the ECO slice on
 the closed slice) and release 1.1 (the metal-only slice on release 1.0's),
 with the top's GDS for each. `make layout-1ghz` lays out release 2.0, the
-1 GHz grade, at every level in `build/1ghz`. `make signoff` runs all ten
-configurations (closed, `-eco`, `-metal`, `-1ghz`), the own checks on all
-four designs, the fingerprint check and the core-period sweep of the bench.
-`make release-2.0`, `make release` and `make release-1.0` run the release
-bars on release 2.0's, 1.1's and 1.0's levels. `make handoff` writes release
-1.1's views into `build/handoff`, `make handoff-2.0` release 2.0's into
-`build/handoff-2.0`, and `make handoff HANDOFF_SLICE=build/sre_slice-eco`
-release 1.0's.
+1 GHz grade, at every level in `build/1ghz`, and `make layout-1ghz-lp`
+release 2.1 in `build/1ghz-lp`. `make signoff` runs `make signoff-800` (the
+seven configurations of the closed design and releases 1.0 and 1.1, their
+own checks, the fingerprint check and their core-period sweep) and then
+`make signoff-1ghz` (the six of releases 2.0 and 2.1, their own checks and
+sweep, as `make signoff-2.0` and `make signoff-2.1`). `make release-2.1`, `make release-2.0`, `make release` and `make
+release-1.0` run the release bars on release 2.1's, 2.0's, 1.1's and 1.0's
+levels. `make handoff` writes release 1.1's views into `build/handoff`,
+`make handoff-2.0` release 2.0's into `build/handoff-2.0`, `make
+handoff-2.1` release 2.1's into `build/handoff-2.1`, and `make handoff
+HANDOFF_SLICE=build/sre_slice-eco` release 1.0's.
 
 ## Using it
 
 The test command is `bash .ci/run` (it runs `make ci`: the function checks
 of every level and of both configurations of each release with coverage, with mutants on release 1.1's two configurations and the front end, the
-1 GHz grade's function check at its top with coverage (the partitions' grade configurations and the mutants of the closed slice and top, of release 1.0 and of the grade are left to the whole sign-off runs), the
+function checks of releases 2.0 and 2.1 at their tops with coverage (the partitions' 1 GHz configurations and the mutants of the closed slice and top, of release 1.0 and of releases 2.0 and 2.1 are left to the whole sign-off runs), four threads a run and as many side by side as the cores allow, the
 slice's flow through placement with its equivalence and floorplan checks,
 and the early sign-off of every level and of the grade's synthesized slice). Other targets:
 
@@ -255,16 +345,18 @@ and the early sign-off of every level and of the grade's synthesized slice). Oth
 | `make place` | floorplan and placement of every level, partitions first |
 | `make layout` | every level to GDS with the partitions' views and the pictures, then release 1.0's ECO slice and release 1.1's metal-only slice, each with the top's GDS |
 | `make layout-1ghz` | release 2.0, the 1 GHz grade: every level synthesized and laid out again at 1.0 ns in `build/1ghz`, with the pictures; `make place-LEVEL-1ghz` and the other stage targets take one stage |
-| `make signoff` | the whole sign-off of all ten configurations in turn, then the own checks on the closed design, releases 1.0 and 1.1 and the 1 GHz grade, the fingerprint check and the core-period sweep |
-| `make release-2.0`, `make release`, `make release-1.0` | sign-off's release run on release 2.0's levels (`sre_slice-1ghz`, `sre_front-1ghz`, `windlass_sre-1ghz`), release 1.1's (`sre_slice-metal`, `sre_front`, `windlass_sre-metal`) or release 1.0's (`sre_slice-eco`, `sre_front`, `windlass_sre-eco`) |
-| `make handoff`, `make handoff-2.0` | the views of release 1.1 into `build/handoff`, or of release 2.0 into `build/handoff-2.0` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode); `HANDOFF_SLICE` names another slice |
+| `make layout-1ghz-lp` | release 2.1: every level synthesized from release 2.1's sources and laid out again in `build/1ghz-lp`, with the pictures; `make place-LEVEL-1ghz-lp` and the other stage targets take one stage |
+| `make signoff`, `make signoff-800`, `make signoff-1ghz`, `make signoff-2.0`, `make signoff-2.1` | the whole sign-off of each configuration in turn with the own checks and the core-period sweep: all thirteen, or the 800 MHz line (closed, releases 1.0 and 1.1, with the fingerprint check), or the 1 GHz line (release 2.0, then release 2.1), or one of those two releases |
+| `make release-2.1`, `make release-2.0`, `make release`, `make release-1.0` | sign-off's release run on release 2.1's levels (`LEVEL-1ghz-lp`), release 2.0's levels (`sre_slice-1ghz`, `sre_front-1ghz`, `windlass_sre-1ghz`), release 1.1's (`sre_slice-metal`, `sre_front`, `windlass_sre-metal`) or release 1.0's (`sre_slice-eco`, `sre_front`, `windlass_sre-eco`) |
+| `make handoff`, `make handoff-2.0`, `make handoff-2.1` | the views of release 1.1 into `build/handoff`, or of release 2.0 or 2.1 into `build/handoff-2.0` or `build/handoff-2.1` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode); `HANDOFF_SLICE` names another slice |
 | `make checks`, `make checks-eco`, `make checks-metal` | the own checks: scan shift, four-state reset, SLVT and utilization, port register clocks, flat timing, summed drop, compare-path slack |
-| `make checks-1ghz`, `make equiv-1ghz` | the same checks and the equivalence of each level's final netlist with its RTL, on the 1 GHz grade (`build/1ghz`, configurations `LEVEL-1ghz`) |
+| `make checks-1ghz`, `make equiv-1ghz`, `make checks-1ghz-lp`, `make equiv-1ghz-lp` | the same checks and the equivalence of each level's final netlist with its RTL, on the 1 GHz grade (`build/1ghz`, configurations `LEVEL-1ghz`) or on release 2.1 (`build/1ghz-lp`, `LEVEL-1ghz-lp`) |
+| `make sources-1ghz-lp`, `make bench-1ghz-lp` | release 2.1's copy of the sources, and the twelve runs on it at 1.0 ns with its internal checks (a row for each port clock gate) |
 | `make eco-sources`, `make bench-eco`, `make metal-sources`, `make bench-metal`, `make bench-metal-base` | the patched copies of the sources of release 1.0 and 1.1, the testbench on each, and release 1.1's credit run on release 1.0's RTL (which must fail) |
 | `make check-fingerprint`, `make write-fingerprints` | release 1.0's base layers against their committed fingerprints, or the fingerprints written anew |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
 | `make bench`, `make bench-verilator` | the twelve testbench runs in either simulator, with the internal checks |
-| `make check-periods` | the core-period sweep: the twelve runs of the closed design, release 1.0, release 1.1 and the 1 GHz grade at core periods from 0.90 to 1.40 ns and four that drift against the ring, 720 runs (outside CI) |
+| `make check-periods` | the core-period sweep: the twelve runs of the closed design, release 1.0, release 1.1, release 2.0 and release 2.1 at core periods from 0.90 to 1.40 ns and four that drift against the ring, 900 runs (outside CI); `SWEEP_NAMES` picks designs |
 | `make equiv-LEVEL`, `make equiv-LEVEL-placed`, `make equiv-sre_slice-eco`, `make equiv-sre_slice-metal` | equivalence of a netlist with the RTL |
 | `make model` | the protocol models (outside CI) |
 | `make signoff-early` | the sign-off command's early run on every placed level |
@@ -287,7 +379,7 @@ every result and is never committed.
 | `flow/` | layout scripts by level and stage |
 | `checks/`, `tests/` | the project's own checks and their benches and bad inputs |
 | `tools/` | the make includes and scripts that name the tools |
-| `designs/`, `signoff/` | sign-off configurations (closed, release 1.0 and release 1.1), the locked limits, the generated bump and frozen includes, and the pending list |
-| `eco/` | the patches of release 1.0 and 1.1 and the make include that applies them |
+| `designs/`, `signoff/` | sign-off configurations (closed, releases 1.0, 1.1, 2.0 and 2.1), the locked limits, the generated bump and frozen includes, and the pending list |
+| `eco/` | the patches of releases 1.0, 1.1 and 2.1 (`eco/1ghz-lp`) and the make include that applies them |
 | `fingerprints/` | release 1.0's base-layer fingerprints (generated by `checks/fingerprint.py`) |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
