@@ -10,9 +10,12 @@ edge, and the control ring and scan ports are on the south edge. These notes
 give what the chip team needs to place, power, time and test the block. The
 behaviour at the ports is specified in the Interface page.
 
-Release 1.1 is the current release: release 1.0, the design with the
-serial-arithmetic ECO on the slice (see The ECO), with the metal-only change
-of the slice's credit error bit (see Release 1.1). The figures here are from
+Release 1.1 is the current 800 MHz release: release 1.0, the design with
+the serial-arithmetic ECO on the slice (see The ECO), with the metal-only
+change of the slice's credit error bit (see Release 1.1). At 1 GHz, release
+2.0 is the speed grade and release 2.1 the same grade with the register
+files' clocks gated (see The 1 GHz grade and Release 2.1), with the same
+ports and pins. The figures here are from
 the closed design unless marked. Drop and power come from the whole sign-off
 of the clean-checkout build of commit a622535 (``runs/signoff.csv``), which
 neither ECO changes to the third digit; that build's layouts equal those of
