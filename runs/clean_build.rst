@@ -41,6 +41,31 @@ first whole runs), rc 0 in 72 min 26 s with layout. ``make handoff-2.1`` in
 the same clone then wrote release 2.1's views (rc 0, 1 min); its manifest
 equals the main build's except for the GDS files, which carry their date.
 
+Release 2.1's part of make signoff in a clean checkout
+------------------------------------------------------
+
+A clone of commit 0f180c8 with an empty ``build/`` ran ``make signoff-2.1
+SIGNOFF_JOBS=13``: ``make layout-1ghz-lp``, the whole runs of
+``sre_slice-1ghz-lp``, ``sre_front-1ghz-lp`` and ``windlass_sre-1ghz-lp``
+with ``--record``, ``make checks-1ghz-lp`` and the release's sweep. It ended
+with rc 0 after 5,786 s (18:29Z to 20:05Z).
+
+* SIGNOFF PASS at the three levels (29, 29 and 30 checks passed), and
+  ``--record`` left ``runs/signoff.csv`` unchanged, so every recorded figure
+  of release 2.1 is also this run's.
+* Own checks: equivalence at the three levels; scan shift through every
+  chain at every level; four-state reset at 1.0 ns; SLVT 1.54% of 84,716
+  placed cells, utilization 53.72% and 52.32%; flat timing setup +0.044 ns
+  at SS and hold +0.007 ns at FF in function mode, +0.475 / +0.007 ns in
+  shift mode, no unconstrained endpoint; port clocks at most 18.9 ps from
+  the mean; summed drop at most 0.940%; compare slack stored +126.8, filter
+  +218.6, forward +130.6 ps.
+* Sweep: 180 of 180 runs at the fifteen periods (134 s with 12 jobs).
+
+The other parts, ``make signoff-800`` and ``make signoff-2.0``, have not run
+from a clean checkout at these commits; see the section above for why their
+layouts are those that the clean checkout of aa258e9 signed off.
+
 All ten configurations in one make signoff
 ------------------------------------------
 

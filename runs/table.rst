@@ -628,6 +628,36 @@ Area is the standard-cell area without macros.
      - 0
      - 368
      - 81993f2
+   * - clean checkout, ``make signoff-2.1``
+     - ``sre_slice-1ghz-lp``
+     - GDS, SIGNOFF PASS
+     - +0.029
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 4,094
+     - 0f180c8
+   * - clean checkout, ``make signoff-2.1``
+     - ``sre_front-1ghz-lp``
+     - GDS, SIGNOFF PASS
+     - +0.044
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 837
+     - 0f180c8
+   * - clean checkout, ``make signoff-2.1``
+     - ``windlass_sre-1ghz-lp``
+     - GDS, SIGNOFF PASS
+     - +0.086
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 368
+     - 0f180c8
 
 Records:
 * :doc:`clean_build`

@@ -34,9 +34,9 @@ levels, with every recorded figure matching and every fault caught, and
 `make handoff-2.1` wrote its views. The 800 MHz designs and release 2.0
 rebuild byte for byte (final DEF, netlist and extraction) under
 the flow that builds release 2.1, equal to the clean-checkout build of
-aa258e9. Not yet done: `make signoff` over the thirteen configurations from
-a clean checkout, now split by release line into `make signoff-800`, `make
-signoff-2.0` and `make signoff-2.1` (see *Open items*).**
+aa258e9. `make signoff-2.1` passed whole in a clean checkout of 0f180c8.
+Not yet done: `make signoff-800` and `make signoff-2.0`, the other parts of
+`make signoff` over the thirteen configurations (see *Open items*).**
 
 **Release 2.0, the 1 GHz speed grade, is signed off at every
 level: SIGNOFF PASS at `sre_slice-1ghz`, `sre_front-1ghz` and
@@ -294,8 +294,11 @@ cycle count stays, and the locked bench passes unchanged.
   closed design and releases 1.0 and 1.1, their own checks, fingerprints and
   sweep) and `make signoff-1ghz`, itself `make signoff-2.0` and then `make
   signoff-2.1` (each release's three configurations, own checks and sweep),
-  each part meant to run from a clean checkout on its own. No part has
-  run whole from a clean checkout yet.
+  each part meant to run from a clean checkout on its own. `make
+  signoff-2.1` passed in a clean checkout of 0f180c8 (rc 0 in 1 h 36 min:
+  SIGNOFF PASS at its three levels with `runs/signoff.csv` rewritten
+  unchanged, every own check, 180 of 180 sweep runs; `runs/clean_build.rst`).
+  `make signoff-800` and `make signoff-2.0` have not run at these commits.
   Under the flow as it now stands, the rebuilt final DEFs, netlists and
   extractions of every 800 MHz level and of release 2.0 equal those of the
   clean checkout of aa258e9 whose `make signoff` passed, and the
