@@ -5,7 +5,6 @@ source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/trees.tcl
 read_db [file join $::env(RESULTS_DIR) place placed.odb]
 read_sdc $::env(SDC_FILE)
-source $flow_dir/lib/shift_hold.tcl
 source $platform/setRC.tcl
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $signal_layers -clock $clock_layers

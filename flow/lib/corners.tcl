@@ -1,7 +1,7 @@
 set library_dir $platform/lib/NLDM
 
 # CORNERS
-# SS at 0.63 V and 100 C for setup, FF at 0.77 V and 25 C for hold. The
+# SS at 0.63 V and 100 C for setup, FF at 0.77 V and 0 C for hold. The
 # register files have a typical view only, which serves both corners.
 if {![info exists timing_corners]} {
   set timing_corners {ss SS ff FF}
@@ -50,7 +50,6 @@ proc at_corner_mean {clock corner} {
 proc read_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
-  uplevel #0 {source $flow_dir/lib/shift_hold.tcl}
   unset_case_analysis [get_ports scan_en]
   set_propagated_clock [all_clocks]
 }

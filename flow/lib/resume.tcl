@@ -8,7 +8,6 @@ read_db [file join $::env(RESULTS_DIR) {*}$resume_from]
 # The tree is built, so port delays count from the mean arrival behind it.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $flow_dir/lib/shift_hold.tcl
 source $platform/setRC.tcl
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
