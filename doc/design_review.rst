@@ -117,8 +117,8 @@ run that covers it, with its result on the RTL as committed.
      - An abort suppresses a write that already took a model credit. The
        credit never returns and the next restore never ends.
      - serious
-     - An abort stops new picks but lets a picked write leave. A start is
-       refused while a model credit is owed.
+     - An abort stops new picks from the cycle before edge A+2 but lets a
+       picked write leave. A start is refused while a model credit is owed.
      - bench ``test=credit_hold`` (refused start until a core reset) and
        ``test=abort``, pass. Fault ``r21_abort_drops_write`` fails
        ``test=abort``.
@@ -287,7 +287,8 @@ fixed in the plan. The bench results are those of ``make bench-metal`` and
      - medium
      - One surplus a capture in successive captures, with the bit set at
        every edge from the first one that samples ``ring_capture`` high to 4
-       after the load edge. Each must be reported by exactly one capture.
+       after the load edge, and no ring reset. Each must be reported by
+       exactly one capture.
      - bench ``test=credit_hold`` on release 1.1, passes. Fault
        ``metal_clear_wins`` fails it: the surplus in the load cycle is read by
        no capture.
@@ -298,8 +299,9 @@ fixed in the plan. The bench results are those of ``make bench-metal`` and
        capture.
      - medium
      - The bit is cleared in the cycle that loads the status snapshot, so
-       every error is reported by exactly one capture. A ring reset between a
-       capture and the end of its shift is the one stated loss.
+       every error is reported by exactly one capture. The two stated losses
+       are a ring reset between a capture and the end of its shift, and a
+       capture during a ring reset.
      - bench ``test=credit_hold`` on release 1.1, with a surplus 20 cycles
        after ``frz_req`` rises and ``frz_ack`` held back 200 cycles, passes.
        Fault ``metal_clear_at_restore`` fails it.

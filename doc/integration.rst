@@ -252,6 +252,9 @@ Protocol partners
   within 24 cycles of its write, so that one record a cycle is sustained.
 * At the 1 GHz grade the model memory must return each credit within 24
   cycles of the 1 GHz clock, that is within 24 ns (see The 1 GHz grade).
+* The journal source must withdraw a journal's remaining beats once its last
+  end record is accepted. The next restore accepts a beat still offered as
+  its own.
 * The ring master must assert at most one of ``ring_capture``,
   ``ring_shift`` and ``ring_update`` at a time and shift the whole 256-bit
   ring between a capture and an update.
@@ -492,8 +495,10 @@ Release 1.1 changes one rule: a slice's ``credit_error`` status bit is
 cleared in the core cycle that loads the status snapshot and by core reset,
 instead of by core reset alone, and a surplus credit in the load cycle sets
 it again for the next capture. Every credit error is therefore reported by
-exactly one capture. The one loss is a ring reset between a capture and the
-end of its shift, which discards that image, error bit included. No port,
+exactly one capture, but for two losses: a ring reset between a capture and
+the end of its shift, which discards that image, error bit included, and a
+capture asserted while the ring is in reset, which captures nothing while
+the core still loads its snapshot and clears the bit. No port,
 no timing at the boundary and no other status bit changes (Interface page,
 *Credit error bit*). Software that reads status at the end of each restore
 can now tell in which restore an error happened.

@@ -167,20 +167,26 @@ A restore is started by a ring update whose image has ``start`` set. The
 settings of that update (target version and stream enable mask) are copied
 when the start is taken and hold for the whole restore.
 
-#. The engine raises ``frz_req``, but only while ``frz_ack`` is low. If
-   ``frz_ack`` is still high from an earlier handshake, ``frz_req`` waits.
-   ``frz_done`` and ``frz_error`` fall when the start is taken.
-#. When ``frz_ack`` is sampled high, the page-version table (all valid bits)
-   and the per-stream state are cleared. ``jin_ready`` rises no earlier
-   than 2 cycles later.
+#. The engine raises ``frz_req`` at the edge at which the start is taken,
+   or, where ``frz_ack`` is sampled high there (still high from an earlier
+   handshake), at the first edge that samples ``frz_ack`` low. ``frz_done``
+   and ``frz_error`` fall when the start is taken.
+#. At edge K, the first that samples ``frz_ack`` high, the page-version
+   table (all valid bits) and the per-stream state are cleared.
+   ``jin_ready`` rises at edge K+3, so the first beat can be accepted at
+   edge K+4.
 #. Beats are accepted while ``jin_ready`` is high. ``jin_ready`` falls in
    the cycle after the last end record of an enabled stream is accepted, so
-   no beat is accepted after it.
+   no beat is accepted after it. A beat still offered after that is
+   accepted by the next restore as its own.
 #. The restore ends when every enabled stream has delivered its end record,
    every accepted page record has either been dropped or written to its model
    port, and every model-memory credit has come back. ``frz_req`` then falls,
    and ``frz_done`` rises in the same cycle, with ``frz_error`` if any stream
-   was flagged.
+   was flagged. They do so at the latest of these edges: e+4, where e is the
+   edge that accepts the last end record; c+4, where c is the edge that
+   samples the last credit; and t+11 for the last page record that its slice
+   drops, accepted at edge t without waiting in the front end.
 #. ``frz_done`` and ``frz_error`` hold until the next start is taken.
 
 ``frz_req`` and ``frz_ack`` form a four-phase handshake. The engine raises
@@ -194,8 +200,8 @@ released early. That is treated as an abort.
 No model write is sent after ``frz_req`` falls, and none is sent before
 ``frz_ack`` has been sampled high.
 
-With an empty stream enable mask, the restore ends as soon as the clear is
-done, with no beat accepted.
+With an empty stream enable mask, the restore ends at edge K+6, with no beat
+accepted.
 
 Journal checks
 --------------
@@ -354,9 +360,9 @@ written in cycle t is not written in cycles t+1 and t+2.
 Latency and throughput
 ----------------------
 
-With the model ports idle and all credits home, a page record accepted at
-``jin`` at edge t is written at its model port (``mwN_valid`` high) at edge
-t+9. The bound is 13 cycles.
+With no record ahead of it in the front end, the model ports idle and all
+credits home, a page record accepted at ``jin`` at edge t is written at its
+model port (``mwN_valid`` high) at edge t+9. The bound is 13 cycles.
 
 With pages spread uniformly and credits returned within 24 cycles, the engine
 accepts one beat in every cycle: ``jin_ready`` stays high for the whole of a
@@ -461,17 +467,20 @@ Abort
 An abort is an update with ``abort`` set while a restore runs, or ``frz_ack``
 falling while ``frz_req`` is high.
 
-* ``jin_ready`` falls within 4 cycles of the edge at which the abort is
-  seen (``frz_ack`` sampled low, or the update's toggle taken by the core).
-  Beats accepted in those cycles and every beat not yet written are
-  discarded, and no new model write is picked. A write that was already picked (at most one a
-  port) still leaves, and its credit comes back as usual.
+* A is the edge at which the abort is seen (``frz_ack`` sampled low, or the
+  update's toggle taken by the core). ``jin_ready`` is low after edge A+2,
+  so no beat is accepted after edge A+2. A beat accepted at edge A is
+  checked and counted as usual (flags, ``dropped``, ``stream_ended``).
+  Beats accepted at A+1 and A+2 are discarded unchecked and counted
+  nowhere. Every record still in the front end is discarded.
+* No new model write is picked from the cycle before edge A+2, as no record
+  is applied from then, so a port can still write at edges A+1, A+2 and
+  A+3, and those credits come back as usual.
 * No record is applied from the cycle before edge A+2 until the restore
-  ends, where A is the edge at which the abort is seen. A record that its
-  slice judges in that time is discarded and counts in ``filtered`` alone.
-  A page record accepted at edge t is judged in the cycle before edge t+6
-  if neither it nor a record ahead of it waited in the front end for a
-  credit, and later otherwise. A record accepted at edge A-4 or later is
+  ends. A record that its slice judges in that time is discarded and
+  counts in ``filtered`` alone. A page record accepted at edge t is judged
+  in the cycle before edge t+6 if neither it nor a record ahead of it
+  waited in the front end for a credit, and later otherwise. A record accepted at edge A-4 or later is
   therefore never applied, and one accepted by edge A-5 that did not wait
   is judged as usual. Each slice judges its records in the order of
   acceptance.
@@ -481,8 +490,10 @@ falling while ``frz_req`` is high.
   bit ``credits_owed[N]`` is set for each port whose credits were not all
   home.
 * An abort that arrives before ``frz_ack`` has risen keeps ``frz_req`` high
-  until ``frz_ack`` rises, then lowers it. No beat is accepted and nothing
-  is cleared.
+  until ``frz_ack`` rises, then lowers it, and so does an abort seen at the
+  edge that first samples ``frz_ack`` high. At that edge ``frz_req`` falls
+  while ``frz_ack`` is high, and ``frz_done``, ``frz_error`` and
+  ``aborted`` rise. No beat is accepted and nothing is cleared.
 * An abort that arrives while a taken start still waits for ``frz_ack`` to
   fall from an earlier handshake ends the restore at once, before
   ``frz_req`` has risen.
@@ -714,7 +725,7 @@ All bits are status.
      - Stream s was flagged in this restore
    * - 15:8
      - ``stream_ended[7:0]``
-     - Stream s has delivered its end record in this restore
+     - Stream s is enabled and has delivered its end record in this restore
    * - 31:16
      - ``dropped``
      - Beats dropped by the journal checks in this restore, modulo 65,536
@@ -746,7 +757,8 @@ All bits are status, for the slice's own port.
    * - 35:32
      - ``credits``
      - Model-port credit count, 0 to 8. It falls when a write is picked, one
-       cycle before ``mwN_valid``
+       cycle before ``mwN_valid``, and rises at the edge after the one that
+       samples ``mwN_credit`` high
    * - 36
      - ``credit_error``
      - A credit arrived at a full count since the last status capture or core
@@ -757,11 +769,12 @@ All bits are status, for the slice's own port.
      - Captures 0
 
 The restore counters are cleared at the clear of each restore. The status
-image is taken from the core when the core sees ``ring_capture`` rise, which
-is at most 4 ``clk`` cycles after the ``ring_clk`` edge that drives it, and
-well inside the capture cycle. Status bits that change in those cycles may
-show either value. In release 1.1 a credit error in those cycles is reported
-by this capture or by the next one, never by both.
+image is the snapshot that the core loads at the second ``clk`` edge after
+the first one that samples ``ring_capture`` high (see `Credit error bit`_),
+well inside the capture cycle for a ``ring_capture`` within its 8 ns budget.
+Status bits that change between the ``ring_clk`` edge and that load may show
+either value. In release 1.1 a credit error in that time is reported by this
+capture or by the next one, never by both.
 
 The counters follow the records through the pipeline, not their acceptance
 at ``jin``. A page record accepted at edge t that neither waited in the front
@@ -771,7 +784,9 @@ snapshot loaded at edge t+8 or later, that is, whenever ``ring_capture`` is
 driven 5 or more ``clk`` edges after t. A snapshot loaded earlier may leave it
 out. A record that leaves no write, such as one that the filter drops, gives
 software nothing else to wait for, so a capture that must count it waits
-those edges.
+those edges. A page record accepted at edge A-1 or later, where A is the
+edge at which an abort is seen (see `Abort`_), or still waiting in the front
+end at A, is discarded in the front end and counted in none of them.
 
 Credit error bit
 ~~~~~~~~~~~~~~~~
@@ -782,7 +797,7 @@ only when the bit is cleared. In the closed design and release 1.0 it is
 sticky until the next core reset, so one error shows in every later capture
 and software cannot tell in which restore it happened. In release 1.1 the bit
 holds until the status is next captured, so each error is reported by exactly
-one capture.
+one capture, but for the two losses below.
 
 .. list-table::
    :header-rows: 1
@@ -815,10 +830,12 @@ A capture held high through a core reset loads at the edge at which the core
 leaves reset, as given under `Resets`_, and that load clears the bit as any
 other does.
 
-One loss is accepted. A ring reset between a capture and the end of the shift
-that reads it out discards the captured image, and the credit error that it
-held with it. The load has already cleared the bit, so no later capture
-reports that error.
+Two losses are accepted. A ring reset between a capture and the end of the
+shift that reads it out discards the captured image, and the credit error
+that it held with it. The load has already cleared the bit, so no later
+capture reports that error. A capture at a ``ring_clk`` edge at which the
+ring is in reset captures nothing, but the core still loads its snapshot and
+clears the bit, so that error is lost as well.
 
 Orders that are free
 --------------------
@@ -846,9 +863,9 @@ The 1 GHz grade (release 2.0)
 
 Release 2.0 behaves as release 1.1 at every port and in the ring, with a
 faster core clock. Every cycle count on this page holds unchanged: a record
-is written 9 cycles after it is accepted (the bound is 13), one beat is
-accepted in every cycle with pages spread uniformly, and the abort, credit
-and status timing count the same cycles.
+with none ahead of it is written 9 cycles after it is accepted (the bound is
+13), one beat is accepted in every cycle with pages spread uniformly, and the
+abort, credit and status timing count the same cycles.
 
 .. list-table::
    :header-rows: 1

@@ -160,6 +160,7 @@ record returns its credits. A queued record that is emptied this way was
 counted as applied and is counted as filtered too.
 
 The model credit count falls at the pick, one edge before ``mw_valid``, and
+rises at the edge after the one that samples ``mw_credit`` high;
 ``st_credits_home`` and the ring's ``credits`` field show that count.
 
 Top

@@ -120,15 +120,15 @@ These checks run in every run, whatever the test:
   every port owes no credit.
 * At the end of an abort: ``frz_error`` is high and no port sends more than one
   write later than 32 cycles after the abort update (a wide margin over the
-  crossing and the write already picked). The writes that did leave must
-  still form a prefix of each page's queue. At the next status read every
-  record forwarded by the front end must be either written or counted as
-  filtered by its slice. Each slice's ``applied`` must be at least its
-  writes and at most the model's applied records accepted before edge A-4,
-  where A is the latest edge at which the core can see the abort (3 edges
-  after an update's first ``clk`` edge, or the edge at which ``frz_ack`` is
-  sampled low). Where a test keeps every earlier record from waiting in the
-  front end, ``applied`` must equal that count.
+  crossing and the writes picked up to the cycle before edge A+2). The writes
+  that did leave must still form a prefix of each page's queue. At the next
+  status read every record forwarded by the front end must be either written or
+  counted as filtered by its slice. Each slice's ``applied`` must be at least
+  its writes and at most the model's applied records accepted before edge A-4,
+  where A is the latest edge at which the core can see the abort (3 edges after
+  an update's first ``clk`` edge, or the edge at which ``frz_ack`` is sampled
+  low). Where a test keeps every earlier record from waiting in the front end,
+  ``applied`` must equal that count.
 * In every cycle after an edge at which the core is in reset, ``jin_ready``,
   ``frz_req``, ``frz_done``, ``frz_error`` and every ``mwN_valid`` are low. Once
   the first reset has acted these outputs are never unknown.
@@ -695,9 +695,9 @@ Readings of the specification
 * The four-phase rule says ``frz_req`` is lowered only while ``frz_ack`` is
   high, but after ``frz_ack`` falls early the restore must still end. We
   accept ``frz_req`` falling with ``frz_ack`` low in that case only.
-* "``jin_ready`` rises no earlier than 2 cycles later" is read as: no beat is
-  accepted at the edge at which ``frz_ack`` is first sampled high or at the
-  next one.
+* The interface page gives ``jin_ready`` rising at edge K+3, where K is the
+  edge that first samples ``frz_ack`` high. The bench checks only the wider
+  rule that no beat is accepted at K or K+1.
 * ``credits_owed`` is defined at the end of an abort. We check it after
   aborts and after a core reset (all zero), not after a restore that ended
   normally.
@@ -711,17 +711,19 @@ Readings of the specification
   U-1 or later is never applied, and one accepted at U-3 or earlier that did
   not wait is always judged, so the directed abort case offers no beat at
   U-2. In simulation the core takes it at U+2.
-* The capture window of the control ring is read as the 4 ``clk`` cycles after
-  the ``ring_clk`` edge that launches ``ring_capture``. The bench drives it
-  2 ns after that edge. The page record and the dropped beat, taken 2 and 3
-  edges after the drive, change ``forwarded``, ``applied`` and ``dropped`` no
-  earlier than the fourth ``clk`` edge after it, which is past the window.
-  The records before them must all be counted, so the bench drives the
-  capture no sooner than 5 edges after the last of them was accepted (the
-  interface page, status image: a snapshot loaded at edge t+8 or later counts
-  a record accepted at edge t), and checks that it did. Before the core-period
-  sweep it drove the capture as soon as every write was in, which with no
-  write to wait for could be 4 edges after the last acceptance.
+* The status image is the snapshot that the core loads at the second ``clk``
+  edge after the first one that samples ``ring_capture`` high. The bench drives
+  ``ring_capture`` 2 ns after its ``ring_clk`` edge, so in simulation, where
+  the synchronizer resolves at once, the load comes at the third ``clk`` edge
+  after the drive at the latest. The page record and the dropped beat, taken 2
+  and 3 edges after the drive, change ``forwarded``, ``applied`` and
+  ``dropped`` no earlier than the fourth ``clk`` edge after it, which is past
+  the load. The records before them must all be counted, so the bench drives
+  the capture no sooner than 5 edges after the last of them was accepted (the
+  interface page, status image: a snapshot loaded at edge t+8 or later counts a
+  record accepted at edge t), and checks that it did. Before the core-period
+  sweep it drove the capture as soon as every write was in, which with no write
+  to wait for could be 4 edges after the last acceptance.
 * For a capture inside a core reset the bench pulls ``rst_n`` low for 40
   edges as it drives ``ring_capture``, so the ring edge that captures comes
   about 15 edges into the reset. For a capture held through a reset it keeps
@@ -735,8 +737,9 @@ Readings of the specification
   than 4 of the 64 FIFO entries are free, counting the input register, and
   being a register it takes one more beat, so 62 beats wait in the front end.
   That makes 8 + 128 + 62 = 198 beats.
-* The latency section gives exactly 9 cycles with idle ports, so the latency
-  run fails any other value, although the bound is 13.
+* The latency section gives exactly 9 cycles with no record ahead in the
+  front end, idle ports and all credits home, so the latency run, which
+  offers its record so, fails any other value, although the bound is 13.
 * The interface page discards an update made before or during a core reset
   and takes one made after it. We time an update by the ``ring_clk`` edge
   that flips the toggle, and name it by the first ``clk`` edge after it,

@@ -150,11 +150,12 @@ table.
 Release 1.1 clears each slice's `credit_error` status bit in the core cycle
 that loads the status snapshot (and at core reset), and a surplus credit in
 that cycle sets it again, so every credit error is reported by exactly one
-capture (*Credit error bit* in `doc/interface.rst`). It is a third patch,
-`eco/credit_error_capture.patch`, applied after release 1.0's two
-(`make metal-sources`, `build/metal/src`). The credit run holds the new case;
-on release 1.0's RTL it fails (`make bench-metal-base`,
-`runs/metal_credit_base.rst`).
+capture, but for two losses: a ring reset before the capture is shifted out,
+and a capture during a ring reset (*Credit error bit* in
+`doc/interface.rst`). It is a third patch, `eco/credit_error_capture.patch`,
+applied after release 1.0's two (`make metal-sources`, `build/metal/src`).
+The credit run holds the new case; on release 1.0's RTL it fails (`make
+bench-metal-base`, `runs/metal_credit_base.rst`).
 
 Release 1.0's base layers are taped out, so the slice changes in metal
 alone. `flow/sre_slice/eco_metal.tcl` starts from release 1.0's final slice,
@@ -277,6 +278,15 @@ cycle count stays, and the locked bench passes unchanged.
 * The interface page's bound that a snapshot loaded at edge t+8 counts a
   record accepted at edge t is read from the RTL. The bench waits for it,
   but no run loads a snapshot at exactly t+8 (the nearest is t+9).
+* Several timings of the interface page are read from the RTL, and the
+  bench checks only wider bounds or nothing: `jin_ready` rising at edge K+3
+  (the bench checks no beat at K or K+1), the end of a restore at the latest
+  of e+4, c+4 and t+11, and K+6 with an empty mask, the abort's last
+  accepting edge A+2 and picks up to the cycle before A+2, the `credits`
+  field's rise, the `frz_req` rise after a late `frz_ack` fall, a beat left
+  on the port after the last end record, and a capture during a ring reset
+  (*Restore sequence*, *Abort*, *Slice segments* and *Credit error bit* in
+  `doc/interface.rst`).
 * The release runs and hand-offs were not repeated in the clean checkout
   of aa258e9 that ran all ten configurations: they passed in the clean
   checkouts of c7a26c9 (release 2.0) and 0b8d718 (releases 1.0 and 1.1),
