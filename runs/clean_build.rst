@@ -3,9 +3,99 @@ Clean-checkout build and sign-off
 
 Every result of the project was rebuilt from committed files in a fresh
 clone with an empty ``build/`` folder of its own under ``/var/cache``, with
-the make commands that the README names. Five such runs are recorded
-here, the newest first; before the first, ``make signoff`` had only run in
-parts on kept builds.
+the make commands that the README names. The runs are recorded here, the
+newest first; before the first, ``make signoff`` had only run in parts on
+kept builds.
+
+Every configuration after the flow's stale hold multicycle was removed
+----------------------------------------------------------------------
+
+Commit 2f9850d deleted ``flow/lib/shift_hold.tcl``, which set a hold
+multicycle of 8 from ``ring_capture`` to ``clk`` at every stage from the
+clock tree on, and the three lines that sourced it (``clock_tree.tcl``,
+``resume.tcl`` and ``read_constraints`` in ``corners.tcl``). The constraints
+of all three levels make hold into the capture synchronizers untimed in
+both modes by a false path, which outranks a multicycle, so no layout was
+expected to move. The flow's other timing settings set no exception:
+``unset_case_analysis`` on ``scan_en`` times both modes at once in the
+layout stages, ``set_max_fanout`` is a design rule, and synthesis's late
+derate and zero clock latency are its margin and ideal clock.
+
+Before and after. A clone of 00fb3fe (the flow with the line) and clean
+clones of 2f9850d (without it), each with an empty ``build/``, laid out
+every configuration; ``scripts/layout_digests.py`` hashed each final DEF,
+netlist and extraction, and each partition's abstract, timing views and
+clock arrivals at SS, TT and FF (build stamps left out). All 89 files are
+equal: 43 of the 800 MHz designs (``sre_slice``, ``sre_front``,
+``windlass_sre``, ``sre_slice-eco``, ``sre_slice-metal``; the ECO and
+metal-only tops read the closed top's DEF), 23 of release 2.0 and 23 of
+release 2.1, the latter from two clean clones. The GDS files carry their
+date and are not digested; sign-off read each of them below. The digests
+of 2f9850d are committed as ``runs/layout_digests.txt``.
+
+Sign-off. Three clean clones of 2f9850d, each with an empty ``build/`` and
+the lock beside it, ran the parts of ``make signoff`` with
+``SIGNOFF_JOBS=13``, one whole run at a time: each part's whole runs
+started only after the previous part's last whole run had ended, and only
+own checks ran beside them. Release 2.0's and 2.1's clones had run ``make
+layout-1ghz`` and ``make layout-1ghz-lp`` first (03:11Z to 03:20Z).
+
+.. code-block:: text
+
+   === 2026-12-25T03:11:19Z start 2f9850d                 (make signoff-800)
+   PASS fingerprint sre_slice: 160198 instances of build/sre_slice-eco/final/final.def match fingerprints/1.0/sre_slice.txt
+   SIGNOFF PASS sre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS sre_front: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS windlass_sre: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS sre_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS windlass_sre-eco: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS sre_slice-metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS windlass_sre-metal: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   PASS fingerprint sre_slice: 160198 instances of build/sre_slice-eco/final/final.def match fingerprints/1.0/sre_slice.txt
+   PASS fingerprint sre_front: 50384 instances of build/sre_front/final/final.def match fingerprints/1.0/sre_front.txt
+   PASS fingerprint windlass_sre: 859029 instances of build/windlass_sre/final/final.def match fingerprints/1.0/windlass_sre.txt
+   core-period sweep: 540 runs, 540 passed, 0 failed, 202 s with 12 jobs
+   === 2026-12-25T05:12:48Z make signoff-800 rc=0
+   === 2026-12-25T04:44:34Z start 2f9850d                 (make signoff-2.0)
+   SIGNOFF PASS sre_slice-1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS sre_front-1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS windlass_sre-1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   core-period sweep: 180 runs, 180 passed, 0 failed, 68 s with 12 jobs
+   === 2026-12-25T05:27:16Z make signoff-2.0 rc=0
+   === 2026-12-25T05:17:34Z start 2f9850d                 (make signoff-2.1)
+   SIGNOFF PASS sre_slice-1ghz-lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS sre_front-1ghz-lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS windlass_sre-1ghz-lp: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   core-period sweep: 180 runs, 180 passed, 0 failed, 60 s with 12 jobs
+   === 2026-12-25T05:59:36Z make signoff-2.1 rc=0
+
+Every ``--record`` rewrote ``runs/signoff.csv`` unchanged in its clone, so
+every recorded sign-off figure is also a figure of these runs. The own
+checks all passed, with the figures of the earlier clean checkouts:
+
+.. code-block:: text
+
+   design        flat setup SS / hold FF   compare slack stored / filter / forward   SLVT of all cells
+   closed        +0.112 / +0.007 ns        +172.5 / +108.1 / +228.2 ps               0.45% of 84,832
+   release 1.0   +0.074 / +0.007 ns        +97.0 / +186.1 / +329.7 ps
+   release 1.1   +0.074 / +0.007 ns        +97.0 / +186.0 / +329.7 ps
+   release 2.0   +0.047 / +0.007 ns        +103.3 / +170.6 / +158.2 ps               4.20% of 84,804
+   release 2.1   +0.044 / +0.007 ns        +126.8 / +218.6 / +130.6 ps               1.54% of 84,716
+
+   port register clocks: at most 16.7 ps (800 MHz), 14.8 ps (release 2.0)
+   and 18.9 ps (release 2.1) from the mean (limit 60)
+   summed drop: 4 passed, 0 failed in every design; at most 2.886%
+   (800 MHz), 1.668% (release 2.0) and 0.940% (release 2.1)
+
+Equivalence, scan shift through every chain and the four-state reset
+passed at every level of every design, and every part returned 0. The
+thirteen whole runs wrote their reports at ``sre_slice`` 03:27Z,
+``sre_front`` 03:31Z, ``windlass_sre`` 03:51Z, ``sre_slice-eco`` 04:05Z,
+``windlass_sre-eco`` 04:18Z, ``sre_slice-metal`` 04:26Z,
+``windlass_sre-metal`` 04:44Z, ``sre_slice-1ghz`` 04:54Z, ``sre_front-1ghz``
+04:58Z, ``windlass_sre-1ghz`` 05:17Z, ``sre_slice-1ghz-lp`` 05:27Z,
+``sre_front-1ghz-lp`` 05:32Z and ``windlass_sre-1ghz-lp`` 05:49Z, about
+2 h 25 min for all thirteen.
 
 Release 2.1's flow and the earlier layouts
 ------------------------------------------
@@ -62,9 +152,10 @@ with rc 0 after 5,786 s (18:29Z to 20:05Z).
   +218.6, forward +130.6 ps.
 * Sweep: 180 of 180 runs at the fifteen periods (134 s with 12 jobs).
 
-The other parts, ``make signoff-800`` and ``make signoff-2.0``, have not run
-from a clean checkout at these commits; see the section above for why their
-layouts are those that the clean checkout of aa258e9 signed off.
+The other parts, ``make signoff-800`` and ``make signoff-2.0``, did not run
+from a clean checkout at these commits; the next section explains why their
+layouts are those that the clean checkout of aa258e9 signed off. All three
+parts ran at 2f9850d (first section).
 
 All ten configurations in one make signoff
 ------------------------------------------

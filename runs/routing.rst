@@ -65,8 +65,12 @@ found two faults that the flow did not see:
 * Hold in the shift mode failed by 254 ps at SS from ``ring_capture`` to the
   capture synchronizer. The function mode's hold multicycle on that port
   counts ring_clk periods, so the flow never checked the path at the shift
-  mode's edge. The flow now holds the path at that edge
-  (``flow/lib/shift_hold.tcl``), and hold repair covers it.
+  mode's edge. The flow then held the path at that edge
+  (``flow/lib/shift_hold.tcl``), and hold repair covered it. The
+  constraints later made hold into the capture synchronizers untimed in
+  both modes, as at every crossing, which outranks that line; it was
+  removed at 2f9850d with every layout unchanged (run record
+  *Clean-checkout build and sign-off*).
 * Nine inputs met logic with no buffer (``ctl_abort``, ``ctl_clear``,
   ``dist_valid``, ``mw_credit``, ``ring_capture`` and four more). The clock
   stage now puts a buffer on every input before the tree is built.

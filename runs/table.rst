@@ -658,6 +658,136 @@ Area is the standard-cell area without macros.
      - 0
      - 368
      - 0f180c8
+   * - clean checkout at 2f9850d, ``make signoff-800``
+     - ``sre_slice``
+     - GDS, SIGNOFF PASS
+     - +0.030
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 4,148
+     - 2f9850d
+   * - clean checkout at 2f9850d, ``make signoff-800``
+     - ``sre_front``
+     - GDS, SIGNOFF PASS
+     - +0.062
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 888
+     - 2f9850d
+   * - clean checkout at 2f9850d, ``make signoff-800``
+     - ``windlass_sre``
+     - GDS, SIGNOFF PASS
+     - +0.161
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 413
+     - 2f9850d
+   * - clean checkout at 2f9850d, ``make signoff-800``
+     - ``sre_slice-eco``
+     - GDS, SIGNOFF PASS
+     - +0.026
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 4,158
+     - 2f9850d
+   * - clean checkout at 2f9850d, ``make signoff-800``
+     - ``windlass_sre-eco``
+     - GDS, SIGNOFF PASS
+     - +0.161
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 413
+     - 2f9850d
+   * - clean checkout at 2f9850d, ``make signoff-800``
+     - ``sre_slice-metal``
+     - GDS, SIGNOFF PASS
+     - +0.026
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 4,158
+     - 2f9850d
+   * - clean checkout at 2f9850d, ``make signoff-800``
+     - ``windlass_sre-metal``
+     - GDS, SIGNOFF PASS
+     - +0.161
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 413
+     - 2f9850d
+   * - clean checkout at 2f9850d, ``make signoff-2.0``
+     - ``sre_slice-1ghz``
+     - GDS, SIGNOFF PASS
+     - +0.034
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 4,135
+     - 2f9850d
+   * - clean checkout at 2f9850d, ``make signoff-2.0``
+     - ``sre_front-1ghz``
+     - GDS, SIGNOFF PASS
+     - +0.050
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 886
+     - 2f9850d
+   * - clean checkout at 2f9850d, ``make signoff-2.0``
+     - ``windlass_sre-1ghz``
+     - GDS, SIGNOFF PASS
+     - +0.094
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 383
+     - 2f9850d
+   * - clean checkout at 2f9850d, ``make signoff-2.1``
+     - ``sre_slice-1ghz-lp``
+     - GDS, SIGNOFF PASS
+     - +0.029
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 4,094
+     - 2f9850d
+   * - clean checkout at 2f9850d, ``make signoff-2.1``
+     - ``sre_front-1ghz-lp``
+     - GDS, SIGNOFF PASS
+     - +0.044
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 837
+     - 2f9850d
+   * - clean checkout at 2f9850d, ``make signoff-2.1``
+     - ``windlass_sre-1ghz-lp``
+     - GDS, SIGNOFF PASS
+     - +0.086
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 368
+     - 2f9850d
 
 Records:
 * :doc:`clean_build`

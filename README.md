@@ -22,72 +22,36 @@ workload's power by about half.
 
 <img src="runs/windlass_sre-1ghz-lp_routed.png" alt="Release 2.1 top level" width="160"> <img src="runs/sre_slice-1ghz-lp_routed.png" alt="Release 2.1 slice" width="300"> <img src="runs/sre_front-1ghz-lp_routed.png" alt="Release 2.1 front end" width="60">
 
-**Status: release 2.1 (register-file clock gates) is signed off at every
-level: SIGNOFF PASS at `sre_slice-1ghz-lp`, `sre_front-1ghz-lp` and
-`windlass_sre-1ghz-lp` in whole runs of the layouts of commit 81993f2, at
-39.3, 35.9 and 194.7 mW against at most 44, 40 and 215 mW, with every own
-check passing on release 2.1's netlists and reports, and the locked bench
-passing unchanged on its RTL and netlists. In a clean checkout of commit
-b18d86b, `make release-2.1` laid release 2.1 out again (the same final DEFs
-and netlists) and sign-off's release run gave SIGNOFF PASS at the three
-levels, with every recorded figure matching and every fault caught, and
-`make handoff-2.1` wrote its views. The 800 MHz designs and release 2.0
-rebuild byte for byte (final DEF, netlist and extraction) under
-the flow that builds release 2.1, equal to the clean-checkout build of
-aa258e9. `make signoff-2.1` passed whole in a clean checkout of 0f180c8.
-Not yet done: `make signoff-800` and `make signoff-2.0`, the other parts of
-`make signoff` over the thirteen configurations (see *Open items*).**
-
-**Release 2.0, the 1 GHz speed grade, is signed off at every
-level: SIGNOFF PASS at `sre_slice-1ghz`, `sre_front-1ghz` and
-`windlass_sre-1ghz` in whole runs of a clean checkout of commit c7a26c9,
-with every own check passing on the grade's netlists and reports.
-Sign-off's release run (`make release-2.0`) gives SIGNOFF PASS at the three
-levels in the same checkout, and `make handoff-2.0` wrote the grade's views
-in the same checkout. The commits after c7a26c9 change CI, records,
-documents, one comment in the top's grade settings, and for release 2.1 the
-clock stage and the make rules, under which release 2.0 rebuilds byte for
-byte. It is release 1.1's RTL and testbench, unchanged, laid out
-again at 1.0 ns (see *Release 2.0* below). Nothing is open in
-`signoff/pending`. Release 1.1 (the metal-only change) and release 1.0 (the
-serial-arithmetic ECO) stay buildable and signed off beside it, as does the
-closed design: sign-off's release run gives SIGNOFF PASS at
-`sre_slice-metal`, `sre_front` and `windlass_sre-metal` (release 1.1) and at
-`sre_slice-eco`, `sre_front` and `windlass_sre-eco` (release 1.0) in the
-clean checkout of 0b8d718.** The closed design's and releases 1.0 and 1.1's
-figures below are from that build (`make signoff` over its seven
-configurations with the own checks and the core-period sweep, both release
-runs and `make handoff`; record `runs/clean_build.rst`). Since then the
-constraints compute every budget from one core period. The closed design,
-release 1.0 and release 1.1 rebuild byte for byte under them, and a clean
-checkout of 7f9947a gave SIGNOFF PASS at `sre_slice`, `sre_front`,
-`windlass_sre` and `sre_slice-eco` with the recorded figures unchanged; the
-timing checks of the other three configurations gave the recorded figures
-exactly (`runs/clean_build.rst`, *The 1 GHz grade, and constraints that
-take one period*). Then one `make signoff` in a clean checkout of commit
-aa258e9 rebuilt every layout and gave SIGNOFF PASS at all ten
-configurations, with `runs/signoff.csv` rewritten unchanged, every own
-check passing on all four designs, the fingerprints matching and the
-core-period sweep passing 720 of 720 runs, rc 0 in 5 hours 17 minutes
-(`runs/clean_build.rst`, *All ten configurations in one make signoff*). The
-commits after aa258e9 change CI, records and documents. The RTL, `BANK_QUEUE_DEPTH` (32) and the
-partition outlines are frozen (see *RTL freeze* in `doc/plan.rst`), and
-every outline is a goal of the locked limits.
+**Status: every configuration is signed off at commit 2f9850d.** In clean
+checkouts of 2f9850d with empty build folders, `make signoff-800`, `make
+signoff-2.0` and `make signoff-2.1` laid out all thirteen configurations
+again (the closed design, release 1.0, release 1.1, release 2.0 and release
+2.1) and gave SIGNOFF PASS at every one in whole runs, with
+`runs/signoff.csv` rewritten unchanged, every own check passing, release
+1.0's base layers matching their fingerprints and the core-period sweep
+passing all 900 runs (`runs/clean_build.rst`, *Every configuration after the
+flow's stale hold multicycle was removed*). Each final DEF, netlist,
+extraction and partition view equals that built at commit 00fb3fe, before
+the change (`runs/layout_digests.txt`). Release 2.1 (register-file clock
+gates) meets its power goals at 39.3, 35.9 and 194.7 mW against at most 44,
+40 and 215 mW. Release 2.0 is release 1.1's RTL and testbench laid out again
+at 1.0 ns. Release 1.1 (the metal-only change), release 1.0 (the
+serial-arithmetic ECO) and the closed design stay buildable and signed off
+beside them. Nothing is open in `signoff/pending`. The commits after 2f9850d
+change documents, records and a script that digests layouts.** The RTL,
+`BANK_QUEUE_DEPTH` (32) and the partition outlines are frozen (see *RTL
+freeze* in `doc/plan.rst`), and every outline is a goal of the locked
+limits.
 
 ## Targets and results
 
-Sign-off figures are from the whole sign-off of each configuration in the
-clean-checkout build of commit 0b8d718 (run table rows *clean checkout,
-`make signoff` with the fixed bench* in `runs/table.rst`; record
-`runs/clean_build.rst`), and release 2.0's from the clean-checkout build of
-commit c7a26c9 (rows *clean checkout, the 1 GHz grade*; record
-`runs/grade_1ghz.rst`). One `make signoff` over all ten configurations in
-a clean checkout of commit aa258e9 recorded the same figures again (rows
-*clean checkout, `make signoff` over all ten configurations*). Release
-2.1's are from its whole runs of the layouts of commit 81993f2 (rows
-*release 2.1, first pass*; record `runs/release_2_1.rst`) and its own checks
-on the same build. Release 1.1 has release 1.0's figures wherever its
-column says "the same".
+Sign-off figures are those that the whole runs of `make signoff-800`,
+`make signoff-2.0` and `make signoff-2.1` in clean checkouts of commit
+2f9850d recorded (`runs/signoff.csv`, rewritten unchanged; run table rows
+*clean checkout at 2f9850d* in `runs/table.rst`; record
+`runs/clean_build.rst`), and the own checks' figures are from the same
+runs. Release 1.1 has release 1.0's figures wherever its column says "the
+same".
 
 | Target | Specification | Closed design | Release 1.0 (ECO) | Release 1.1 (metal-only) | Release 2.0 (1 GHz grade) | Release 2.1 (register-file clock gates) | Run |
 |---|---|---|---|---|---|---|---|
@@ -101,7 +65,7 @@ column says "the same".
 | Throughput, uniform pages | one record a cycle | 1000 records per 1000 cycles | 1000 | 1000 | 1000 | 1000 | bench `test=workload` in sign-off |
 | Static IR drop | 3% per rail: 2.5% top, 0.5% each partition | slice 0.374%, front end 0.417%, top 1.62% VDD / 2.47% VSS | slice 0.374%, top 1.62% VDD / 2.47% VSS | slice 0.374%, top 1.62% VDD / 2.47% VSS | slice 0.248%, front end 0.305%, top 1.38% VDD / 1.11% VSS | slice 0.260%, front end 0.260%, top 0.68% VDD / 0.55% VSS | sign-off `ir` |
 | Summed drop, top and partition | 3% per rail | at most 2.886% (VSS, top and front end) | at most 2.886% (the same) | at most 2.886% (the same) | at most 1.668% (VDD, top and front end) | at most 0.940% (VDD, top and front end) | `make check-ir-sum`, `make checks-eco`, `make checks-metal`, `make checks-1ghz`, `make checks-1ghz-lp` |
-| Power at the workload | (estimate; each register file at its own Liberty power plus 3 mW, 3.75 mW at 1 GHz); release 2.1 at most 44, 40 and 215 mW | slice 64.1 mW, front end 39.7 mW, top 297.6 mW (register files about 7.4 mW each, 59.5 mW of the slice's in the aa258e9 run) | slice 64.1 mW, top 297.6 mW (register files as in the closed design) | slice 64.1 mW, top 297.6 mW (register files as in the closed design) | slice 79.7 mW, front end 49.2 mW, top 369.9 mW (register files about 9.3 mW each, 74.1 mW of the slice's in the aa258e9 run) | slice 39.3 mW, front end 35.9 mW, top 194.7 mW (goals at most 44, 40 and 215 mW; register files about 4.2 mW (slice) and 6.7 mW (FIFO) each) | sign-off `power`, `runs/release_2_1.rst` |
+| Power at the workload | (estimate; each register file at its own Liberty power plus 3 mW, 3.75 mW at 1 GHz); release 2.1 at most 44, 40 and 215 mW | slice 64.1 mW, front end 39.7 mW, top 297.6 mW (register files about 7.4 mW each, 59.5 mW of the slice's) | slice 64.1 mW, top 297.6 mW (register files as in the closed design) | slice 64.1 mW, top 297.6 mW (register files as in the closed design) | slice 79.7 mW, front end 49.2 mW, top 369.9 mW (register files about 9.3 mW each, 74.1 mW of the slice's) | slice 39.3 mW, front end 35.9 mW, top 194.7 mW (goals at most 44, 40 and 215 mW; register files about 4.2 mW (slice) and 6.7 mW (FIFO) each) | sign-off `power`, `runs/release_2_1.rst` |
 | SLVT share of cells | at most 32% | 0.45% of 84,832 placed cells | the same placement | the same placement | 4.20% of 84,804 placed cells (slice 4.54%) | 1.54% of 84,716 placed cells (slice 1.44%) | `make check-targets`, `make checks-1ghz`, `make checks-1ghz-lp` |
 | Utilization at placement | 54% slice, 52% front end | 53.76% and 52.12% (57.32% and 58.00% final) | 57.40% final slice | the same cells | 53.71% and 52.28% (57.19% and 57.94% final) | 53.72% and 52.32% (56.84% and 56.59% final) | `make check-targets`, flow |
 | Outline | locked goal on die area | 11,291 / 3,601 / 77,316 um2 | the same | the same | the same | the same | sign-off `goals` |
@@ -287,32 +251,15 @@ cycle count stays, and the locked bench passes unchanged.
   on the port after the last end record, and a capture during a ring reset
   (*Restore sequence*, *Abort*, *Slice segments* and *Credit error bit* in
   `doc/interface.rst`).
-* The release runs and hand-offs were not repeated in the clean checkout
-  of aa258e9 that ran all ten configurations: they passed in the clean
-  checkouts of c7a26c9 (release 2.0) and 0b8d718 (releases 1.0 and 1.1),
-  on layouts that aa258e9 rebuilt to the same recorded figures.
-* CI's time against its 20 minutes: the landing of 3e9477b took 943 s,
-  with all eight function runs started at once beside the placement. CI now
-  runs them four threads each, three side by side on 15 cores, and adds
-  release 2.1's top; a local run on the idle machine (clone of
-  1097ad9, empty HOME) passed 23 of 23 steps in 1010 s, bounded by release
-  1.1's top with its mutants (1009 s), which starts first. The landing runs'
-  own times are read from the CI of each landing.
-* `make signoff` over the thirteen configurations from a clean checkout has
-  not run. The ten of release 2.0 and before took 5 h 17 min in one run, so
-  the target now runs the release lines in turn, `make signoff-800` (the
-  closed design and releases 1.0 and 1.1, their own checks, fingerprints and
-  sweep) and `make signoff-1ghz`, itself `make signoff-2.0` and then `make
-  signoff-2.1` (each release's three configurations, own checks and sweep),
-  each part meant to run from a clean checkout on its own. `make
-  signoff-2.1` passed in a clean checkout of 0f180c8 (rc 0 in 1 h 36 min:
-  SIGNOFF PASS at its three levels with `runs/signoff.csv` rewritten
-  unchanged, every own check, 180 of 180 sweep runs; `runs/clean_build.rst`).
-  `make signoff-800` and `make signoff-2.0` have not run at these commits.
-  Under the flow as it now stands, the rebuilt final DEFs, netlists and
-  extractions of every 800 MHz level and of release 2.0 equal those of the
-  clean checkout of aa258e9 whose `make signoff` passed, and the
-  fingerprints of release 1.0 match.
+* The release runs and hand-offs were not repeated at 2f9850d when these
+  figures were committed: they passed in the clean checkouts of b18d86b
+  (release 2.1), c7a26c9 (release 2.0) and 0b8d718 (releases 1.0 and 1.1),
+  on layouts that 2f9850d rebuilds to the same recorded figures.
+* CI's time against its 20 minutes: the landing of 00fb3fe took 964 s.
+  CI runs the function runs four threads each, three side by side beside
+  the 4-thread placement on 15 cores; a local run (clone of ce34dc0, empty
+  HOME, with sign-off running beside it) passed 23 of 23 steps in 865 s.
+  The landing runs' own times are read from the CI of each landing.
 * Release 2.0's configurations do not plant the power-intent faults, which
   the closed design's runs plant in the same RTL modules. Release 2.1's
   configurations plant them on its own RTL.
@@ -337,12 +284,17 @@ release 2.1 in `build/1ghz-lp`. `make signoff` runs `make signoff-800` (the
 seven configurations of the closed design and releases 1.0 and 1.1, their
 own checks, the fingerprint check and their core-period sweep) and then
 `make signoff-1ghz` (the six of releases 2.0 and 2.1, their own checks and
-sweep, as `make signoff-2.0` and `make signoff-2.1`). `make release-2.1`, `make release-2.0`, `make release` and `make
-release-1.0` run the release bars on release 2.1's, 2.0's, 1.1's and 1.0's
+sweep, as `make signoff-2.0` and `make signoff-2.1`); each part runs from
+a clean checkout on its own. `make release-2.1`, `make release-2.0`, `make
+release` and `make release-1.0` run the release bars on release 2.1's, 2.0's, 1.1's and 1.0's
 levels. `make handoff` writes release 1.1's views into `build/handoff`,
 `make handoff-2.0` release 2.0's into `build/handoff-2.0`, `make
 handoff-2.1` release 2.1's into `build/handoff-2.1`, and `make handoff
-HANDOFF_SLICE=build/sre_slice-eco` release 1.0's.
+HANDOFF_SLICE=build/sre_slice-eco` release 1.0's. `python3
+scripts/layout_digests.py build` prints a digest of every final DEF,
+netlist, extraction and partition view in a build, in the form of
+`runs/layout_digests.txt` (those of the signed-off build at 2f9850d), so
+that `diff` shows whether a rebuild equals the signed-off layouts.
 
 ## Using it
 
@@ -395,4 +347,4 @@ every result and is never committed.
 | `designs/`, `signoff/` | sign-off configurations (closed, releases 1.0, 1.1, 2.0 and 2.1), the locked limits, the generated bump and frozen includes, and the pending list |
 | `eco/` | the patches of releases 1.0, 1.1 and 2.1 (`eco/1ghz-lp`) and the make include that applies them |
 | `fingerprints/` | release 1.0's base-layer fingerprints (generated by `checks/fingerprint.py`) |
-| `runs/` | run table, run records, sign-off figures and layout pictures |
+| `runs/` | run table, run records, sign-off figures, the signed-off layouts' digests (generated by `scripts/layout_digests.py`) and layout pictures |
