@@ -31,7 +31,10 @@ equal: 43 of the 800 MHz designs (``sre_slice``, ``sre_front``,
 metal-only tops read the closed top's DEF), 23 of release 2.0 and 23 of
 release 2.1, the latter from two clean clones. The GDS files carry their
 date and are not digested; sign-off read each of them below. The digests
-of 2f9850d are committed as ``runs/layout_digests.txt``.
+of 2f9850d are committed as ``runs/layout_digests.txt``. On bad input, a
+copy of ``sre_front``'s final files with one placement coordinate changed in
+its DEF gave a different DEF digest (the other nine equal), and the same
+copy without its TT timing view made the script exit 1 naming the file.
 
 Sign-off. Three clean clones of 2f9850d, each with an empty ``build/`` and
 the lock beside it, ran the parts of ``make signoff`` with
@@ -96,6 +99,40 @@ thirteen whole runs wrote their reports at ``sre_slice`` 03:27Z,
 04:58Z, ``windlass_sre-1ghz`` 05:17Z, ``sre_slice-1ghz-lp`` 05:27Z,
 ``sre_front-1ghz-lp`` 05:32Z and ``windlass_sre-1ghz-lp`` 05:49Z, about
 2 h 25 min for all thirteen.
+
+Release runs and hand-offs. After the last whole run of ``make signoff``,
+the release runs ran in the same clones, one at a time (each copies its
+clone's whole-run reports aside first, since a run empties its folder):
+
+.. code-block:: text
+
+   === 2026-12-25T05:50:34Z start 2f9850d make release
+   SIGNOFF PASS sre_slice-metal: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS sre_front: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS windlass_sre-metal: 31 passed; not applicable: frozen, antenna, rebuilt
+   === 2026-12-25T06:21:12Z make release rc=0
+   === 2026-12-25T06:21:17Z start 2f9850d make release-2.1
+   SIGNOFF PASS sre_slice-1ghz-lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS sre_front-1ghz-lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS windlass_sre-1ghz-lp: 31 passed; not applicable: frozen, antenna, rebuilt
+   === 2026-12-25T06:51:00Z make release-2.1 rc=0
+   === 2026-12-25T06:51:05Z start 2f9850d make release-2.0
+   SIGNOFF PASS sre_slice-1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS sre_front-1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS windlass_sre-1ghz: 31 passed; not applicable: frozen, antenna, rebuilt
+   === 2026-12-25T07:18:55Z make release-2.0 rc=0
+   === 2026-12-25T07:18:55Z start 2f9850d make release-1.0
+   SIGNOFF PASS sre_slice-eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS sre_front: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS windlass_sre-eco: 31 passed; not applicable: frozen, antenna, rebuilt
+   === 2026-12-25T07:41:57Z make release-1.0 rc=0
+
+In every release run the record check matched 18 of 18 figures at each
+level, and every planted fault was caught: release 1.1 3, 4 and 3 (slice,
+front end, top), release 2.1 6, 7 and 6, release 2.0 3, 3 and 4,
+and release 1.0 1, 4 and 1. ``make handoff`` (release 1.1), ``make handoff
+HANDOFF_SLICE=build/sre_slice-eco`` (release 1.0), ``make handoff-2.0`` and
+``make handoff-2.1`` wrote their views in these clones, each rc 0.
 
 Release 2.1's flow and the earlier layouts
 ------------------------------------------

@@ -29,19 +29,22 @@ again (the closed design, release 1.0, release 1.1, release 2.0 and release
 2.1) and gave SIGNOFF PASS at every one in whole runs, with
 `runs/signoff.csv` rewritten unchanged, every own check passing, release
 1.0's base layers matching their fingerprints and the core-period sweep
-passing all 900 runs (`runs/clean_build.rst`, *Every configuration after the
-flow's stale hold multicycle was removed*). Each final DEF, netlist,
-extraction and partition view equals that built at commit 00fb3fe, before
-the change (`runs/layout_digests.txt`). Release 2.1 (register-file clock
-gates) meets its power goals at 39.3, 35.9 and 194.7 mW against at most 44,
-40 and 215 mW. Release 2.0 is release 1.1's RTL and testbench laid out again
-at 1.0 ns. Release 1.1 (the metal-only change), release 1.0 (the
-serial-arithmetic ECO) and the closed design stay buildable and signed off
-beside them. Nothing is open in `signoff/pending`. The commits after 2f9850d
-change documents, records and a script that digests layouts.** The RTL,
-`BANK_QUEUE_DEPTH` (32) and the partition outlines are frozen (see *RTL
-freeze* in `doc/plan.rst`), and every outline is a goal of the locked
-limits.
+passing all 900 runs. In the same checkouts, sign-off's release runs (`make
+release-1.0`, `make release`, `make release-2.0`, `make release-2.1`) gave
+SIGNOFF PASS at every level of each release, with every recorded figure
+matching and every planted fault caught, and the four hand-offs wrote their
+views (`runs/clean_build.rst`, *Every configuration after the flow's stale
+hold multicycle was removed*). Each final DEF, netlist, extraction and
+partition view equals that built at commit 00fb3fe, before the change
+(`runs/layout_digests.txt`). Release 2.1 (register-file clock gates) meets
+its power goals at 39.3, 35.9 and 194.7 mW against at most 44, 40 and 215
+mW. Release 2.0 is release 1.1's RTL and testbench laid out again at 1.0 ns.
+Release 1.1 (the metal-only change), release 1.0 (the serial-arithmetic ECO)
+and the closed design stay buildable and signed off beside them. Nothing is
+open in `signoff/pending`. The commits after 2f9850d change documents,
+records and a script that digests layouts.** The RTL, `BANK_QUEUE_DEPTH`
+(32) and the partition outlines are frozen (see *RTL freeze* in
+`doc/plan.rst`), and every outline is a goal of the locked limits.
 
 ## Targets and results
 
@@ -251,10 +254,6 @@ cycle count stays, and the locked bench passes unchanged.
   on the port after the last end record, and a capture during a ring reset
   (*Restore sequence*, *Abort*, *Slice segments* and *Credit error bit* in
   `doc/interface.rst`).
-* The release runs and hand-offs were not repeated at 2f9850d when these
-  figures were committed: they passed in the clean checkouts of b18d86b
-  (release 2.1), c7a26c9 (release 2.0) and 0b8d718 (releases 1.0 and 1.1),
-  on layouts that 2f9850d rebuilds to the same recorded figures.
 * CI's time against its 20 minutes: the landing of 00fb3fe took 964 s.
   CI runs the function runs four threads each, three side by side beside
   the 4-thread placement on 15 cores; a local run (clone of ce34dc0, empty
@@ -263,12 +262,6 @@ cycle count stays, and the locked bench passes unchanged.
 * Release 2.0's configurations do not plant the power-intent faults, which
   the closed design's runs plant in the same RTL modules. Release 2.1's
   configurations plant them on its own RTL.
-* Release 2.1's whole runs were made before the faults for their surviving
-  mutants were added to the configurations (the slice's table read enable
-  without its quarter select, a FIFO read gate's scan enable stuck at 1, a
-  table file's read enable stuck at 1 at the top); each fault was seen to
-  fail the merge run of `make bench-1ghz-lp` on the internal checks. The release run in the clean checkout of b18d86b then planted all of
-  them with the rest and caught every one.
 * Release 2.1's register-file clock pins do not keep release 2.0's arrival:
   they are clocked 59 ps (slice) and 81 ps (front end) earlier on average,
   since each gate drives one pin where release 2.0's buffer drove two. All
